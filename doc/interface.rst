@@ -1,0 +1,377 @@
+.. ------------------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and collision rules of Ringsted-TPS
+.. ------------------------------------------------------------------------------
+
+==========================================
+Ringsted-TPS Interface Specification
+==========================================
+
+1 Design
+========
+
+Ringsted-TPS paces 4,096 transmit flows onto two ports. Software and the queue
+manager arm flows and set their rates through two valid/ready interfaces, the
+block issues departures on each port against credits from the DMA engine, and a
+register port on its own clock gives access to the time base, the credit
+counters and the status of each slice. A 576-bit bus from the DMA engine passes
+through the block in exactly two cycles.
+
+A flow ID is 12 bits. Bit 11 selects the port, bits 10 to 9 the slice within the
+port and bits 8 to 0 the flow within the slice, so slice *k* serves the flows
+whose ID bits 11 to 9 equal *k*.
+
+All times below are in cycles of ``clk_core`` (1.111 ns) unless a unit is given.
+
+2 Clocks and Resets
+===================
+
+The block has two clocks and two resets. Each reset clears only its own clock
+domain.
+
+.. table:: Clocks and resets
+
+   =============  ============  ====================================================
+   Port           Value         Description
+   =============  ============  ====================================================
+   ``clk_core``   1.111 ns      core clock of every unit except the register port
+   ``clk_csr``    10 ns         register port clock, asynchronous to ``clk_core``
+   ``rst_core_n`` active low    asynchronous assertion, synchronised inside
+   ``rst_csr_n``  active low    asynchronous assertion, synchronised inside
+   =============  ============  ====================================================
+
+2.1 Minimum reset length
+------------------------
+
+``rst_core_n`` must be held low for at least 16 ``clk_core`` cycles and
+``rst_csr_n`` for at least 4 ``clk_csr`` cycles, whether they are asserted
+alone or together. Both clocks must run during a reset.
+
+The core reset passes a two-stage synchroniser, a reset register in the top and
+the input register of each slice, so the last register of a slice sees it
+5 cycles after the pin. Clock gates are held open while their domain is in reset,
+so one more edge clears the registers behind them. The remaining cycles cover
+the register-port handshake described in section 9.4. The register-port reset
+must outlast the core side of an access that is in progress (at most 12 core
+cycles, 13.3 ns) and the two-stage synchroniser of the acknowledge, which 40 ns
+covers.
+
+2.2 Reset of one domain alone
+-----------------------------
+
+A core reset alone clears every slice, the dispatch, both port arbiters and the
+time base. Every flow is disarmed, every list is empty, the time base restarts
+at 0 and both credit counters are cleared and disabled (section 6.3). The
+register port is not reset. An access that is waiting for the core is completed
+after the core reset ends. An access whose core side had already completed but
+whose acknowledge had not yet reached ``csr_ack`` may be performed a second time.
+
+A register-port reset alone clears the ``clk_csr`` side of the register port.
+``csr_ack`` is low during the reset, the core side sees the request fall and
+finishes any access in progress, and the port accepts the next request only
+once the core side has dropped its acknowledge.
+
+No port accepts a transfer while the logic behind it is in reset. During a core
+reset and the flow-state initialisation that follows it ``db_ready`` and
+``rate_ready`` are low, ``dep0_valid`` and ``dep1_valid`` are low and credit
+pulses are ignored. During a register-port reset ``csr_ack`` is low.
+
+3 Top-Level Ports
+=================
+
+The ports are grouped by interface. Each interface has one edge of the die.
+
+.. table:: Top-level ports
+
+   ==================  =====  =====  ========  ================================================
+   Port                Dir    Width  Edge      Timing (from the mean clock arrival)
+   ==================  =====  =====  ========  ================================================
+   ``clk_core``        in     1      north     clock
+   ``clk_csr``         in     1      north     clock
+   ``rst_core_n``      in     1      north     asynchronous
+   ``rst_csr_n``       in     1      north     asynchronous
+   ``db_valid``        in     1      north     input 445 ps
+   ``db_data``         in     13     north     input 445 ps
+   ``db_ready``        out    1      north     output 445 ps
+   ``rate_valid``      in     1      north     input 555 ps
+   ``rate_data``       in     36     north     input 555 ps
+   ``rate_ready``      out    1      north     output 445 ps
+   ``csr_req``         in     1      north     input 4 ns, ``clk_csr``
+   ``csr_write``       in     1      north     input 4 ns, ``clk_csr``
+   ``csr_addr``        in     10     north     input 4 ns, ``clk_csr``
+   ``csr_wdata``       in     32     north     input 4 ns, ``clk_csr``
+   ``csr_ack``         out    1      north     output 4 ns, ``clk_csr``
+   ``csr_rdata``       out    32     north     output 4 ns, ``clk_csr``
+   ``scan_mode``       in     1      north     static in each mode
+   ``scan_en``         in     1      north     input 4 ns in ``shift``
+   ``scan_in``         in     8      north     input 4 ns in ``shift``
+   ``scan_out``        out    8      north     output 4 ns in ``shift``
+   ``dep0_valid``      out    1      south     output 500 ps
+   ``dep0_flow``       out    12     south     output 500 ps
+   ``dep0_credit``     in     1      south     input 500 ps
+   ``dep1_valid``      out    1      south     output 500 ps
+   ``dep1_flow``       out    12     south     output 500 ps
+   ``dep1_credit``     in     1      south     input 500 ps
+   ``pt_in``           in     576    west      input 610 ps
+   ``pt_out``          out    576    east      output 445 ps
+   ==================  =====  =====  ========  ================================================
+
+``scan_mode`` is 0 in functional operation and 1 in scan shift. ``scan_en``
+and the scan chains are described in the specification.
+
+4 Doorbell Interface
+====================
+
+A doorbell is transferred in each cycle in which ``db_valid`` and ``db_ready``
+are both high. Its data is ``db_data = {flow[11:0], arm}``.
+
+.. table:: Doorbell effect
+
+   =====  ====================  ==========================================================
+   arm    Flow before           Effect
+   =====  ====================  ==========================================================
+   1      not queued            armed, and inserted at the later of now and its eligible time
+   1      queued                armed; it stays where it is in its list
+   0      any                   disarmed; a queued flow is dropped when it reaches the head of its slot
+   =====  ====================  ==========================================================
+
+``db_ready`` is registered. It falls while the doorbell queue of any slice is
+nearly full, during a core reset and until every slice has initialised its flow
+state, which takes at most 160 cycles after ``rst_core_n`` is released. Doorbells
+for one flow take effect in the order in which they were transferred.
+
+5 Rate Update Interface
+=======================
+
+A rate update is transferred in each cycle in which ``rate_valid`` and
+``rate_ready`` are both high. Its data is
+``rate_data = {flow[11:0], work_conserving, interval[22:0]}``.
+
+The interval is in units of 1/16 cycle, so it ranges from 0 to 524,287.9375
+cycles. The update replaces the flow's interval and work-conserving bit and
+changes neither its eligible time nor its place in a list. The new interval is
+used by every departure of the flow that is selected after the update has been
+applied in the slice. A change of the work-conserving bit takes effect for early
+selection from the flow's next insertion into a list.
+
+``rate_ready`` follows the same rules as ``db_ready`` for the rate queues.
+
+After a core reset every flow is disarmed with an eligible time of 0, an interval
+of 0 and the work-conserving bit clear.
+
+6 Departure Interface
+=====================
+
+6.1 Departures
+--------------
+
+Each port *p* (0 or 1) issues at most one departure per cycle. A departure is a
+cycle in which ``depP_valid`` is high, and ``depP_flow`` then gives the flow ID.
+Port 0 carries the flows of slices 0 to 3 and port 1 those of slices 4 to 7.
+
+6.2 Credits
+-----------
+
+Each cycle in which ``depP_credit`` is high returns one credit to port *p*. A
+port issues a departure only against a credit that it holds. The credit is
+taken when the port arbiter grants a token to a slice, which reserves it for the
+departure that follows, and a token that a slice gives back returns its credit.
+
+6.3 Credit counter
+------------------
+
+The counter of port *p* holds the credits that are neither reserved nor used. It
+is cleared and disabled by a core reset, and credit pulses are ignored while it
+is disabled. A write to ``CREDITP`` loads the counter and enables it. Software
+must load it only after the DMA engine has returned or discarded every credit
+of earlier departures, so after a core reset the counter never holds more
+credits than the DMA engine has room for. A pulse that arrives while the counter
+is disabled sets ``STATUS.CREDIT_IGNOREDP``, and a pulse that would take the
+counter past 255 sets ``STATUS.CREDIT_OVERFLOWP`` and is lost.
+
+The port stops granting tokens when its counter reaches 0 remaining credits.
+
+6.4 Departure rule
+------------------
+
+Every flow has an eligible time *e* with 4 fractional bits. When a flow is
+selected for a departure at time *now*, its next eligible time is
+
+* ``e' = max(now, e) + interval`` for a departure that is due,
+* ``e' = e + interval`` for an early departure.
+
+A departure is due once the slice's pointer has reached the wheel slot that holds
+*e*. A wheel slot spans 16 cycles, so a due departure is selected at the
+earliest 15 cycles before *e*. Early departures are made only by
+work-conserving flows, only while their slice has nothing due, and only while
+no slice of the same port requests a token for due work. A disarmed flow never
+departs. The departure of a selected flow appears on its port at most 40 cycles
+after the selection.
+
+Times compare modulo 2^32. Eligible times further than 135,168 cycles ahead of
+the slice's pointer (67,584 with 128 wheel slots) are clamped to the last coarse
+slot. Such a flow is re-examined when its coarse slot spills and departs at its
+own eligible time.
+
+7 Pass-Through
+==============
+
+``pt_out`` equals ``pt_in`` delayed by exactly two ``clk_core`` cycles. The bus
+carries no valid bit and its registers have no reset, so ``pt_out`` is
+undefined for two cycles after the clock starts.
+
+8 Scan
+======
+
+In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+10 ns. Chain *k* enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. It
+passes the top's own segment and then the four chains of slice *k*. Functional
+outputs are not defined in ``shift``.
+
+9 Register Port
+===============
+
+9.1 Protocol
+------------
+
+The register port is a four-phase request and acknowledge handshake on
+``clk_csr``. The master sets ``csr_write``, ``csr_addr`` and, for a write,
+``csr_wdata``, and then raises ``csr_req``. It must hold them until
+``csr_ack`` rises. The block raises ``csr_ack`` when the access is complete, and
+for a read ``csr_rdata`` is valid while ``csr_ack`` is high. The master then
+drops ``csr_req`` and the block drops ``csr_ack``. The master may raise
+``csr_req`` again once ``csr_ack`` is low.
+
+9.2 Latency
+-----------
+
+A request is synchronised into the core domain, performed there and
+acknowledged through a synchroniser back to ``clk_csr``. An access takes at most
+6 ``clk_csr`` cycles from the rise of ``csr_req`` to the rise of ``csr_ack``.
+
+9.3 Addresses
+-------------
+
+``csr_addr`` is a word address. Reads of an unused address return 0, and writes
+to it are ignored. Bits that the tables below do not name read as 0 and ignore
+writes.
+
+9.4 Access during reset
+-----------------------
+
+During a register-port reset no access is accepted and ``csr_ack`` stays low.
+During a core reset an access waits, and it is performed once the core reset has
+ended, so a read returns the value after the reset.
+
+10 Registers
+============
+
+10.1 Map
+--------
+
+The top's registers lie at 0x000 to 0x003 and slice *k* has 16 words at
+0x100 + 16 *k*.
+
+.. table:: Register map
+
+   ==============  ================  ======  ================================================
+   Address         Name              Access  Description
+   ==============  ================  ======  ================================================
+   0x000           ``TIME``          RW      time base
+   0x001           ``CREDIT0``       RW      credit counter of port 0
+   0x002           ``CREDIT1``       RW      credit counter of port 1
+   0x003           ``STATUS``        RW1C    credit events
+   0x100 + 16 k    ``SLICEk_STATUS`` RW1C    status of slice *k*
+   0x101 + 16 k    ``SLICEk_SCRUB``  RW      scrub interval of slice *k*
+   ==============  ================  ======  ================================================
+
+10.2 TIME
+---------
+
+A read returns the time base, which counts ``clk_core`` cycles and wraps at
+2^32. A write loads it. A write also realigns the pointer of every slice to the
+new time, and it must be made only while no flow is queued, for example after a
+core reset and before the first doorbell.
+
+10.3 CREDIT0 and CREDIT1
+------------------------
+
+.. table:: CREDITP fields
+
+   ======  ==========  ======  ========================================================
+   Bits    Field       Access  Description
+   ======  ==========  ======  ========================================================
+   7:0     ``COUNT``   RW      credits held; a write loads the counter
+   8       ``ENABLED`` RO      set by a write, cleared by a core reset
+   ======  ==========  ======  ========================================================
+
+10.4 STATUS
+-----------
+
+Every bit is set by its event and cleared by writing 1 to it. When a write of 1
+meets the event in the same cycle, the bit stays set.
+
+.. table:: STATUS fields
+
+   ====  ======================  ==========================================================
+   Bit   Field                   Set when
+   ====  ======================  ==========================================================
+   0     ``CREDIT_IGNORED0``     a credit pulse of port 0 arrived while its counter was disabled
+   1     ``CREDIT_IGNORED1``     the same for port 1
+   2     ``CREDIT_OVERFLOW0``    a credit pulse of port 0 would have taken the counter past 255
+   3     ``CREDIT_OVERFLOW1``    the same for port 1
+   ====  ======================  ==========================================================
+
+10.5 SLICEk_STATUS
+------------------
+
+Bits 0 to 3 follow the rule of ``STATUS``.
+
+.. table:: SLICEk_STATUS fields
+
+   ====  ===================  ======  ===================================================
+   Bit   Field                Access  Description
+   ====  ===================  ======  ===================================================
+   0     ``SPLICE``           RW1C    the pointer moved past a slot that still held flows
+   1     ``SPILL_LATE``       RW1C    a coarse slot had not finished spilling when the pointer entered the next half of the wheel
+   2     reserved             RO      reads 0
+   3     ``SCRUB_PASS``       RW1C    the scrub finished a pass over all 512 flows
+   8     ``READY``            RO      the slice has initialised its flow state
+   ====  ===================  ======  ===================================================
+
+10.6 SLICEk_SCRUB
+-----------------
+
+.. table:: SLICEk_SCRUB fields
+
+   ======  =============  ======  =======  ================================================
+   Bits    Field          Access  Reset    Description
+   ======  =============  ======  =======  ================================================
+   19:0    ``INTERVAL``   RW      0x10000  cycles between scrub steps; 0 acts as 1
+   ======  =============  ======  =======  ================================================
+
+The scrub visits one flow per step and every flow once per pass of 512 steps.
+A pass therefore takes at most 2^29 cycles.
+
+11 Requests That Meet
+=====================
+
+The table gives the outcome wherever two requests can meet on one flow, register
+or counter.
+
+.. table:: Collisions
+
+   ==========================================================  ==================================================================
+   Case                                                        Outcome
+   ==========================================================  ==================================================================
+   doorbell and rate update for one flow in one cycle          both take effect; the insertion does not depend on the interval, and the new interval applies from the next selection after the update is applied
+   departure selected and doorbell for the same flow            operations on one flow are applied in the order in which the slice issues them; a disarm applied after the selection takes effect at the flow's next selection, and an arm applied after a drop re-inserts the flow
+   departure selected and rate update for the same flow         a departure selected before the update is applied uses the old interval
+   two doorbells for one flow                                   applied in transfer order
+   write of 1 to a status bit in the cycle that sets it          the bit stays set
+   credit pulse and token grant in one cycle                     both counted: the counter moves by the pulse less the grant
+   credit pulse and token return in one cycle                    both counted
+   credit pulse and ``CREDITP`` write in one cycle               the write wins and the pulse is lost
+   register access during a core reset                           performed after the reset
+   register access during a register-port reset                  not accepted
+   ==========================================================  ==================================================================

@@ -200,9 +200,12 @@ selected for a departure at time *now*, its next eligible time is
 * ``e' = max(now, e) + interval`` for a departure that is due,
 * ``e' = e + interval`` for an early departure.
 
-A departure is due once the slice's pointer has reached the wheel slot that holds
-*e*. A wheel slot spans 16 cycles, so a due departure is selected at the
-earliest 15 cycles before *e*. Early departures are made only by
+Here *now* is taken at the granularity of the wheel: it is the start of the
+16-cycle wheel slot that contains the time of the selection. A departure is due
+once the time has reached the wheel slot that holds *e*, so a due departure is
+selected at the earliest 15 cycles before *e*. A flow that is never late
+therefore keeps its interval exactly over the long run, and two of its
+departures are selected at least interval - 30 cycles apart. Early departures are made only by
 work-conserving flows, only while their slice has nothing due, and only while
 no slice of the same port requests a token for due work. A disarmed flow never
 departs. The departure of a selected flow appears on its port at most 40 cycles
@@ -289,9 +292,11 @@ The top's registers lie at 0x000 to 0x003 and slice *k* has 16 words at
 ---------
 
 A read returns the time base, which counts ``clk_core`` cycles and wraps at
-2^32. A write loads it. A write also realigns the pointer of every slice to the
-new time, and it must be made only while no flow is queued, for example after a
-core reset and before the first doorbell.
+2^32. A write loads it. A write also realigns every slice to the new time: the
+pointer moves to it and the eligible time of every flow is set to it, which
+takes 128 cycles, during which ``db_ready`` and ``rate_ready`` are low. The
+write must be made only while no flow is queued, for example after a core reset
+and before the first doorbell.
 
 10.3 CREDIT0 and CREDIT1
 ------------------------

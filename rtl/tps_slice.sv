@@ -29,7 +29,6 @@ module tps_slice (
     output logic        dep_token_return,
     output logic        dep_offer_valid,
     output logic [8:0]  dep_offer_flow,
-    output logic        dep_offer_early,
 
     input  logic        cfg_valid,
     input  logic        cfg_write,
@@ -281,7 +280,6 @@ module tps_slice (
     logic        clamp_event;
     logic        offer_valid;
     logic [8:0]  offer_flow;
-    logic        offer_early;
 
     tps_slice_core u_core (
         .clk                 (clk_core),
@@ -303,7 +301,6 @@ module tps_slice (
         .pipe_busy           (pipe_busy),
         .offer_valid         (offer_valid),
         .offer_flow          (offer_flow),
-        .offer_early         (offer_early),
         .scrub_interval      (scrub_interval),
         .ready               (ready),
         .splice_event        (splice_event),
@@ -384,8 +381,7 @@ module tps_slice (
     end
 
     always_ff @(posedge clk_core) begin
-        dep_offer_flow  <= offer_flow;
-        dep_offer_early <= offer_early;
+        dep_offer_flow <= offer_flow;
     end
 
     assign cfg_rdata = cfg_read_value;

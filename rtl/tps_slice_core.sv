@@ -29,7 +29,6 @@ module tps_slice_core (
     output logic        pipe_busy,
     output logic        offer_valid,
     output logic [8:0]  offer_flow,
-    output logic        offer_early,
 
     // registers and events
     input  logic [19:0] scrub_interval,
@@ -181,6 +180,7 @@ module tps_slice_core (
 
     logic             phase_odd;
     logic             init_active;
+    logic             init_realign;
     logic [6:0]       init_address;
 
     logic [27:0]      pointer;
@@ -279,14 +279,21 @@ module tps_slice_core (
     // Frame phase and initialisation
     // ==========================================================================
 
+    // A loaded time base makes every eligible time meaningless, so a load
+    // sweeps all flows again and sets their eligible times to the new time.
     always_ff @(posedge clk) begin
         if (rst) begin
             phase_odd    <= 1'b0;
             init_active  <= 1'b1;
+            init_realign <= 1'b0;
             init_address <= '0;
         end else begin
             phase_odd <= !phase_odd;
-            if (init_active) begin
+            if (now_load) begin
+                init_active  <= 1'b1;
+                init_realign <= 1'b1;
+                init_address <= '0;
+            end else if (init_active) begin
                 init_address <= init_address + 1'b1;
                 if (init_address == 7'd127) begin
                     init_active <= 1'b0;
@@ -693,9 +700,10 @@ module tps_slice_core (
 
         eligible        = d_stage[2].state[35:0];
         interval        = 36'(d_stage[2].state[58:36]);
+        // now is taken at the granularity of the wheel, the start of its slot
         d_from_eligible = eligible + interval;
-        d_from_now      = {now, 4'd0} + interval;
-        difference      = eligible[35:4] - now;
+        d_from_now      = {now[31:4], 8'd0} + interval;
+        difference      = eligible[35:4] - {now[31:4], 4'd0};
 
         if (!d_stage[2].state[ARMED_BIT]) begin
             d_outcome  = D_DROP;
@@ -715,17 +723,18 @@ module tps_slice_core (
 
     assign token_restore   = d_stage[2].valid && !d_stage[2].early && d_outcome != D_DEPART;
     assign token_give_back = d_stage[2].valid && d_stage[2].early && d_outcome != D_DEPART;
-    assign pipe_busy       = d_stage[1].valid || d_stage[2].valid;
+    // tokens are kept while a departure is in flight or the front slot is due within a slot
+    assign pipe_busy       = d_stage[1].valid || d_stage[2].valid || d_stage[3].valid || d_stage[4].valid
+                             || d_stage[5].valid || d_stage[6].valid
+                             || (front.valid && offset(front.slot, pointer_slot) <= offset(now[WB+3:4], pointer_slot) + 1'b1);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             offer_valid <= 1'b0;
             offer_flow  <= '0;
-            offer_early <= 1'b0;
         end else begin
             offer_valid <= d_stage[2].valid && d_outcome == D_DEPART;
             offer_flow  <= d_stage[2].flow;
-            offer_early <= d_stage[2].early;
         end
     end
 
@@ -972,6 +981,15 @@ module tps_slice_core (
                 end else if (front_next.valid && second_next.valid
                              && offset(append_slot[WB-1:0], pointer_slot) < offset(second_next.slot, pointer_slot)) begin
                     second_next = moved;
+                end else if (front_next.valid && !second_next.valid && front.valid && front.slot == front_next.slot
+                             && (!find_found || offset(append_slot[WB-1:0], pointer_slot) < offset(find_slot, pointer_slot))) begin
+                    // the search of this cycle ran from the same front, so the new slot is its successor
+                    second_next          = moved;
+                    prefetch_killed_next = prefetch_active;
+                end else if (!front_next.valid && !front.valid
+                             && (!find_found || offset(append_slot[WB-1:0], pointer_slot) < offset(find_slot, pointer_slot))) begin
+                    front_next           = moved;
+                    prefetch_killed_next = prefetch_active;
                 end else if (prefetch_active
                              && offset(append_slot[WB-1:0], pointer_slot) < offset(prefetch_slot, pointer_slot)) begin
                     prefetch_killed_next = 1'b1;
@@ -1179,7 +1197,8 @@ module tps_slice_core (
         if (init_active) begin
             state_write_enable  = 4'hF;
             state_write_address = init_address;
-            state_write_mask    = '1;
+            state_write_data    = init_realign ? {28'd0, now, 4'd0} : 64'd0;
+            state_write_mask    = init_realign ? MASK_ELIGIBLE : '1;
         end else if (commit_state_write) begin
             state_write_enable[commit_flow[8:7]] = 1'b1;
             state_write_address                  = commit_flow[6:0];

@@ -100,7 +100,6 @@ module tps_top
   logic [SLICES-1:0]                            slice_token_return;
   logic [SLICES-1:0]                            slice_offer_valid;
   logic [SLICES-1:0][SLICE_FLOW_WIDTH-1:0]      slice_offer_flow;
-  logic [SLICES-1:0]                            slice_offer_early;
   logic [SLICES-1:0]                            slice_cfg_valid;
   logic [SLICES-1:0]                            slice_cfg_write;
   logic [SLICES-1:0][CFG_ADDR_WIDTH-1:0]        slice_cfg_addr;
@@ -406,7 +405,6 @@ module tps_top
     .dep_token_return (slice_token_return[0]),
     .dep_offer_valid  (slice_offer_valid[0]),
     .dep_offer_flow   (slice_offer_flow[0]),
-    .dep_offer_early  (slice_offer_early[0]),
     .cfg_valid        (slice_cfg_valid[0]),
     .cfg_write        (slice_cfg_write[0]),
     .cfg_addr         (slice_cfg_addr[0]),
@@ -436,7 +434,6 @@ module tps_top
     .dep_token_return (slice_token_return[1]),
     .dep_offer_valid  (slice_offer_valid[1]),
     .dep_offer_flow   (slice_offer_flow[1]),
-    .dep_offer_early  (slice_offer_early[1]),
     .cfg_valid        (slice_cfg_valid[1]),
     .cfg_write        (slice_cfg_write[1]),
     .cfg_addr         (slice_cfg_addr[1]),
@@ -466,7 +463,6 @@ module tps_top
     .dep_token_return (slice_token_return[2]),
     .dep_offer_valid  (slice_offer_valid[2]),
     .dep_offer_flow   (slice_offer_flow[2]),
-    .dep_offer_early  (slice_offer_early[2]),
     .cfg_valid        (slice_cfg_valid[2]),
     .cfg_write        (slice_cfg_write[2]),
     .cfg_addr         (slice_cfg_addr[2]),
@@ -496,7 +492,6 @@ module tps_top
     .dep_token_return (slice_token_return[3]),
     .dep_offer_valid  (slice_offer_valid[3]),
     .dep_offer_flow   (slice_offer_flow[3]),
-    .dep_offer_early  (slice_offer_early[3]),
     .cfg_valid        (slice_cfg_valid[3]),
     .cfg_write        (slice_cfg_write[3]),
     .cfg_addr         (slice_cfg_addr[3]),
@@ -526,7 +521,6 @@ module tps_top
     .dep_token_return (slice_token_return[4]),
     .dep_offer_valid  (slice_offer_valid[4]),
     .dep_offer_flow   (slice_offer_flow[4]),
-    .dep_offer_early  (slice_offer_early[4]),
     .cfg_valid        (slice_cfg_valid[4]),
     .cfg_write        (slice_cfg_write[4]),
     .cfg_addr         (slice_cfg_addr[4]),
@@ -556,7 +550,6 @@ module tps_top
     .dep_token_return (slice_token_return[5]),
     .dep_offer_valid  (slice_offer_valid[5]),
     .dep_offer_flow   (slice_offer_flow[5]),
-    .dep_offer_early  (slice_offer_early[5]),
     .cfg_valid        (slice_cfg_valid[5]),
     .cfg_write        (slice_cfg_write[5]),
     .cfg_addr         (slice_cfg_addr[5]),
@@ -586,7 +579,6 @@ module tps_top
     .dep_token_return (slice_token_return[6]),
     .dep_offer_valid  (slice_offer_valid[6]),
     .dep_offer_flow   (slice_offer_flow[6]),
-    .dep_offer_early  (slice_offer_early[6]),
     .cfg_valid        (slice_cfg_valid[6]),
     .cfg_write        (slice_cfg_write[6]),
     .cfg_addr         (slice_cfg_addr[6]),
@@ -616,7 +608,6 @@ module tps_top
     .dep_token_return (slice_token_return[7]),
     .dep_offer_valid  (slice_offer_valid[7]),
     .dep_offer_flow   (slice_offer_flow[7]),
-    .dep_offer_early  (slice_offer_early[7]),
     .cfg_valid        (slice_cfg_valid[7]),
     .cfg_write        (slice_cfg_write[7]),
     .cfg_addr         (slice_cfg_addr[7]),

@@ -46,6 +46,11 @@ module tps_port_arbiter
   logic [SLICES_PER_PORT-1:0][COUNT_WIDTH-1:0]      outstanding;
   logic [SLICES_PER_PORT-1:0]                       room;
   logic [SLICES_PER_PORT-1:0]                       token_candidates;
+  logic [SLICES_PER_PORT-1:0][COUNT_WIDTH-1:0]      queued;
+  logic [SLICES_PER_PORT-1:0][COUNT_WIDTH-1:0]      unoffered;
+  logic [SLICES_PER_PORT-1:0]                       due_waiting;
+  logic [COUNT_WIDTH+1:0]                           queued_total;
+  logic                                             port_quiet;
   logic [LOCAL_WIDTH-1:0]                           token_last;
   logic [LOCAL_WIDTH-1:0]                           token_slice;
   logic                                             token_found;
@@ -87,8 +92,31 @@ module tps_port_arbiter
     end
   end
 
-  // Due requests first, early ones only while no slice requests due work
-  assign token_candidates = |request_due ? (request_due & room) : (request_early & room);
+  // Due requests first. A due request counts as waiting only while its slice
+  // has fewer than two tokens that have not come back as offers; once every
+  // due request is covered and the offer queues are nearly empty, the port has
+  // spare capacity and early requests are served before the covered ones.
+  always_comb begin
+    queued_total = '0;
+    for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
+      queued[slice]      = write_pointer[slice] - read_pointer[slice];
+      unoffered[slice]   = outstanding[slice] - queued[slice];
+      due_waiting[slice] = request_due[slice] && room[slice] && (unoffered[slice] < COUNT_WIDTH'(2));
+      queued_total       = queued_total + (COUNT_WIDTH+2)'(queued[slice]);
+    end
+  end
+
+  assign port_quiet = (queued_total < (COUNT_WIDTH+2)'(2));
+
+  always_comb begin
+    if (|due_waiting) begin
+      token_candidates = due_waiting;
+    end else if (port_quiet && |(request_early & room)) begin
+      token_candidates = request_early & room;
+    end else begin
+      token_candidates = request_due & room;
+    end
+  end
 
   // Round robin after the last slice granted
   always_comb begin

@@ -207,8 +207,8 @@ module tps_slice_core (
     logic             early_blocked_last;
     logic             rate_turn;
 
-    d_stage_t         d_stage [1:7];
-    m_stage_t         m_stage [1:6];
+    d_stage_t [7:1]   d_stage;
+    m_stage_t [6:1]   m_stage;
     commit_t          last_commit;
 
     wire [WB-1:0]     pointer_slot = pointer[WB-1:0];
@@ -308,17 +308,27 @@ module tps_slice_core (
     // Hazard test: a flow with a state read or write in flight
     // ==========================================================================
 
-    function automatic logic flow_in_flight(input logic [8:0] flow, input d_stage_t d [1:7], input m_stage_t m [1:6], input logic at_odd);
+    logic [10:0]      busy_valid;
+    logic [10:0][8:0] busy_flow;
+
+    // flows between their state read and state write: D stages 1 to 5, M stages 1 to 6
+    always_comb begin
+        for (int index = 1; index <= 5; index++) begin
+            busy_valid[index-1] = d_stage[index].valid;
+            busy_flow[index-1]  = d_stage[index].flow;
+        end
+        for (int index = 1; index <= 6; index++) begin
+            busy_valid[index+4] = m_stage[index].valid && m_stage[index].uses_flow;
+            busy_flow[index+4]  = m_stage[index].flow;
+        end
+    end
+
+    function automatic logic flow_in_flight(input logic [8:0] flow, input logic [10:0] valid, input logic [10:0][8:0] flows);
         logic busy;
 
         busy = 1'b0;
-        for (int index = 1; index <= 5; index++) begin
-            if (d[index].valid && d[index].flow == flow) begin
-                busy = 1'b1;
-            end
-        end
-        for (int index = 1; index <= 6; index++) begin
-            if (m[index].valid && m[index].uses_flow && m[index].flow == flow && !(index == 6 && !at_odd)) begin
+        for (int index = 0; index < 11; index++) begin
+            if (valid[index] && flows[index] == flow) begin
                 busy = 1'b1;
             end
         end
@@ -354,7 +364,7 @@ module tps_slice_core (
         d_issue       = 1'b0;
         d_issue_early = 1'b0;
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
-                && !flow_in_flight(front.head, d_stage, m_stage, 1'b0)) begin
+                && !flow_in_flight(front.head, busy_valid, busy_flow)) begin
             if (front_due) begin
                 d_issue = 1'b1;
             end else if (front.head_wc && !(early_blocked_last && m_work_pending)) begin
@@ -549,13 +559,13 @@ module tps_slice_core (
     logic request_turn;
 
     // requests and upkeep (spill, scrub) take turns when both wait
-    assign rate_ready    = rate_not_empty && (rate_turn || !db_not_empty || flow_in_flight(db_head[9:1], d_stage, m_stage, 1'b1))
-                           && !flow_in_flight(rate_head[32:24], d_stage, m_stage, 1'b1);
-    assign db_ready      = db_not_empty && !flow_in_flight(db_head[9:1], d_stage, m_stage, 1'b1);
+    assign rate_ready    = rate_not_empty && (rate_turn || !db_not_empty || flow_in_flight(db_head[9:1], busy_valid, busy_flow))
+                           && !flow_in_flight(rate_head[32:24], busy_valid, busy_flow);
+    assign db_ready      = db_not_empty && !flow_in_flight(db_head[9:1], busy_valid, busy_flow);
     assign request_ready = rate_ready || db_ready;
     assign upkeep_ready  = (spill_pending && !walker_active && !spill_start_in_flight)
-                           || (walker_active && !walker_wait && !flow_in_flight(walker_flow, d_stage, m_stage, 1'b1))
-                           || (scrub_pending && !flow_in_flight(scrub_flow, d_stage, m_stage, 1'b1));
+                           || (walker_active && !walker_wait && !flow_in_flight(walker_flow, busy_valid, busy_flow))
+                           || (scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow));
 
     assign m_work_pending  = prefetch_wanted || advance_wanted || spill_pending || walker_active
                              || scrub_pending || db_not_empty || rate_not_empty;
@@ -595,12 +605,12 @@ module tps_slice_core (
                 m_issue.kind  = M_SPILL_START;
                 m_issue.slot  = 9'(WHEEL) + 9'(spill_slot);
             end else if (walker_active && !walker_wait
-                         && !flow_in_flight(walker_flow, d_stage, m_stage, 1'b1)) begin
+                         && !flow_in_flight(walker_flow, busy_valid, busy_flow)) begin
                 m_issue.valid     = 1'b1;
                 m_issue.kind      = M_SPILL_STEP;
                 m_issue.uses_flow = 1'b1;
                 m_issue.flow      = walker_flow;
-            end else if (scrub_pending && !flow_in_flight(scrub_flow, d_stage, m_stage, 1'b1)) begin
+            end else if (scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow)) begin
                 m_issue.valid      = 1'b1;
                 m_issue.kind       = M_SCRUB;
                 m_issue.uses_flow  = 1'b1;
@@ -738,6 +748,13 @@ module tps_slice_core (
         end
     end
 
+    // A head write still in flight is dropped once its slot empties or starts a
+    // new list, or it would overwrite the head of the new list.
+    function automatic logic cancel_write_back(input logic [WB-1:0] slot);
+        cancel_write_back = (d_issue && d_last && front.slot == slot)
+                            || (commit_append && !append_occupied && append_wheel && append_slot[WB-1:0] == slot);
+    endfunction
+
     // t3: target slot
     logic [10:0] d_place;
 
@@ -745,9 +762,13 @@ module tps_slice_core (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            for (int index = 1; index <= 7; index++) begin
-                d_stage[index].valid <= 1'b0;
-            end
+            d_stage[1].valid <= 1'b0;
+            d_stage[2].valid <= 1'b0;
+            d_stage[3].valid <= 1'b0;
+            d_stage[4].valid <= 1'b0;
+            d_stage[5].valid <= 1'b0;
+            d_stage[6].valid <= 1'b0;
+            d_stage[7].valid <= 1'b0;
         end else begin
             // t0 -> t1
             d_stage[1]            <= '0;
@@ -760,12 +781,14 @@ module tps_slice_core (
 
             // t1 -> t2
             d_stage[2]           <= d_stage[1];
+            d_stage[2].write_back <= d_stage[1].write_back && !cancel_write_back(d_stage[1].slot);
             d_stage[2].next_flow <= next_resolved;
             d_stage[2].next_wc   <= next_resolved_wc;
             d_stage[2].state     <= d_state;
 
             // t2 -> t3
             d_stage[3]             <= d_stage[2];
+            d_stage[3].write_back <= d_stage[2].write_back && !cancel_write_back(d_stage[2].slot);
             d_stage[3].outcome     <= d_outcome;
             d_stage[3].eligible    <= d_eligible;
             d_stage[3].wc          <= d_stage[2].state[WC_BIT];
@@ -776,14 +799,18 @@ module tps_slice_core (
 
             // t3 -> t4
             d_stage[4]            <= d_stage[3];
+            d_stage[4].write_back <= d_stage[3].write_back && !cancel_write_back(d_stage[3].slot);
             d_stage[4].at_pointer <= d_place[10];
             d_stage[4].clamp      <= d_place[9];
             d_stage[4].target     <= d_place[8:0];
 
             // t4 -> t7
-            d_stage[5] <= d_stage[4];
-            d_stage[6] <= d_stage[5];
-            d_stage[7] <= d_stage[6];
+            d_stage[5]            <= d_stage[4];
+            d_stage[5].write_back <= d_stage[4].write_back && !cancel_write_back(d_stage[4].slot);
+            d_stage[6]            <= d_stage[5];
+            d_stage[6].write_back <= d_stage[5].write_back && !cancel_write_back(d_stage[5].slot);
+            d_stage[7]            <= d_stage[6];
+            d_stage[7].write_back <= d_stage[6].write_back && !cancel_write_back(d_stage[6].slot);
         end
     end
 
@@ -811,9 +838,12 @@ module tps_slice_core (
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            for (int index = 1; index <= 6; index++) begin
-                m_stage[index].valid <= 1'b0;
-            end
+            m_stage[1].valid <= 1'b0;
+            m_stage[2].valid <= 1'b0;
+            m_stage[3].valid <= 1'b0;
+            m_stage[4].valid <= 1'b0;
+            m_stage[5].valid <= 1'b0;
+            m_stage[6].valid <= 1'b0;
         end else begin
             // m0 -> m1
             m_stage[1] <= m_issue;
@@ -872,6 +902,32 @@ module tps_slice_core (
     // Lists: occupancy, front and second slot, pointer, prefetch, spill
     // ==========================================================================
 
+    logic             any_wheel_occupied;
+    logic             only_front_occupied;
+    logic             pop_last;
+    logic             append_at_pointer;
+    logic             append_before_front;
+    logic             append_before_second;
+    logic             append_before_prefetch;
+    logic             after_pop_front_valid;
+    logic             after_pop_second_valid;
+    logic             after_pop_before_front;
+
+    // Where a new list falls against the front, second and prefetch slots.
+    // The compares use the registers; the pop of this cycle only selects.
+    assign pop_last               = d_issue && d_last;
+    assign append_at_pointer      = append_slot[WB-1:0] == pointer_slot;
+    assign append_before_front    = offset(append_slot[WB-1:0], pointer_slot) < offset(front.slot, pointer_slot);
+    assign append_before_second   = offset(append_slot[WB-1:0], pointer_slot) < offset(second.slot, pointer_slot);
+    assign append_before_prefetch = prefetch_active
+                                    && offset(append_slot[WB-1:0], pointer_slot) < offset(prefetch_slot, pointer_slot);
+    assign after_pop_front_valid  = pop_last ? second.valid : front.valid;
+    assign after_pop_second_valid = pop_last ? 1'b0 : second.valid;
+    assign after_pop_before_front = pop_last ? append_before_second : append_before_front;
+
+    assign any_wheel_occupied  = |occupied_wheel;
+    assign only_front_occupied = front.valid && ((occupied_wheel & ~(WHEEL'(1) << front.slot)) == '0);
+
     list_t            front_next;
     list_t            second_next;
     logic [WHEEL-1:0] occupied_wheel_next;
@@ -925,7 +981,7 @@ module tps_slice_core (
         commit_record        = '0;
 
         // pop of the front head (even cycle)
-        if (d_issue && d_last) begin
+        if (pop_last) begin
             occupied_wheel_next[front.slot] = 1'b0;
             front_next.valid                = 1'b0;
         end
@@ -959,10 +1015,14 @@ module tps_slice_core (
                 link_wc                  = commit_wc;
                 commit_record.linked     = 1'b1;
                 commit_record.link_tail  = append_tail;
-                if (append_wheel && front_next.valid && front_next.slot == append_slot[WB-1:0]) begin
+                if (append_wheel && front.valid && front.slot == append_slot[WB-1:0]) begin
                     front_next.tail = commit_flow;
-                end else if (append_wheel && second_next.valid && second_next.slot == append_slot[WB-1:0]) begin
-                    second_next.tail = commit_flow;
+                end else if (append_wheel && second.valid && second.slot == append_slot[WB-1:0]) begin
+                    if (pop_last) begin
+                        front_next.tail = commit_flow;
+                    end else begin
+                        second_next.tail = commit_flow;
+                    end
                 end
             end else if (!append_wheel) begin
                 occupied_coarse_next[6'(append_slot - 9'(WHEEL))] = 1'b1;
@@ -973,25 +1033,20 @@ module tps_slice_core (
                 moved.head    = commit_flow;
                 moved.head_wc = commit_wc;
                 moved.tail    = commit_flow;
-                if (append_slot[WB-1:0] == pointer_slot
-                        || (front_next.valid && offset(append_slot[WB-1:0], pointer_slot) < offset(front_next.slot, pointer_slot))) begin
+                if (append_at_pointer || (after_pop_front_valid && after_pop_before_front)) begin
                     second_next          = front_next;
                     front_next           = moved;
                     prefetch_killed_next = prefetch_active;
-                end else if (front_next.valid && second_next.valid
-                             && offset(append_slot[WB-1:0], pointer_slot) < offset(second_next.slot, pointer_slot)) begin
+                end else if (after_pop_front_valid && after_pop_second_valid && append_before_second) begin
                     second_next = moved;
-                end else if (front_next.valid && !second_next.valid && front.valid && front.slot == front_next.slot
-                             && (!find_found || offset(append_slot[WB-1:0], pointer_slot) < offset(find_slot, pointer_slot))) begin
-                    // the search of this cycle ran from the same front, so the new slot is its successor
+                end else if (after_pop_front_valid && !after_pop_second_valid && !pop_last && only_front_occupied) begin
+                    // no other slot holds flows, so the new slot is the front's successor
                     second_next          = moved;
                     prefetch_killed_next = prefetch_active;
-                end else if (!front_next.valid && !front.valid
-                             && (!find_found || offset(append_slot[WB-1:0], pointer_slot) < offset(find_slot, pointer_slot))) begin
+                end else if (!after_pop_front_valid && !front.valid && !any_wheel_occupied) begin
                     front_next           = moved;
                     prefetch_killed_next = prefetch_active;
-                end else if (prefetch_active
-                             && offset(append_slot[WB-1:0], pointer_slot) < offset(prefetch_slot, pointer_slot)) begin
+                end else if (append_before_prefetch) begin
                     prefetch_killed_next = 1'b1;
                 end
             end
@@ -1023,7 +1078,9 @@ module tps_slice_core (
             end
         end
 
-        // pointer advance, with a splice when its slot still holds flows
+        // Pointer advance, with a splice when its slot still holds flows. No
+        // append or pop happens in an odd cycle, so the registered lists and
+        // occupancy decide; only the heads may have moved this cycle.
         if (commit_m_valid && commit_m_kind == M_ADVANCE) begin
             cross_blocked = crossing && (spill_pending || walker_active);
             spill_late_now = cross_blocked;
@@ -1034,21 +1091,21 @@ module tps_slice_core (
                 moved.head    = read_head_flow;
                 moved.head_wc = read_head_wc;
                 moved.tail    = read_tail_flow;
-                if (second_next.valid && second_next.slot == slot_after) begin
+                if (second.valid && second.slot == slot_after) begin
                     moved             = second_next;
                     second_next.valid = 1'b0;
                 end
-                if (front_next.valid && front_next.slot == pointer_slot) begin
-                    if (occupied_wheel_next[slot_after]) begin
+                if (front.valid && front.slot == pointer_slot) begin
+                    if (occupied_wheel[slot_after]) begin
                         link_write              = 1'b1;
-                        link_tail               = front_next.tail;
+                        link_tail               = front.tail;
                         link_flow               = moved.head;
                         link_wc                 = moved.head_wc;
                         commit_record.valid     = 1'b1;
                         commit_record.slot      = 9'(slot_after);
                         commit_record.flow      = moved.tail;
                         commit_record.linked    = 1'b1;
-                        commit_record.link_tail = front_next.tail;
+                        commit_record.link_tail = front.tail;
                         front_next.slot         = slot_after;
                         front_next.tail         = moved.tail;
                         occupied_wheel_next[pointer_slot] = 1'b0;
@@ -1061,8 +1118,8 @@ module tps_slice_core (
                         pointer_next                      = pointer + 1'b1;
                         splice_now                        = 1'b1;
                     end
-                end else if (!occupied_wheel_next[pointer_slot]) begin
-                    if (occupied_wheel_next[slot_after] && !(front_next.valid && front_next.slot == slot_after)) begin
+                end else if (!occupied_wheel[pointer_slot]) begin
+                    if (occupied_wheel[slot_after] && !(front.valid && front.slot == slot_after)) begin
                         if (front_next.valid) begin
                             second_next = front_next;
                         end

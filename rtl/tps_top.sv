@@ -370,14 +370,9 @@ module tps_top
   // ----------------------------------------------------------------------------
 
   // Top chain k enters slice k's first chain and leaves from its last one.
-  always_comb begin
-    for (int k = 0; k < SLICES; k++) begin
-      slice_scan_in[k][0] = scan_in[k];
-      for (int chain = 1; chain < SCAN_CHAINS; chain++) begin
-        slice_scan_in[k][chain] = slice_scan_out[k][chain-1];
-      end
-      scan_out[k] = slice_scan_out[k][SCAN_CHAINS-1];
-    end
+  for (genvar k = 0; k < SLICES; k++) begin : g_scan
+    assign slice_scan_in[k] = {slice_scan_out[k][SCAN_CHAINS-2:0], scan_in[k]};
+    assign scan_out[k]      = slice_scan_out[k][SCAN_CHAINS-1];
   end
 
   // ----------------------------------------------------------------------------

@@ -337,7 +337,7 @@ Bits 0 to 3 follow the rule of ``STATUS``.
    ====  ===================  ======  ===================================================
    Bit   Field                Access  Description
    ====  ===================  ======  ===================================================
-   0     ``SPLICE``           RW1C    the pointer moved past a slot that still held flows
+   0     ``SPLICE``           RW1C    the pointer moved past a slot that held flows both when the pointer reached it and when it left
    1     ``SPILL_LATE``       RW1C    a coarse slot had not finished spilling when the pointer entered the next half of the wheel
    2     reserved             RO      reads 0
    3     ``SCRUB_PASS``       RW1C    the scrub finished a pass over all 512 flows

@@ -704,9 +704,11 @@ module tps_slice_core (
     logic [35:0] d_from_now;
 
     always_comb begin
-        logic [35:0] eligible;
-        logic [35:0] interval;
-        logic [31:0] difference;
+        logic [35:0]          eligible;
+        logic [35:0]          interval;
+        logic [31:0]          difference;
+        logic [27:0]          slot_gap;
+        logic [HALF_BITS-1:0] half_gap;
 
         eligible        = d_stage[2].state[35:0];
         interval        = 36'(d_stage[2].state[58:36]);
@@ -715,10 +717,19 @@ module tps_slice_core (
         d_from_now      = {now[31:4], 8'd0} + interval;
         difference      = eligible[35:4] - {now[31:4], 4'd0};
 
+        slot_gap = eligible[35:8] - now[31:4];
+        half_gap = eligible[35:WB+7] - pointer_half;
+
+        // A flow parked ahead by early departures is not yet due when its
+        // slot comes round, and an early departure may not run it past the
+        // coarse horizon.
         if (!d_stage[2].state[ARMED_BIT]) begin
             d_outcome  = D_DROP;
             d_eligible = eligible;
-        end else if (d_stage[2].early && !d_stage[2].state[WC_BIT]) begin
+        end else if (d_stage[2].early && (!d_stage[2].state[WC_BIT] || half_gap > HALF_BITS'(COARSE))) begin
+            d_outcome  = D_REINSERT;
+            d_eligible = eligible;
+        end else if (!d_stage[2].early && !slot_gap[27] && slot_gap != '0) begin
             d_outcome  = D_REINSERT;
             d_eligible = eligible;
         end else begin
@@ -803,6 +814,11 @@ module tps_slice_core (
             d_stage[4].at_pointer <= d_place[10];
             d_stage[4].clamp      <= d_place[9];
             d_stage[4].target     <= d_place[8:0];
+            // an early departure past the wheel waits in the wheel's last slot, so it can leave early again
+            if (d_stage[3].early && d_stage[3].outcome == D_DEPART && d_place[8:0] >= 9'(WHEEL)) begin
+                d_stage[4].clamp  <= 1'b0;
+                d_stage[4].target <= 9'({!pointer_half[0], {(WB-1){1'b1}}});
+            end
 
             // t4 -> t7
             d_stage[5]            <= d_stage[4];
@@ -1159,7 +1175,20 @@ module tps_slice_core (
         end
     end
 
-    assign splice_event     = splice_now;
+    // A flow that joined the pointer's slot late and waits for its first token
+    // is spliced routinely, so the status counts only slots that already held
+    // flows when the pointer reached them.
+    logic pointer_slot_held;
+
+    always_ff @(posedge clk) begin
+        if (rst || init_active) begin
+            pointer_slot_held <= 1'b0;
+        end else if (pointer_next != pointer) begin
+            pointer_slot_held <= occupied_wheel_next[pointer_slot_after];
+        end
+    end
+
+    assign splice_event     = splice_now && pointer_slot_held;
     assign spill_late_event = spill_late_now;
 
     always_ff @(posedge clk) begin

@@ -64,7 +64,9 @@
       "+test=wrap",
       "+test=slow",
       "+test=resets",
-      "+test=csr"
+      "+test=csr",
+      "+test=sweep",
+      "+test=upkeep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -34,3 +34,25 @@ sdc  = ["constraints/tps_slice/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tps_slice/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets of the partition
+# ------------------------------------------------------------------------------
+
+# The top drives every slice input from a register beside the partition and
+# captures every output in one; each side of the edge takes 35% of the period.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0

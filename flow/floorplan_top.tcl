@@ -1,0 +1,198 @@
+# ------------------------------------------------------------------------------
+# floorplan_top.tcl
+# Die, partitions, spine, taps, grid and pins of the top
+# ------------------------------------------------------------------------------
+
+source flow/openroad.tcl
+
+read_physical
+read_timing slow
+read_verilog $out_dir/synth.v
+link_design $design
+read_constraints constraints/$design/func.sdc
+set_wire_parasitics
+set_stage_cells
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Die
+# ------------------------------------------------------------------------------
+
+# Two rows of four partitions on either side of the spine, 10 um channels
+# between columns and 2 um to the die edge
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tps_slice"} {
+        regexp {(\d+)$} [$inst getName] -> index
+        dict set partitions $index $inst
+    }
+}
+if {[lsort -integer [dict keys $partitions]] ne {0 1 2 3 4 5 6 7}} {
+    error "partitions found: [dict keys $partitions]"
+}
+set slice_master  [[dict get $partitions 0] getMaster]
+set slice_width   [expr {[$slice_master getWidth] / 1000.0}]
+set slice_height  [expr {[$slice_master getHeight] / 1000.0}]
+
+set site_width    0.054
+set row_height    0.270
+set edge_margin   2.0
+set column_gap    10.0
+set spine_height  [expr {196 * $row_height}]
+set die_width     [expr {2 * $edge_margin + 4 * $slice_width + 3 * $column_gap}]
+set die_height    [expr {2 * $edge_margin + 2 * $slice_height + $spine_height}]
+set die_width     [expr {ceil($die_width / $site_width) * $site_width}]
+
+set core_margin [expr {2 * $row_height}]
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] \
+    -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# Slice k stands in column k div 2, north for even k. The north row is
+# mirrored so that every partition's pins face the spine.
+set spine_bottom [expr {$edge_margin + $slice_height}]
+set spine_top    [expr {$spine_bottom + $spine_height}]
+dict for {index inst} $partitions {
+    set column [expr {$index / 2}]
+    set x [expr {$edge_margin + $column * ($slice_width + $column_gap)}]
+    if {$index % 2 == 0} {
+        set y $spine_top
+        set orientation MX
+    } else {
+        set y $edge_margin
+        set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Spine
+# ------------------------------------------------------------------------------
+
+# The top's own cells stand in the spine only: rows elsewhere are removed and
+# the partitions, channels and edges are blocked for the placer
+set spine_low  [expr {int(round($spine_bottom * 1000))}]
+set spine_high [expr {int(round($spine_top * 1000))}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $spine_low || [$box yMax] > $spine_high} {
+        odb::dbRow_destroy $row
+    }
+}
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $spine_low
+odb::dbBlockage_create $block [$core xMin] $spine_high [$core xMax] [$core yMax]
+
+tapcell \
+    -distance 25 \
+    -tapcell_master $tap_cell \
+    -endcap_master  $tap_cell
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M5 straps in the spine, M6 straps over the partitions joining
+# their M5 pins, and M7 straps carrying the supply pins. Vias between M6 and
+# M7 are spread to the deck's cut spacing.
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_offset 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 10.8
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset $m7_offset \
+    -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tps_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+set scan_flops [connect_scan_enable]
+puts "scan flops on scan_en: $scan_flops"
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+dict set pin_keep_clear M7 [list $m7_offset $m7_pitch [expr {2 * $m7_width + 0.128}]]
+dict set pin_keep_clear M6 [list $m6_offset $m6_pitch [expr {2 * $m6_width + 0.096}]]
+set pin_pitch 0.48
+set pin_gap   2.0
+set centre [expr {$die_width / 2}]
+
+# North: clocks and resets at the centre, above the dispatch and register
+# port; doorbell and rate update west of them, register port and scan east
+set x [place_pin_line {clk_core rst_core_n clk_csr rst_csr_n} M7 north [expr {$centre - 0.96}] $pin_pitch]
+set x [expr {$centre - 0.96 - $pin_gap}]
+foreach group {{db_ready db_valid db_data*} {rate_ready rate_valid rate_data*}} {
+    set x [expr {[place_pin_line [port_names $group] M7 north $x -$pin_pitch] - $pin_gap}]
+}
+set x [expr {$centre + 0.96 + $pin_gap}]
+foreach group {{csr_req csr_ack csr_write csr_addr* csr_wdata* csr_rdata*} {scan_mode scan_en scan_in* scan_out*}} {
+    set x [expr {[place_pin_line [port_names $group] M7 north $x $pin_pitch] + $pin_gap}]
+}
+
+# South: each port's departures centred under its own half
+foreach port {0 1} {
+    set names [port_names [list dep${port}_credit dep${port}_valid dep${port}_flow*]]
+    set width [expr {[llength $names] * $pin_pitch}]
+    set x [expr {$die_width * (1 + 2 * $port) / 4.0 - $width / 2}]
+    place_pin_line $names M7 south $x $pin_pitch
+}
+
+# West and east: the pass-through bus within the spine, alternating M4 and M6
+set bus_step 0.072
+set bus_span [expr {576 * $bus_step}]
+set y [expr {($spine_bottom + $spine_top) / 2 - $bus_span / 2}]
+place_pin_line [port_names {pt_in*}]  {M4 M6} west $y $bus_step
+place_pin_line [port_names {pt_out*}] {M4 M6} east $y $bus_step
+check_pins_placed
+
+# ------------------------------------------------------------------------------
+# Checks and report
+# ------------------------------------------------------------------------------
+
+check_macros
+check_supplies 0
+
+set report [open $out_dir/floorplan.rpt w]
+puts $report [format "%-20s %10.3f x %.3f um" die $die_width $die_height]
+puts $report [format "%-20s %10.3f to %.3f um" spine $spine_bottom $spine_top]
+dict for {index inst} $partitions {
+    set box [$inst getBBox]
+    puts $report [format "%-20s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] \
+        [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
+puts $report [format "%-20s %10d" scan_flops $scan_flops]
+close $report
+
+save_stage floorplan

@@ -1,0 +1,286 @@
+# ------------------------------------------------------------------------------
+# openroad.tcl
+# Kit, corners and design loading for OpenROAD stages
+# ------------------------------------------------------------------------------
+
+source flow/asap7.tcl
+source $platform_dir/liberty_suppressions.tcl
+
+set design  $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# Hardened partitions seen from the top: name, LEF and one Liberty per corner
+set hard_blocks $::env(HARD_BLOCKS)
+proc block_view {block kind} {
+    return build/flow/$block/abstract/$block.$kind
+}
+
+# ------------------------------------------------------------------------------
+# Technology and cells
+# ------------------------------------------------------------------------------
+
+proc read_physical {} {
+    global tech_lef cell_lefs macro_lefs hard_blocks
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+    foreach block $hard_blocks {
+        read_lef [block_view $block lef]
+    }
+}
+
+# One corner per session unless more are named. The cell libraries go first,
+# so the session's units are ps and fF.
+proc read_timing {corners} {
+    global macro_libs hard_blocks
+    define_corners {*}$corners
+    foreach corner $corners {
+        set kit_corner [dict get {slow SS fast FF} $corner]
+        foreach file [concat [liberty_files $kit_corner] $macro_libs] {
+            read_liberty -corner $corner $file
+        }
+        foreach block $hard_blocks {
+            read_liberty -corner $corner [block_view $block ${corner}.lib]
+        }
+    }
+}
+
+# An unmatched object or any other warning while reading the constraints
+# stops the stage, since the constraint would otherwise be lost silently
+proc read_constraints {file} {
+    tee -variable messages -quiet [list read_sdc $file]
+    foreach line [split $messages "\n"] {
+        if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $line]} {
+            error "constraints $file: $line"
+        }
+    }
+    puts "read $file"
+}
+
+proc set_wire_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+}
+
+# ------------------------------------------------------------------------------
+# Stage databases
+# ------------------------------------------------------------------------------
+
+proc load_stage {stage corners sdc} {
+    global out_dir
+    read_timing $corners
+    read_db $out_dir/$stage.odb
+    read_constraints $sdc
+    set_wire_parasitics
+    set_stage_cells
+}
+
+# Cells the repair steps may not use
+proc set_stage_cells {} {
+    global dont_use_cells
+    set_dont_use $dont_use_cells
+}
+
+# Every timing endpoint constrained, every input and output delayed, and no
+# unclocked register or combinational loop. An endpoint fed only from a
+# hardened block's output without a timing arc is a constant inside the block
+# (a tie cell), which its timing model leaves out; those are listed, not failed.
+proc check_constrained {} {
+    tee -variable messages -quiet {check_setup -verbose}
+    set problems {}
+    set constants {}
+    set section ""
+    foreach line [split $messages "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^Warning: There (are|is) \d+ (.*)\.$} $line -> verb section]} {
+            lappend problems $line
+            continue
+        }
+        set name [string trim $line]
+        if {$section eq "unconstrained endpoints" && [constant_from_block $name]} {
+            lappend constants $name
+            continue
+        }
+        lappend problems $line
+    }
+    # Headers alone remain when every listed endpoint was a block constant
+    set faults [lsearch -all -inline -not -regexp $problems {^Warning: There}]
+    foreach header [lsearch -all -inline -regexp $problems {^Warning: There}] {
+        if {![string match "*unconstrained endpoints*" $header]} { lappend faults $header }
+    }
+    if {[llength $faults]} {
+        error "check_setup:\n[join [lrange $problems 0 40] \n]"
+    }
+    if {[llength $constants]} {
+        puts "endpoints fed by constant block outputs: [llength $constants]"
+    }
+    puts "check_setup clean"
+}
+
+proc constant_from_block {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { return 0 }
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    if {![llength $starts]} { return 0 }
+    set block [ord::get_db_block]
+    foreach start $starts {
+        set name [get_full_name $start]
+        set slash [string last / $name]
+        if {$slash < 0} { return 0 }
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
+
+proc save_stage {stage} {
+    global out_dir
+    write_db $out_dir/$stage.odb.partial
+    file rename -force $out_dir/$stage.odb.partial $out_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Checks shared by the stages
+# ------------------------------------------------------------------------------
+
+# Hard macros must be placed, fixed, inside the core and clear of each other
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "macros checked: [expr {[llength $boxes] / 2}]"
+}
+
+# Every supply pin on its net, and each net a connected grid; before legal
+# placement only fixed instances can reach the rails
+proc check_supplies {{placed 1}} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[[$pin getMTerm] getSigType] ni {POWER GROUND}} continue
+            if {[$pin getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$pin getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    set mode [expr {$placed ? {} : {-floorplanning}}]
+    check_power_grid -net VDD {*}$mode
+    check_power_grid -net VSS {*}$mode
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Routing tracks and pin widths of the pin layers: offset, pitch, width
+set pin_layers {
+    M4 {0.012 0.048 0.024}
+    M5 {0.012 0.048 0.024}
+    M6 {0.016 0.064 0.032}
+    M7 {0.016 0.064 0.032}
+}
+
+# Supply straps that pins must step past: layer -> {offset pitch span}
+set pin_keep_clear {}
+
+proc port_names {patterns} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && $name ni $names} { lappend found $name }
+        }
+        if {![llength $found]} { error "no port matches $pattern" }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Lays pins along an edge from start in steps of step (negative runs west or
+# south), cycling through the layers, each pin on a track of its layer and
+# clear of the straps. Returns the next free position.
+proc place_pin_line {names layers edge start step} {
+    global pin_layers pin_keep_clear
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set die_x [expr {[$die xMax] / 1000.0}]
+    set die_y [expr {[$die yMax] / 1000.0}]
+    set along $start
+    set index 0
+    foreach name $names {
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        lassign [dict get $pin_layers $layer] offset pitch width
+        while 1 {
+            set track [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+            set clear 1
+            if {[dict exists $pin_keep_clear $layer]} {
+                lassign [dict get $pin_keep_clear $layer] strap_offset strap_pitch strap_span
+                set phase [expr {fmod($track - $strap_offset + 1000 * $strap_pitch, $strap_pitch)}]
+                set clear [expr {$phase > $strap_span + 0.1 && $phase < $strap_pitch - 0.1}]
+            }
+            if {$clear} break
+            set along [expr {$along + ($step > 0 ? $pitch : -$pitch)}]
+        }
+        switch $edge {
+            north { set location [list $track $die_y]; set size [list $width 0.384] }
+            south { set location [list $track 0];      set size [list $width 0.384] }
+            west  { set location [list 0 $track];      set size [list 0.384 $width] }
+            east  { set location [list $die_x $track]; set size [list 0.384 $width] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set along [expr {$track + $step}]
+        incr index
+    }
+    return $along
+}
+
+proc check_pins_placed {} {
+    set unplaced {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { lappend unplaced [$bterm getName] }
+    }
+    if {[llength $unplaced]} { error "pins left unplaced: $unplaced" }
+}
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# Synthesis ties the scan pins of every flop; the enable comes from its port
+proc connect_scan_enable {} {
+    set block [ord::get_db_block]
+    set scan_enable [$block findNet scan_en]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set pin [$inst findITerm SE]
+        $pin disconnect
+        $pin connect $scan_enable
+        incr count
+    }
+    return $count
+}

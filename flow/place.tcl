@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------------------
+# place.tcl
+# Electrical repair, legal placement and placed timing
+# ------------------------------------------------------------------------------
+
+source flow/openroad.tcl
+
+load_stage global_place {slow fast} constraints/$design/func.sdc
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# One tie cell per load, beside it
+repair_tie_fanout -separation 1 $tie_lo_cell/L
+repair_tie_fanout -separation 1 $tie_hi_cell/H
+
+estimate_parasitics -placement
+repair_design
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+check_placement
+optimize_mirroring
+check_placement
+
+global_connect
+check_macros
+check_supplies
+check_constrained
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $out_dir/place.rpt
+set channel [open $report w]
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / 1000.0 * [$core dy] / 1000.0}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts $channel [format "%-24s %10d" cells $cells]
+puts $channel [format "%-24s %10.1f" cell_area_um2 $cell_area]
+puts $channel [format "%-24s %10.1f" macro_area_um2 $macro_area]
+puts $channel [format "%-24s %10.1f" core_area_um2 $core_area]
+puts $channel [format "%-24s %10.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# Slack of the slow corner for setup and of the fast one for hold, in ps
+puts $channel [format "%-24s %10.1f" setup_wns_slow_ps [expr {1e12 * [sta::worst_slack_scene slow max]}]]
+puts $channel [format "%-24s %10.1f" setup_tns_slow_ps [expr {1e12 * [sta::total_negative_slack_scene_cmd slow max]}]]
+puts $channel [format "%-24s %10.1f" hold_wns_fast_ps  [expr {1e12 * [sta::worst_slack_scene fast min]}]]
+puts $channel [format "%-24s %10.1f" hold_tns_fast_ps  [expr {1e12 * [sta::total_negative_slack_scene_cmd fast min]}]]
+close $channel
+
+report_checks -scenes slow -path_delay max -group_path_count 10 -format end >> $report
+report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} >> $report
+report_checks -scenes fast -path_delay min -format end -group_path_count 5 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+
+save_stage place

@@ -19,6 +19,10 @@ repair_tie_fanout -separation 1 $tie_hi_cell/H
 estimate_parasitics -placement
 repair_design
 
+# Setup repair at placement: sizing, buffering and Vt swaps on the paths that
+# the RTL leaves long
+repair_timing -setup -setup_margin 0 -max_passes 50
+
 # ------------------------------------------------------------------------------
 # Legal placement
 # ------------------------------------------------------------------------------

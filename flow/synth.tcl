@@ -95,7 +95,12 @@ foreach cell $dont_use_cells {
 # ABC sizes against a BUFx2 driver and four inverter loads
 set constraints $out_dir/abc.constr
 set channel [open $constraints w]
-puts $channel "set_driving_cell $port_buffer"
+# the driver must be a cell of the mapped libraries
+set abc_driver $port_buffer
+if {[lsearch $abc_vt RVT] < 0} {
+    set abc_driver [string map {_75t_R _75t_L} $port_buffer]
+}
+puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load 4.0"
 close $channel
 
@@ -104,7 +109,7 @@ abc -D $period -constr $constraints {*}$abc_args
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
-insbuf -buf $port_buffer A Y
+insbuf -buf $abc_driver A Y
 opt_clean -purge
 
 # ------------------------------------------------------------------------------

@@ -50,8 +50,11 @@ alone or together. Both clocks must run during a reset.
 The core reset passes a two-stage synchroniser, a reset register in the top and
 the input register of each slice, so the last register of a slice sees it
 5 cycles after the pin. Clock gates are held open while their domain is in reset,
-so one more edge clears the registers behind them. The remaining cycles cover
-the register-port handshake described in section 9.4. The register-port reset
+so one more edge clears the registers behind them. The remaining cycles are
+margin for the synchroniser's sampling phase. After a core reset the core side
+of the register port waits 15 cycles before it performs an access, so that an
+acknowledge cut short by the reset has left the ``clk_csr`` synchroniser
+(section 9.4). The register-port reset
 must outlast the core side of an access that is in progress (at most 12 core
 cycles, 13.3 ns) and the two-stage synchroniser of the acknowledge, which 40 ns
 covers.
@@ -207,7 +210,9 @@ selected at the earliest 15 cycles before *e*. A flow that is never late
 therefore keeps its interval exactly over the long run, and two of its
 departures are selected at least interval - 30 cycles apart. Early departures are made only by
 work-conserving flows, only while their slice has nothing due, and only while
-no slice of the same port requests a token for due work. A disarmed flow never
+every slice of the same port that requests a token for due work already has
+two on their way and the port's offer queues are nearly empty, so due work
+keeps its credits and early work uses what is left. A disarmed flow never
 departs. The departure of a selected flow appears on its port at most 40 cycles
 after the selection.
 

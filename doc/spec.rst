@@ -474,7 +474,12 @@ for four cycles returns them one a cycle.
 
 Early departures are taken from the head of the first nonempty slot only. A
 work-conserving flow further down a list, or in a later slot behind a flow
-that is not work-conserving, waits for its own slot.
+that is not work-conserving, waits for its own slot. An early departure whose
+new eligible time lies beyond the wheel is placed in the wheel's last slot,
+so the flow can leave early again while the port has spare capacity; when
+the pointer reaches a flow whose eligible time is still ahead, the flow is
+placed again without a departure. An early departure may not take a flow
+past the coarse horizon.
 
 6 Top
 =====
@@ -493,9 +498,11 @@ at two.
 
 The arbiter keeps the credit counter, an offer queue of 8 entries for each of
 its four slices, and a count of the entries that granted tokens reserve. In a
-cycle it grants at most one token, round robin among the slices that request
-due work and have a free entry, and only when none does, among those that
-request early work. A grant requires a remaining credit. That test is a
+cycle it grants at most one token. Slices that request due work, have a free
+entry and hold fewer than two tokens that have not come back as offers are
+served first, round robin. When there are none and the port's offer queues
+hold at most one offer between them, slices that request early work are
+served, and otherwise the remaining due requests. A grant requires a remaining credit. That test is a
 separate signal on the counter's bits so that the respin can move the stall
 to two remaining credits. The departure register takes one offer a cycle,
 round robin among the non-empty queues.

@@ -302,4 +302,7 @@ def main():
     return 1 if failures else 0
 
 
-sys.exit(main())
+# openroad -python reports SystemExit(0) as a failure, so only a failure exits
+status = main()
+if status:
+    sys.exit(status)

@@ -216,7 +216,7 @@ module tps_slice_core (
     wire [HALF_BITS-1:0] pointer_half = pointer[27:WB-1];
 
     // ==========================================================================
-    // Helpers
+    // Slot arithmetic
     // ==========================================================================
 
     function automatic logic [WB-1:0] offset(input logic [WB-1:0] slot, input logic [WB-1:0] base);
@@ -311,7 +311,9 @@ module tps_slice_core (
     logic [10:0]      busy_valid;
     logic [10:0][8:0] busy_flow;
 
-    // flows between their state read and state write: D stages 1 to 5, M stages 1 to 6
+    // Flows between their state read and state write: D stages 1 to 5, M
+    // stages 1 to 6. A flow in the D pipeline is in no list, so a departure
+    // checks only the M stages.
     always_comb begin
         for (int index = 1; index <= 5; index++) begin
             busy_valid[index-1] = d_stage[index].valid;
@@ -344,6 +346,7 @@ module tps_slice_core (
     logic        d_issue;
     logic        d_issue_early;
     logic        d_last;
+    logic        pop_last;
     logic        commit_to_front;
     logic        m_work_pending;
     logic        m_waits_for_head;
@@ -364,7 +367,7 @@ module tps_slice_core (
         d_issue       = 1'b0;
         d_issue_early = 1'b0;
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
-                && !flow_in_flight(front.head, busy_valid, busy_flow)) begin
+                && !flow_in_flight(front.head, {busy_valid[10:5], 5'd0}, busy_flow)) begin
             if (front_due) begin
                 d_issue = 1'b1;
             end else if (front.head_wc && !(early_blocked_last && m_work_pending)) begin
@@ -550,7 +553,26 @@ module tps_slice_core (
     assign commit_changes_lists = commit_m_valid
                                   && (commit_m_kind == M_ADVANCE || commit_m_kind == M_PREFETCH
                                       || (commit_append && !append_occupied));
-    assign prefetch_wanted = !prefetch_active && !second.valid && find_found && !commit_changes_lists;
+    // The search result is registered, so a prefetch issues only when no list
+    // changed in the cycle the search ran or in this one.
+    logic          found_q;
+    logic [WB-1:0] found_slot_q;
+    logic          lists_changed_q;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            found_q         <= 1'b0;
+            found_slot_q    <= '0;
+            lists_changed_q <= 1'b1;
+        end else begin
+            found_q         <= find_found;
+            found_slot_q    <= find_slot;
+            lists_changed_q <= pop_last || commit_changes_lists || (commit_append && !append_occupied)
+                               || (commit_m_valid && commit_m_kind == M_SPILL_START);
+        end
+    end
+
+    assign prefetch_wanted = !prefetch_active && !second.valid && found_q && !lists_changed_q && !commit_changes_lists;
     assign advance_wanted  = (now[31:4] != pointer) && !advance_in_flight;
     logic rate_ready;
     logic db_ready;
@@ -578,7 +600,7 @@ module tps_slice_core (
             if (prefetch_wanted) begin
                 m_issue.valid = 1'b1;
                 m_issue.kind  = M_PREFETCH;
-                m_issue.slot  = 9'(find_slot);
+                m_issue.slot  = 9'(found_slot_q);
             end else if (advance_wanted) begin
                 m_issue.valid = 1'b1;
                 m_issue.kind  = M_ADVANCE;
@@ -920,7 +942,6 @@ module tps_slice_core (
 
     logic             any_wheel_occupied;
     logic             only_front_occupied;
-    logic             pop_last;
     logic             append_at_pointer;
     logic             append_before_front;
     logic             append_before_second;
@@ -957,6 +978,7 @@ module tps_slice_core (
     logic [8:0]       walker_flow_next;
     logic [8:0]       walker_tail_next;
     logic             splice_now;
+    logic             pointer_moved;
     logic             spill_late_now;
     commit_t          commit_record;
 
@@ -989,6 +1011,7 @@ module tps_slice_core (
         walker_flow_next     = walker_flow;
         walker_tail_next     = walker_tail;
         splice_now           = 1'b0;
+        pointer_moved        = 1'b0;
         spill_late_now       = 1'b0;
         link_write           = 1'b0;
         link_tail            = '0;
@@ -1108,8 +1131,12 @@ module tps_slice_core (
                 moved.head_wc = read_head_wc;
                 moved.tail    = read_tail_flow;
                 if (second.valid && second.slot == slot_after) begin
-                    moved             = second_next;
+                    moved             = second;
                     second_next.valid = 1'b0;
+                    if (phase_odd && d_stage[1].valid && !d_stage[1].last && d_stage[1].slot == slot_after) begin
+                        moved.head    = next_resolved;
+                        moved.head_wc = next_resolved_wc;
+                    end
                 end
                 if (front.valid && front.slot == pointer_slot) begin
                     if (occupied_wheel[slot_after]) begin
@@ -1126,12 +1153,14 @@ module tps_slice_core (
                         front_next.tail         = moved.tail;
                         occupied_wheel_next[pointer_slot] = 1'b0;
                         pointer_next            = pointer + 1'b1;
+                        pointer_moved           = 1'b1;
                         splice_now              = 1'b1;
                     end else begin
                         front_next.slot                   = slot_after;
                         occupied_wheel_next[pointer_slot] = 1'b0;
                         occupied_wheel_next[slot_after]   = 1'b1;
                         pointer_next                      = pointer + 1'b1;
+                        pointer_moved                     = 1'b1;
                         splice_now                        = 1'b1;
                     end
                 end else if (!occupied_wheel[pointer_slot]) begin
@@ -1141,9 +1170,10 @@ module tps_slice_core (
                         end
                         front_next = moved;
                     end
-                    pointer_next = pointer + 1'b1;
+                    pointer_next  = pointer + 1'b1;
+                    pointer_moved = 1'b1;
                 end
-                if (pointer_next != pointer && crossing) begin
+                if (pointer_moved && crossing) begin
                     spill_pending_next = 1'b1;
                     spill_slot_next    = 6'(pointer_next[27:WB-1] + 1'b1);
                 end
@@ -1183,8 +1213,8 @@ module tps_slice_core (
     always_ff @(posedge clk) begin
         if (rst || init_active) begin
             pointer_slot_held <= 1'b0;
-        end else if (pointer_next != pointer) begin
-            pointer_slot_held <= occupied_wheel_next[pointer_slot_after];
+        end else if (pointer_moved) begin
+            pointer_slot_held <= occupied_wheel[pointer_slot_after] || splice_now;
         end
     end
 

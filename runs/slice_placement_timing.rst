@@ -59,7 +59,7 @@ the slice to -111 ps, so ``repair_timing`` now runs in the placement stage.
 3 Tool lines
 ============
 
-From P6 (``build/lead-flow/tps_slice/place.rpt``)::
+From P6 (the placement report of the slice)::
 
     setup_wns_slow_ps            -332.9
     setup_tns_slow_ps         -110885.8

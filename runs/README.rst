@@ -26,14 +26,15 @@ lines and the diagnosis.
    P3    slice  work tree placement      -400                -267.8    -6.6      n/a       2,603        slice_placement_timing.rst
    P4    slice  work tree placement      -497                -323.0    -6.6      n/a       2,739        slice_placement_timing.rst
    P5    slice  work tree placement      -297                -198.3    -6.6      n/a       2,606        slice_placement_timing.rst
-   P6    slice  906c259   placement      -333                -110.9    -6.6      n/a       2,558        slice_placement_timing.rst
-   P7    slice  906c259   placement      -111                -5.7      n/a       n/a       n/a          slice_placement_timing.rst
-   F1    slice  09d05ea   placement      -103                -4.8      -6.6      n/a       2,577        this table
-   F1    top    09d05ea   placement      +2.3                0.0       +21.0     n/a       2,225        this table
+   P6    slice  242fc6e   placement      -333                -110.9    -6.6      n/a       2,558        slice_placement_timing.rst
+   P7    slice  242fc6e   placement      -111                -5.7      n/a       n/a       n/a          slice_placement_timing.rst
+   F1    slice  242fc6e   placement      -103                -4.8      -6.6      n/a       2,577        this table
+   F1    top    242fc6e   placement      +2.3                0.0       +21.0     n/a       2,225        this table
    ====  =====  ========  =============  ==================  ========  ========  ========  ===========  ===============================
 
 "Work tree" marks runs on uncommitted RTL between two commits; their RTL
-changes landed in the next commit. F1 is ``make place-slice abstract-slice
+changes landed in a later commit. P6, P7 and F1 ran on the RTL that landed in
+242fc6e, with P6 and P7 before setup repair joined the placement stage. F1 is ``make place-slice abstract-slice
 place-top`` at 8 threads. The top in F1 is timed with the slice's timing
 model from the placed slice, which leaves out the paths inside the slice.
 

@@ -19,7 +19,7 @@ This is the trial netlist: the whole design at full size, simulated against
 its specification, and synthesised and placed at both levels on the designed
 floorplan. Nothing is routed yet, and nothing is signed off.
 
-The figures below come from commit `09d05ea` and the runs named. Placed
+The figures below come from commit `242fc6e` and the runs named. Placed
 timing is at the slow corner with ideal clocks.
 
 | Target | Required | Measured | Run | State |

@@ -40,7 +40,7 @@ counts only slots that held flows when the pointer reached them).
    =========  ===========  ===========  ============================================
    tps_top    20           13           before the sweep and upkeep runs
    tps_top    27           17           after them (passes 26 and 14)
-   tps_slice  20           11           after them (fails; listed in signoff/pending)
+   tps_slice  21           12           after them (fails; listed in signoff/pending)
    =========  ===========  ===========  ============================================
 
 The slice's survivors lie in the hazard compares of the M issue, the

@@ -28,7 +28,7 @@ timing is at the slow corner with ideal clocks.
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
 | bench runs | all pass | 11 of 11 | `signoff run --only bench`, both levels | met |
 | mutants, top | 26 of 30, 14 of 20 | 27, 17 | `signoff run --only mutants` | met |
-| mutants, slice | 26 of 30, 14 of 20 | 20, 11 | `signoff run --only mutants` | open, in `signoff/pending` |
+| mutants, slice | 26 of 30, 14 of 20 | 21, 12 | `signoff run --only mutants` | open, in `signoff/pending` |
 | control outputs known after reset | no X | none X | `tools/xcheck.sh` | met |
 | placed slice setup WNS at SS | at least -56 ps | -103 ps (TNS -4.8 ns) | `make place-slice`, runs/README.rst run F1 | open |
 | placed top setup WNS at SS | at least -56 ps | +2.3 ps (hold +21 ps at FF) | `make place-top`, runs/README.rst run F1 | met at placement, with the slice's timing model |

@@ -66,8 +66,30 @@ module tps_fifo #(
         assign entry_data[index] = entry;
     end
 
+    // Head register, a copy of the entry at the read pointer, so that the
+    // head does not wait for the read multiplexer. Every entry loads push_data
+    // while its gate is open in reset or scan, and so does the copy.
+    logic [PTR_BITS-1:0] read_ptr_after;
+    logic [WIDTH-1:0]    head_stay;
+    logic [WIDTH-1:0]    head_after;
+    logic [WIDTH-1:0]    head;
+
+    assign read_ptr_after = read_ptr + 1'b1;
+    assign head_stay      = (push && write_ptr == read_ptr) ? push_data : head;
+    assign head_after     = (push && write_ptr == read_ptr_after) ? push_data : entry_data[read_ptr_after];
+
+    always_ff @(posedge clk) begin
+        if (rst || scan_mode) begin
+            head <= push_data;
+        end else if (pop) begin
+            head <= head_after;
+        end else begin
+            head <= head_stay;
+        end
+    end
+
     assign not_empty   = (count != '0);
-    assign head_data   = entry_data[read_ptr];
+    assign head_data   = head;
     assign almost_full = (count >= (PTR_BITS+1)'(THRESHOLD));
 
 endmodule

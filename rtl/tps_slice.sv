@@ -277,6 +277,9 @@ module tps_slice (
     logic        splice_event;
     logic        spill_late_event;
     logic        scrub_pass_event;
+    // The clamp event has no load in this revision. It is kept so that the
+    // sticky clamp status bit of the next revision can tap it in metal.
+    (* keep *)
     logic        clamp_event;
     logic        offer_valid;
     logic [8:0]  offer_flow;
@@ -285,6 +288,7 @@ module tps_slice (
         .clk                 (clk_core),
         .rst                 (rst),
         .now                 (now_q),
+        .now_next            (now),
         .now_load            (now_load_q),
         .db_not_empty        (db_not_empty),
         .db_head             (db_head),

@@ -9,6 +9,7 @@ module tps_slice_core (
 
     // time base
     input  logic [31:0] now,
+    input  logic [31:0] now_next,
     input  logic        now_load,
 
     // request queues
@@ -174,6 +175,24 @@ module tps_slice_core (
         logic [8:0] link_tail;
     } commit_t;
 
+    typedef struct packed {
+        logic        m_valid;
+        logic        append;
+        logic [8:0]  flow;
+        logic        wc;
+        logic        clamp;
+        logic [8:0]  slot;
+        logic        wheel;
+        logic        occupied;
+        logic        state_write;
+        logic [63:0] state_data;
+        logic [63:0] state_mask;
+        logic [2:0]  m_kind;
+        logic [8:0]  m_slot;
+        logic        m_slot_occupied;
+        logic        scrub_last;
+    } commit_stage_t;
+
     // ==========================================================================
     // State
     // ==========================================================================
@@ -184,6 +203,9 @@ module tps_slice_core (
     logic [6:0]       init_address;
 
     logic [27:0]      pointer;
+    logic             pointer_occupied;
+    logic             after_occupied;
+    logic             pointer_lags;
     logic [WHEEL-1:0] occupied_wheel;
     logic [COARSE-1:0] occupied_coarse;
     list_t            front;
@@ -200,7 +222,7 @@ module tps_slice_core (
     logic [8:0]       walker_flow;
     logic [8:0]       walker_tail;
 
-    logic [19:0]      scrub_timer;
+    logic [19:0]      scrub_count;
     logic             scrub_pending;
     logic [8:0]       scrub_flow;
 
@@ -223,6 +245,21 @@ module tps_slice_core (
         offset = slot - base;
     endfunction
 
+    // offset(slot, base) <= offset(limit, base), from three compares that run
+    // in parallel instead of two subtractions and a compare
+    function automatic logic not_after(input logic [WB-1:0] slot, input logic [WB-1:0] limit, input logic [WB-1:0] base);
+        logic slot_wrapped;
+        logic limit_wrapped;
+
+        slot_wrapped  = slot < base;
+        limit_wrapped = limit < base;
+        if (slot_wrapped == limit_wrapped) begin
+            not_after = slot <= limit;
+        end else begin
+            not_after = limit_wrapped;
+        end
+    endfunction
+
     // wheel or coarse slot of an eligible time, seen from the pointer
     function automatic logic [10:0] place(input logic [35:0] eligible, input logic [27:0] base);
         logic [27:0]          eligible_slot;
@@ -236,13 +273,14 @@ module tps_slice_core (
         logic                 clamped;
         logic [8:0]           slot;
 
+        // the wheel tests are equalities, which settle before the subtractions
         eligible_slot = eligible[35:8];
         distance      = eligible_slot - base;
-        behind        = distance[27] || (distance == '0);
+        behind        = distance[27] || (eligible_slot == base);
         eligible_half = eligible_slot[27:WB-1];
         base_half     = base[27:WB-1];
         half_distance = eligible_half - base_half;
-        in_wheel      = behind || (half_distance <= HALF_BITS'(1));
+        in_wheel      = behind || (eligible_half == base_half) || (eligible_half == base_half + 1'b1);
         clamped       = !in_wheel && (half_distance > HALF_BITS'(CLAMP_HALF));
         coarse_half   = clamped ? (base_half + HALF_BITS'(CLAMP_HALF)) : eligible_half;
 
@@ -326,15 +364,12 @@ module tps_slice_core (
     end
 
     function automatic logic flow_in_flight(input logic [8:0] flow, input logic [10:0] valid, input logic [10:0][8:0] flows);
-        logic busy;
+        logic [10:0] match;
 
-        busy = 1'b0;
         for (int index = 0; index < 11; index++) begin
-            if (valid[index] && flows[index] == flow) begin
-                busy = 1'b1;
-            end
+            match[index] = valid[index] && (flows[index] == flow);
         end
-        flow_in_flight = busy;
+        flow_in_flight = |match;
     endfunction
 
     // ==========================================================================
@@ -359,7 +394,7 @@ module tps_slice_core (
 
     // the pointer may trail now by a slot until its advance commits
     assign pointer_loaded = front.valid && (front.slot == pointer_slot);
-    assign front_due      = front.valid && (offset(front.slot, pointer_slot) <= offset(now[WB+3:4], pointer_slot));
+    assign front_due      = front.valid && not_after(front.slot, now[WB+3:4], pointer_slot);
     assign due_work       = ready && front_due;
     assign early_work     = ready && front.valid && !front_due && front.head_wc;
 
@@ -384,11 +419,16 @@ module tps_slice_core (
     // Commit (one a cycle: D on even cycles, M on odd cycles)
     // ==========================================================================
 
+    // The commit stage is one register for both pipelines, loaded from D stage
+    // 5 in odd cycles and M stage 5 in even ones. Its slot is resolved against
+    // the pointer of the commit cycle and its occupancy bit is taken a cycle
+    // early, so the commit cycle starts from registers.
+    commit_stage_t commit;
+    commit_stage_t commit_load;
+
     logic        commit_append;
     logic [8:0]  commit_flow;
     logic        commit_wc;
-    logic        commit_at_pointer;
-    logic [8:0]  commit_target;
     logic        commit_clamp;
     logic        commit_state_write;
     logic [63:0] commit_state_data;
@@ -398,50 +438,17 @@ module tps_slice_core (
     logic        commit_scrub_last;
     logic        commit_m_valid;
 
-    always_comb begin
-        commit_append      = 1'b0;
-        commit_flow        = '0;
-        commit_wc          = 1'b0;
-        commit_at_pointer  = 1'b0;
-        commit_target      = '0;
-        commit_clamp       = 1'b0;
-        commit_state_write = 1'b0;
-        commit_state_data  = '0;
-        commit_state_mask  = '0;
-        commit_m_kind      = M_NONE;
-        commit_m_slot      = '0;
-        commit_scrub_last  = 1'b0;
-        commit_m_valid     = 1'b0;
-        if (!phase_odd) begin
-            if (d_stage[6].valid) begin
-                commit_append      = d_stage[6].append;
-                commit_flow        = d_stage[6].flow;
-                commit_wc          = d_stage[6].wc;
-                commit_at_pointer  = d_stage[6].at_pointer;
-                commit_target      = d_stage[6].target;
-                commit_clamp       = d_stage[6].clamp;
-                commit_state_write = d_stage[6].state_write;
-                commit_state_data  = d_stage[6].state_data;
-                commit_state_mask  = d_stage[6].state_mask;
-            end
-        end else begin
-            if (m_stage[6].valid) begin
-                commit_m_valid     = 1'b1;
-                commit_append      = m_stage[6].append;
-                commit_flow        = m_stage[6].flow;
-                commit_wc          = m_stage[6].wc;
-                commit_at_pointer  = m_stage[6].at_pointer;
-                commit_target      = m_stage[6].target;
-                commit_clamp       = m_stage[6].clamp;
-                commit_state_write = m_stage[6].state_write;
-                commit_state_data  = m_stage[6].state_data;
-                commit_state_mask  = m_stage[6].state_mask;
-                commit_m_kind      = m_stage[6].kind;
-                commit_m_slot      = m_stage[6].slot;
-                commit_scrub_last  = m_stage[6].scrub_last;
-            end
-        end
-    end
+    assign commit_append      = commit.append;
+    assign commit_flow        = commit.flow;
+    assign commit_wc          = commit.wc;
+    assign commit_clamp       = commit.clamp;
+    assign commit_state_write = commit.state_write;
+    assign commit_state_data  = commit.state_data;
+    assign commit_state_mask  = commit.state_mask;
+    assign commit_m_kind      = commit.m_kind;
+    assign commit_m_slot      = commit.m_slot;
+    assign commit_scrub_last  = commit.scrub_last;
+    assign commit_m_valid     = commit.m_valid;
 
     // slot of the append, occupancy and tail
     logic [8:0]  append_slot;
@@ -451,10 +458,9 @@ module tps_slice_core (
     logic [11:0] tail_field;
     logic [11:0] head_field;
 
-    assign append_slot     = commit_at_pointer ? 9'(pointer_slot) : commit_target;
-    assign append_wheel    = (append_slot < 9'(WHEEL));
-    assign append_occupied = append_wheel ? occupied_wheel[append_slot[WB-1:0]]
-                                          : occupied_coarse[6'(append_slot - 9'(WHEEL))];
+    assign append_slot     = commit.slot;
+    assign append_wheel    = commit.wheel;
+    assign append_occupied = commit.occupied;
     assign tail_field      = field12(tail_read_data, append_slot[8:6]);
     assign head_field      = field12(head_read_data, commit_m_slot[8:6]);
 
@@ -511,20 +517,22 @@ module tps_slice_core (
     logic [WHEEL-1:0] find_bits;
     logic [WB-1:0] find_start;
 
+    // search after the front, or from the pointer
     always_comb begin
         find_bits  = occupied_wheel;
         find_start = pointer_slot;
         if (front.valid) begin
             find_bits[front.slot] = 1'b0;
-            find_start            = front.slot + 1'b1;
+            find_start            = front.slot;
         end
     end
 
     tps_find_first #(.WIDTH(WHEEL)) u_find (
-        .bits     (find_bits),
-        .start    (find_start),
-        .found    (find_found),
-        .position (find_slot)
+        .bits        (find_bits),
+        .start       (find_start),
+        .after_start (front.valid),
+        .found       (find_found),
+        .position    (find_slot)
     );
 
     logic       forced_bubble;
@@ -573,7 +581,7 @@ module tps_slice_core (
     end
 
     assign prefetch_wanted = !prefetch_active && !second.valid && found_q && !lists_changed_q && !commit_changes_lists;
-    assign advance_wanted  = (now[31:4] != pointer) && !advance_in_flight;
+    assign advance_wanted  = pointer_lags && !advance_in_flight;
     logic rate_ready;
     logic db_ready;
     logic request_ready;
@@ -946,32 +954,29 @@ module tps_slice_core (
     logic             append_before_front;
     logic             append_before_second;
     logic             append_before_prefetch;
-    logic             after_pop_front_valid;
-    logic             after_pop_second_valid;
-    logic             after_pop_before_front;
 
     // Where a new list falls against the front, second and prefetch slots.
-    // The compares use the registers; the pop of this cycle only selects.
+    // The compares use the registers.
     assign pop_last               = d_issue && d_last;
     assign append_at_pointer      = append_slot[WB-1:0] == pointer_slot;
-    assign append_before_front    = offset(append_slot[WB-1:0], pointer_slot) < offset(front.slot, pointer_slot);
-    assign append_before_second   = offset(append_slot[WB-1:0], pointer_slot) < offset(second.slot, pointer_slot);
-    assign append_before_prefetch = prefetch_active
-                                    && offset(append_slot[WB-1:0], pointer_slot) < offset(prefetch_slot, pointer_slot);
-    assign after_pop_front_valid  = pop_last ? second.valid : front.valid;
-    assign after_pop_second_valid = pop_last ? 1'b0 : second.valid;
-    assign after_pop_before_front = pop_last ? append_before_second : append_before_front;
+    assign append_before_front    = !not_after(front.slot, append_slot[WB-1:0], pointer_slot);
+    assign append_before_second   = !not_after(second.slot, append_slot[WB-1:0], pointer_slot);
+    assign append_before_prefetch = prefetch_active && !not_after(prefetch_slot, append_slot[WB-1:0], pointer_slot);
 
     assign any_wheel_occupied  = |occupied_wheel;
     assign only_front_occupied = front.valid && ((occupied_wheel & ~(WHEEL'(1) << front.slot)) == '0);
 
     list_t            front_next;
     list_t            second_next;
+    list_t            front_kept;
+    list_t            second_kept;
+    logic [WHEEL-1:0] occupied_wheel_kept;
     logic [WHEEL-1:0] occupied_wheel_next;
     logic [COARSE-1:0] occupied_coarse_next;
     logic [27:0]      pointer_next;
     logic             prefetch_active_next;
     logic             prefetch_killed_next;
+    logic             prefetch_killed_kept;
     logic             spill_pending_next;
     logic [5:0]       spill_slot_next;
     logic             walker_active_next;
@@ -988,6 +993,89 @@ module tps_slice_core (
     logic [8:0]       link_flow;
     logic             link_wc;
 
+    typedef struct packed {
+        list_t front;
+        list_t second;
+        logic  prefetch_killed;
+    } lists_t;
+
+    // front, second and prefetch kill after an append, with or without a last pop
+    function automatic lists_t append_lists(input lists_t lists, input logic pop);
+        lists_t result;
+        list_t  placed;
+        logic   front_valid;
+        logic   second_valid;
+        logic   before_front;
+
+        result       = lists;
+        front_valid  = pop ? second.valid : front.valid;
+        second_valid = pop ? 1'b0 : second.valid;
+        before_front = pop ? append_before_second : append_before_front;
+
+        placed.valid   = 1'b1;
+        placed.slot    = append_slot[WB-1:0];
+        placed.head    = commit_flow;
+        placed.head_wc = commit_wc;
+        placed.tail    = commit_flow;
+
+        if (commit_append && append_occupied) begin
+            if (append_wheel && front.valid && front.slot == append_slot[WB-1:0]) begin
+                result.front.tail = commit_flow;
+            end else if (append_wheel && second.valid && second.slot == append_slot[WB-1:0]) begin
+                if (pop) begin
+                    result.front.tail = commit_flow;
+                end else begin
+                    result.second.tail = commit_flow;
+                end
+            end
+        end else if (commit_append && append_wheel) begin
+            if (append_at_pointer || (front_valid && before_front)) begin
+                result.second          = result.front;
+                result.front           = placed;
+                result.prefetch_killed = prefetch_active;
+            end else if (front_valid && second_valid && append_before_second) begin
+                result.second = placed;
+            end else if (front_valid && !second_valid && !pop && only_front_occupied) begin
+                // no other slot holds flows, so the new slot is the front's successor
+                result.second          = placed;
+                result.prefetch_killed = prefetch_active;
+            end else if (!front_valid && !front.valid && !any_wheel_occupied) begin
+                result.front           = placed;
+                result.prefetch_killed = prefetch_active;
+            end else if (append_before_prefetch) begin
+                result.prefetch_killed = 1'b1;
+            end
+        end
+        append_lists = result;
+    endfunction
+
+    // The lists are updated twice, without and with a last pop, and the pop,
+    // which settles late, selects. A pop comes in an even cycle, when no M
+    // operation commits or issues, so only the append follows it.
+    lists_t popped_lists;
+
+    always_comb begin
+        popped_lists.front           = front;
+        popped_lists.front.valid     = 1'b0;
+        popped_lists.second          = second;
+        popped_lists.prefetch_killed = prefetch_killed;
+        if (second.valid) begin
+            popped_lists.front        = second;
+            popped_lists.second.valid = 1'b0;
+        end
+
+        popped_lists = append_lists(popped_lists, 1'b1);
+
+        if (!popped_lists.front.valid && popped_lists.second.valid) begin
+            popped_lists.front        = popped_lists.second;
+            popped_lists.second.valid = 1'b0;
+        end
+    end
+
+    assign front_next           = pop_last ? popped_lists.front : front_kept;
+    assign second_next          = pop_last ? popped_lists.second : second_kept;
+    assign prefetch_killed_next = pop_last ? popped_lists.prefetch_killed : prefetch_killed_kept;
+
     always_comb begin
         list_t         moved;
         logic [WB-1:0] slot_after;
@@ -998,13 +1086,11 @@ module tps_slice_core (
         slot_after           = pointer_slot_after;
         crossing             = (slot_after[WB-2:0] == '0);
         cross_blocked        = 1'b0;
-        front_next           = front;
-        second_next          = second;
-        occupied_wheel_next  = occupied_wheel;
-        occupied_coarse_next = occupied_coarse;
+        front_kept           = front;
+        second_kept          = second;
         pointer_next         = pointer;
         prefetch_active_next = prefetch_active;
-        prefetch_killed_next = prefetch_killed;
+        prefetch_killed_kept = prefetch_killed;
         spill_pending_next   = spill_pending;
         spill_slot_next      = spill_slot;
         walker_active_next   = walker_active;
@@ -1019,26 +1105,20 @@ module tps_slice_core (
         link_wc              = 1'b0;
         commit_record        = '0;
 
-        // pop of the front head (even cycle)
-        if (pop_last) begin
-            occupied_wheel_next[front.slot] = 1'b0;
-            front_next.valid                = 1'b0;
-        end
-
         // new head after a pop (odd cycle)
         if (phase_odd && d_stage[1].valid && !d_stage[1].last) begin
-            if (front_next.valid && front_next.slot == d_stage[1].slot) begin
-                front_next.head    = next_resolved;
-                front_next.head_wc = next_resolved_wc;
-            end else if (second_next.valid && second_next.slot == d_stage[1].slot) begin
-                second_next.head    = next_resolved;
-                second_next.head_wc = next_resolved_wc;
+            if (front_kept.valid && front_kept.slot == d_stage[1].slot) begin
+                front_kept.head    = next_resolved;
+                front_kept.head_wc = next_resolved_wc;
+            end else if (second_kept.valid && second_kept.slot == d_stage[1].slot) begin
+                second_kept.head    = next_resolved;
+                second_kept.head_wc = next_resolved_wc;
             end
         end
 
-        if (!front_next.valid && second_next.valid) begin
-            front_next        = second_next;
-            second_next.valid = 1'b0;
+        if (!front_kept.valid && second_kept.valid) begin
+            front_kept        = second_kept;
+            second_kept.valid = 1'b0;
         end
 
         // append
@@ -1048,61 +1128,28 @@ module tps_slice_core (
             commit_record.flow  = commit_flow;
             commit_record.wc    = commit_wc;
             if (append_occupied) begin
-                link_write               = 1'b1;
-                link_tail                = append_tail;
-                link_flow                = commit_flow;
-                link_wc                  = commit_wc;
-                commit_record.linked     = 1'b1;
-                commit_record.link_tail  = append_tail;
-                if (append_wheel && front.valid && front.slot == append_slot[WB-1:0]) begin
-                    front_next.tail = commit_flow;
-                end else if (append_wheel && second.valid && second.slot == append_slot[WB-1:0]) begin
-                    if (pop_last) begin
-                        front_next.tail = commit_flow;
-                    end else begin
-                        second_next.tail = commit_flow;
-                    end
-                end
-            end else if (!append_wheel) begin
-                occupied_coarse_next[6'(append_slot - 9'(WHEEL))] = 1'b1;
-            end else begin
-                occupied_wheel_next[append_slot[WB-1:0]] = 1'b1;
-                moved.valid   = 1'b1;
-                moved.slot    = append_slot[WB-1:0];
-                moved.head    = commit_flow;
-                moved.head_wc = commit_wc;
-                moved.tail    = commit_flow;
-                if (append_at_pointer || (after_pop_front_valid && after_pop_before_front)) begin
-                    second_next          = front_next;
-                    front_next           = moved;
-                    prefetch_killed_next = prefetch_active;
-                end else if (after_pop_front_valid && after_pop_second_valid && append_before_second) begin
-                    second_next = moved;
-                end else if (after_pop_front_valid && !after_pop_second_valid && !pop_last && only_front_occupied) begin
-                    // no other slot holds flows, so the new slot is the front's successor
-                    second_next          = moved;
-                    prefetch_killed_next = prefetch_active;
-                end else if (!after_pop_front_valid && !front.valid && !any_wheel_occupied) begin
-                    front_next           = moved;
-                    prefetch_killed_next = prefetch_active;
-                end else if (append_before_prefetch) begin
-                    prefetch_killed_next = 1'b1;
-                end
+                link_write              = 1'b1;
+                link_tail               = append_tail;
+                link_flow               = commit_flow;
+                link_wc                 = commit_wc;
+                commit_record.linked    = 1'b1;
+                commit_record.link_tail = append_tail;
             end
         end
+        {front_kept, second_kept, prefetch_killed_kept} = append_lists({front_kept, second_kept, prefetch_killed_kept}, 1'b0);
 
         // prefetch return
         if (commit_m_valid && commit_m_kind == M_PREFETCH) begin
             prefetch_active_next = 1'b0;
-            prefetch_killed_next = 1'b0;
-            if (!prefetch_killed && !second_next.valid
-                    && !(front_next.valid && front_next.slot == commit_m_slot[WB-1:0])
-                    && occupied_wheel[commit_m_slot[WB-1:0]]) begin
-                second_next.valid   = 1'b1;
-                second_next.slot    = commit_m_slot[WB-1:0];
-                second_next.head    = read_head_flow;
-                second_next.head_wc = read_head_wc;
-                second_next.tail    = read_tail_flow;
+            prefetch_killed_kept = 1'b0;
+            if (!prefetch_killed && !second_kept.valid
+                    && !(front_kept.valid && front_kept.slot == commit_m_slot[WB-1:0])
+                    && commit.m_slot_occupied) begin
+                second_kept.valid   = 1'b1;
+                second_kept.slot    = commit_m_slot[WB-1:0];
+                second_kept.head    = read_head_flow;
+                second_kept.head_wc = read_head_wc;
+                second_kept.tail    = read_tail_flow;
             end
         end
 
@@ -1110,10 +1157,9 @@ module tps_slice_core (
         if (commit_m_valid && commit_m_kind == M_SPILL_START) begin
             spill_pending_next = 1'b0;
             if (occupied_coarse[spill_slot]) begin
-                occupied_coarse_next[spill_slot] = 1'b0;
-                walker_active_next               = 1'b1;
-                walker_flow_next                 = read_head_flow;
-                walker_tail_next                 = read_tail_flow;
+                walker_active_next = 1'b1;
+                walker_flow_next   = read_head_flow;
+                walker_tail_next   = read_tail_flow;
             end
         end
 
@@ -1132,14 +1178,14 @@ module tps_slice_core (
                 moved.tail    = read_tail_flow;
                 if (second.valid && second.slot == slot_after) begin
                     moved             = second;
-                    second_next.valid = 1'b0;
+                    second_kept.valid = 1'b0;
                     if (phase_odd && d_stage[1].valid && !d_stage[1].last && d_stage[1].slot == slot_after) begin
                         moved.head    = next_resolved;
                         moved.head_wc = next_resolved_wc;
                     end
                 end
                 if (front.valid && front.slot == pointer_slot) begin
-                    if (occupied_wheel[slot_after]) begin
+                    if (after_occupied) begin
                         link_write              = 1'b1;
                         link_tail               = front.tail;
                         link_flow               = moved.head;
@@ -1149,26 +1195,23 @@ module tps_slice_core (
                         commit_record.flow      = moved.tail;
                         commit_record.linked    = 1'b1;
                         commit_record.link_tail = front.tail;
-                        front_next.slot         = slot_after;
-                        front_next.tail         = moved.tail;
-                        occupied_wheel_next[pointer_slot] = 1'b0;
+                        front_kept.slot         = slot_after;
+                        front_kept.tail         = moved.tail;
                         pointer_next            = pointer + 1'b1;
                         pointer_moved           = 1'b1;
                         splice_now              = 1'b1;
                     end else begin
-                        front_next.slot                   = slot_after;
-                        occupied_wheel_next[pointer_slot] = 1'b0;
-                        occupied_wheel_next[slot_after]   = 1'b1;
-                        pointer_next                      = pointer + 1'b1;
-                        pointer_moved                     = 1'b1;
-                        splice_now                        = 1'b1;
+                        front_kept.slot = slot_after;
+                        pointer_next    = pointer + 1'b1;
+                        pointer_moved   = 1'b1;
+                        splice_now      = 1'b1;
                     end
-                end else if (!occupied_wheel[pointer_slot]) begin
-                    if (occupied_wheel[slot_after] && !(front.valid && front.slot == slot_after)) begin
-                        if (front_next.valid) begin
-                            second_next = front_next;
+                end else if (!pointer_occupied) begin
+                    if (after_occupied && !(front.valid && front.slot == slot_after)) begin
+                        if (front_kept.valid) begin
+                            second_kept = front_kept;
                         end
-                        front_next = moved;
+                        front_kept = moved;
                     end
                     pointer_next  = pointer + 1'b1;
                     pointer_moved = 1'b1;
@@ -1191,17 +1234,186 @@ module tps_slice_core (
 
         if (m_issue.valid && m_issue.kind == M_PREFETCH) begin
             prefetch_active_next = 1'b1;
-            prefetch_killed_next = 1'b0;
+            prefetch_killed_kept = 1'b0;
         end
 
-        if (!front_next.valid && second_next.valid) begin
-            front_next        = second_next;
-            second_next.valid = 1'b0;
+        if (!front_kept.valid && second_kept.valid) begin
+            front_kept        = second_kept;
+            second_kept.valid = 1'b0;
         end
 
         // a loaded time restarts the pointer
         if (init_active || now_load) begin
             pointer_next = now[31:4];
+        end
+    end
+
+    // ==========================================================================
+    // Occupancy
+    // ==========================================================================
+
+    // An append to an empty slot sets its bit, a splice moves the pointer's
+    // bit to the next slot, a spill start clears its coarse slot and a last
+    // pop clears the front's bit. An append and a splice or spill start never
+    // commit together.
+    logic wheel_set;
+    logic coarse_set;
+    logic spill_clear;
+
+    assign wheel_set   = commit_append && !append_occupied && append_wheel;
+    assign coarse_set  = commit_append && !append_occupied && !append_wheel;
+    assign spill_clear = commit_m_valid && commit_m_kind == M_SPILL_START;
+
+    // The pop is applied after every other update, so it can come last. No
+    // update sets the front's bit in the cycle of its last pop: an append
+    // there links after the tail.
+    always_comb begin
+        occupied_wheel_kept  = occupied_wheel;
+        occupied_coarse_next = occupied_coarse;
+        if (splice_now) begin
+            occupied_wheel_kept[pointer_slot]       = 1'b0;
+            occupied_wheel_kept[pointer_slot_after] = 1'b1;
+        end
+        if (wheel_set) begin
+            occupied_wheel_kept[append_slot[WB-1:0]] = 1'b1;
+        end
+        if (coarse_set) begin
+            occupied_coarse_next[6'(append_slot - 9'(WHEEL))] = 1'b1;
+        end
+        if (spill_clear) begin
+            occupied_coarse_next[spill_slot] = 1'b0;
+        end
+    end
+
+    logic [WHEEL-1:0] popped_wheel;
+
+    assign popped_wheel        = pop_last ? (WHEEL'(1) << front.slot) : '0;
+    assign occupied_wheel_next = occupied_wheel_kept & ~popped_wheel;
+
+    // Occupancy of one slot in the next cycle, read from the registers and
+    // corrected by the updates above, so the read does not wait for them
+    function automatic logic wheel_occupied_after(input logic [WB-1:0] slot);
+        logic kept;
+
+        kept = (occupied_wheel[slot] && !(splice_now && slot == pointer_slot))
+               || (splice_now && slot == pointer_slot_after)
+               || (wheel_set && slot == append_slot[WB-1:0]);
+        wheel_occupied_after = kept && !(pop_last && front.slot == slot);
+    endfunction
+
+    function automatic logic occupied_after(input logic [8:0] slot);
+        logic [5:0] coarse;
+
+        coarse = 6'(slot - 9'(WHEEL));
+        if (slot < 9'(WHEEL)) begin
+            occupied_after = wheel_occupied_after(slot[WB-1:0]);
+        end else begin
+            occupied_after = (occupied_coarse[coarse] && !(spill_clear && coarse == spill_slot))
+                             || (coarse_set && coarse == 6'(append_slot - 9'(WHEEL)));
+        end
+    endfunction
+
+    // Occupancy of the pointer's slot and the one after it, registered for
+    // the advance and the commit. Each is picked from candidates so that the
+    // advance decides last.
+    logic [WB-1:0] load_slot;
+    logic [WB-1:0] load_slot_after;
+    logic [WB-1:0] pointer_slot_second;
+    logic          pointer_next_occupied;
+    logic          after_next_occupied;
+
+    assign load_slot           = now[WB+3:4];
+    assign load_slot_after     = now[WB+3:4] + 1'b1;
+    assign pointer_slot_second = pointer_slot + 2'd2;
+
+    always_comb begin
+        if (init_active || now_load) begin
+            pointer_next_occupied = wheel_occupied_after(load_slot);
+            after_next_occupied   = wheel_occupied_after(load_slot_after);
+        end else if (pointer_moved) begin
+            pointer_next_occupied = wheel_occupied_after(pointer_slot_after);
+            after_next_occupied   = wheel_occupied_after(pointer_slot_second);
+        end else begin
+            pointer_next_occupied = wheel_occupied_after(pointer_slot);
+            after_next_occupied   = wheel_occupied_after(pointer_slot_after);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pointer_occupied <= 1'b0;
+            after_occupied   <= 1'b0;
+        end else begin
+            pointer_occupied <= pointer_next_occupied;
+            after_occupied   <= after_next_occupied;
+        end
+    end
+
+    // The advance test compares the time of the next cycle, taken at the
+    // slice's pin, with the next pointer, so the D and M issue see a register.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pointer_lags <= (now_next[31:4] != '0);
+        end else begin
+            pointer_lags <= (now_next[31:4] != pointer_next);
+        end
+    end
+
+    // commit stage load
+    always_comb begin
+        logic          at_pointer;
+        logic [8:0]    target;
+
+        commit_load = '0;
+        at_pointer  = 1'b0;
+        target      = '0;
+        if (phase_odd) begin
+            if (d_stage[5].valid) begin
+                commit_load.append          = d_stage[5].append;
+                commit_load.flow            = d_stage[5].flow;
+                commit_load.wc              = d_stage[5].wc;
+                commit_load.clamp           = d_stage[5].clamp;
+                commit_load.state_write     = d_stage[5].state_write;
+                commit_load.state_data      = d_stage[5].state_data;
+                commit_load.state_mask      = d_stage[5].state_mask;
+                at_pointer                  = d_stage[5].at_pointer;
+                target                      = d_stage[5].target;
+            end
+        end else begin
+            if (m_stage[5].valid) begin
+                commit_load.m_valid         = 1'b1;
+                commit_load.append          = m_stage[5].append;
+                commit_load.flow            = m_stage[5].flow;
+                commit_load.wc              = m_stage[5].wc;
+                commit_load.clamp           = m_stage[5].clamp;
+                commit_load.state_write     = m_stage[5].state_write;
+                commit_load.state_data      = m_stage[5].state_data;
+                commit_load.state_mask      = m_stage[5].state_mask;
+                commit_load.m_kind          = m_stage[5].kind;
+                commit_load.m_slot          = m_stage[5].slot;
+                commit_load.m_slot_occupied = wheel_occupied_after(m_stage[5].slot[WB-1:0]);
+                commit_load.scrub_last      = m_stage[5].scrub_last;
+                at_pointer                  = m_stage[5].at_pointer;
+                target                      = m_stage[5].target;
+            end
+        end
+
+        if (at_pointer) begin
+            commit_load.slot     = 9'(pointer_next[WB-1:0]);
+            commit_load.wheel    = 1'b1;
+            commit_load.occupied = pointer_next_occupied;
+        end else begin
+            commit_load.slot     = target;
+            commit_load.wheel    = (target < 9'(WHEEL));
+            commit_load.occupied = occupied_after(target);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            commit <= '0;
+        end else begin
+            commit <= commit_load;
         end
     end
 
@@ -1214,7 +1426,7 @@ module tps_slice_core (
         if (rst || init_active) begin
             pointer_slot_held <= 1'b0;
         end else if (pointer_moved) begin
-            pointer_slot_held <= occupied_wheel[pointer_slot_after] || splice_now;
+            pointer_slot_held <= after_occupied || splice_now;
         end
     end
 
@@ -1327,9 +1539,10 @@ module tps_slice_core (
     // Scrub timer and other M state
     // ==========================================================================
 
+    // The count runs one ahead of the cycles waited, so its compare needs no adder
     always_ff @(posedge clk) begin
         if (rst) begin
-            scrub_timer        <= '0;
+            scrub_count        <= 20'd1;
             scrub_pending      <= 1'b0;
             scrub_flow         <= '0;
             early_blocked_last <= 1'b0;
@@ -1337,11 +1550,11 @@ module tps_slice_core (
             request_turn       <= 1'b0;
         end else begin
             if (!scrub_pending) begin
-                if (scrub_timer + 1'b1 >= scrub_interval) begin
-                    scrub_timer   <= '0;
+                if (scrub_count >= scrub_interval) begin
+                    scrub_count   <= 20'd1;
                     scrub_pending <= 1'b1;
                 end else begin
-                    scrub_timer <= scrub_timer + 1'b1;
+                    scrub_count <= scrub_count + 1'b1;
                 end
             end else if (m_issue.valid && m_issue.kind == M_SCRUB) begin
                 scrub_pending <= 1'b0;

@@ -55,7 +55,8 @@
       "+test=resets",
       "+test=csr",
       "+test=sweep",
-      "+test=upkeep"
+      "+test=upkeep",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,11 +26,12 @@ PLACE_DENSITY   ?= 0.60
 IMAGE_WIDTH     := 640
 
 # Floorplan targets held by the floorplan check
-SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 10 --pin-edge '*=north' \
-               --orientation 'fakeregfile_*=R0' --top-layer M5 --chains 4
+SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.5 --pin-edge '*=north' \
+               --orientation 'fakeregfile_*=R0' --top-layer M5 --chains 4 --slvt-max 25
 TOP_CHECK   := --utilization 60:80 --keep-out 0 --pin-edge 'pt_in*=west' --pin-edge 'pt_out*=east' \
                --pin-edge 'dep*=south' --pin-edge '*=north' \
-               --orientation 'u_slice[0246]=MX' --orientation 'u_slice[1357]=R0' --top-layer M7
+               --orientation 'u_slice[0246]=MX' --orientation 'u_slice[1357]=R0' --top-layer M7 \
+               --slvt-max 25
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -46,6 +47,7 @@ TOP_RTL   := $(call design_files,$(TOP_DESIGN))
 CELL_VIEWS := $(wildcard flow/cells/*.v)
 KIT        := flow/asap7.tcl
 OPENROAD_COMMON := flow/openroad.tcl $(KIT)
+PLACE_SCRIPTS   := flow/spares.tcl flow/scan_chains.tcl
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -70,7 +72,7 @@ define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "$(1): $(3)"
 	@start=$$(date +%s); \
-	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) NUM_THREADS=$(NUM_THREADS) HARD_BLOCKS="$(4)" \
+	DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) BLOCK_DIR=$(BUILD) NUM_THREADS=$(NUM_THREADS) HARD_BLOCKS="$(4)" \
 	PLACE_DENSITY=$(PLACE_DENSITY) $(5) \
 	$(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
 	  || { grep -v 'STA-1111' $(BUILD)/$(1)/$(3).log | tail -25; echo "$(1): $(3) failed"; exit 1; }; \
@@ -103,18 +105,13 @@ $(SLICE)/synth.v: $(call md5,$(SLICE_DESIGN) $(SLICE_RTL) flow/synth.tcl $(KIT) 
 $(SLICE)/floorplan.odb: $(call md5,$(SLICE)/synth.v flow/floorplan_slice.tcl $(OPENROAD_COMMON) $(SLICE_SDC))
 	$(call openroad_stage,tps_slice,flow/floorplan_slice.tcl,floorplan,)
 
-$(SLICE)/global_place.odb: $(call md5,$(SLICE)/floorplan.odb flow/global_place.tcl $(OPENROAD_COMMON) $(SLICE_SDC))
+$(SLICE)/global_place.odb: $(call md5,$(SLICE)/floorplan.odb flow/global_place.tcl $(PLACE_SCRIPTS) $(OPENROAD_COMMON) $(SLICE_SDC))
 	$(call openroad_stage,tps_slice,flow/global_place.tcl,global_place,)
 
 $(SLICE)/place.odb: $(call md5,$(SLICE)/global_place.odb flow/place.tcl $(OPENROAD_COMMON) $(SLICE_SDC) flow/layout_image.py)
 	$(call openroad_stage,tps_slice,flow/place.tcl,place,)
 	$(call layout_image,$(SLICE))
 
-$(SLICE)/abstract/tps_slice.lef: $(call md5,$(SLICE)/place.odb flow/abstract.tcl $(OPENROAD_COMMON) $(SLICE_SDC))
-	$(call openroad_stage,tps_slice,flow/abstract.tcl,abstract_fast,,VIEW_CORNER=fast)
-	$(call openroad_stage,tps_slice,flow/abstract.tcl,abstract_slow,,VIEW_CORNER=slow)
-
-$(SLICE)/abstract/tps_slice.slow.lib $(SLICE)/abstract/tps_slice.fast.lib: $(SLICE)/abstract/tps_slice.lef
 
 # ------------------------------------------------------------------------------
 # Top
@@ -122,7 +119,7 @@ $(SLICE)/abstract/tps_slice.slow.lib $(SLICE)/abstract/tps_slice.fast.lib: $(SLI
 
 TOP       := $(BUILD)/tps_top
 TOP_SDC   := constraints/tps_top/func.sdc
-SLICE_VIEWS := $(SLICE)/abstract/tps_slice.lef $(SLICE)/abstract/tps_slice.slow.lib $(SLICE)/abstract/tps_slice.fast.lib
+SLICE_VIEWS := $(SLICE)/views/tps_slice.lef $(SLICE)/views/tps_slice_ss.lib $(SLICE)/views/tps_slice_ff.lib
 
 $(TOP)/synth.v: $(call md5,$(TOP_DESIGN) $(TOP_RTL) flow/synth.tcl $(KIT) $(CELL_VIEWS))
 	$(call synth_stage,tps_top,$(TOP_RTL),tps_slice)
@@ -130,12 +127,67 @@ $(TOP)/synth.v: $(call md5,$(TOP_DESIGN) $(TOP_RTL) flow/synth.tcl $(KIT) $(CELL
 $(TOP)/floorplan.odb: $(call md5,$(TOP)/synth.v flow/floorplan_top.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(SLICE_VIEWS))
 	$(call openroad_stage,tps_top,flow/floorplan_top.tcl,floorplan,tps_slice)
 
-$(TOP)/global_place.odb: $(call md5,$(TOP)/floorplan.odb flow/global_place.tcl $(OPENROAD_COMMON) $(TOP_SDC))
+$(TOP)/global_place.odb: $(call md5,$(TOP)/floorplan.odb flow/global_place.tcl $(PLACE_SCRIPTS) $(OPENROAD_COMMON) $(TOP_SDC))
 	$(call openroad_stage,tps_top,flow/global_place.tcl,global_place,tps_slice)
 
 $(TOP)/place.odb: $(call md5,$(TOP)/global_place.odb flow/place.tcl $(OPENROAD_COMMON) $(TOP_SDC) flow/layout_image.py)
 	$(call openroad_stage,tps_top,flow/place.tcl,place,tps_slice)
 	$(call layout_image,$(TOP))
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and hand-off views of each level
+# ------------------------------------------------------------------------------
+
+KIT_GDS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+           $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+
+# $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
+define level_backend
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
+
+$(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+	$$(call openroad_stage,$(1),flow/global_route.tcl,global_route,$(2))
+
+$(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
+	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
+
+$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py)
+	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))
+	@$$(OPENROAD) -python flow/layout_image.py $$@ $(BUILD)/$(1)/final.png $$(IMAGE_WIDTH) \
+	    > $(BUILD)/$(1)/final_image.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_image.log; exit 1; }
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/views/$(1).lef: $$(call md5,$(BUILD)/$(1)/final.odb flow/views.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+	$$(call openroad_stage,$(1),flow/views.tcl,views_fast,$(2),VIEW_CORNER=fast)
+	$$(call openroad_stage,$(1),flow/views.tcl,views_slow,$(2),VIEW_CORNER=slow)
+
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/gds.py) $(4)
+	@echo "$(1): gds"
+	@$$(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/final.def $$@ $(1) --lef $$(KIT_LEF) $(3) \
+	    --gds $$(KIT_GDS) $(4) --empty 'fakeregfile_.*' > $(BUILD)/$(1)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/gds.log; echo "$(1): gds failed"; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+endef
+
+$(eval $(call level_backend,tps_slice,,,))
+$(eval $(call level_backend,tps_top,tps_slice,$(SLICE)/views/tps_slice.lef,$(SLICE)/final.gds))
+
+.PHONY: cts-slice route-slice final-slice views-slice cts-top route-top final-top views-top
+cts-slice:    $(SLICE)/cts.odb
+route-slice:  $(SLICE)/route.odb
+final-slice:  $(SLICE)/final.odb $(SLICE)/final.gds
+views-slice:  $(SLICE)/views/tps_slice.lef $(SLICE)/final.gds
+cts-top:      $(TOP)/cts.odb
+route-top:    $(TOP)/route.odb
+final-top:    $(TOP)/final.odb $(TOP)/final.gds
+views-top:    $(TOP)/views/tps_top.lef $(TOP)/final.gds
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -164,7 +216,7 @@ check-floorplan-bad:
 	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	    cat $(BUILD)/check_floorplan_bad.log; echo "bad floorplan passed the check"; exit 1; \
 	fi
-	@for check in utilization keep-out channels 'pin edges' orientation layers; do \
+	@for check in utilization keep-out channels 'pin edges' orientation layers slvt; do \
 	    grep -q "^FAIL $$check" $(BUILD)/check_floorplan_bad.log \
 	      || { cat $(BUILD)/check_floorplan_bad.log; echo "check $$check missed its fault"; exit 1; }; \
 	done
@@ -172,17 +224,75 @@ check-floorplan-bad:
 	@echo "bad floorplan rejected"
 
 # ------------------------------------------------------------------------------
+# Project checks of the finished levels
+# ------------------------------------------------------------------------------
+
+# The partition's final utilization is held to the specification's 54%
+SLICE_FINAL_CHECK := $(subst --utilization 40:60,--utilization 52:56,$(SLICE_CHECK))
+CHECK_SPARES      := $(OPENROAD) -python tools/check_spares.py
+SCAN_SHIFT        := $(PYTHON_EXE) tools/scan_shift.py --threads $(NUM_THREADS)
+
+.PHONY: check-final check-spares-bad scan-shift scan-shift-bad
+
+check-final: $(SLICE)/final.odb $(TOP)/final.odb
+	$(CHECK_FLOORPLAN) --odb $(SLICE)/final.odb $(SLICE_FINAL_CHECK)
+	$(CHECK_FLOORPLAN) --odb $(TOP)/final.odb $(TOP_CHECK)
+	$(CHECK_SPARES) --odb $(SLICE)/final.odb
+	$(CHECK_SPARES) --odb $(TOP)/final.odb
+
+# The spare check must reject a layout with too few, too distant and
+# unconnected spares
+check-spares-bad:
+	@mkdir -p $(BUILD)
+	@if $(CHECK_SPARES) --def tests/cases/bad_slice_spares.def > $(BUILD)/check_spares_bad.log 2>&1; then \
+	    cat $(BUILD)/check_spares_bad.log; echo "bad spares passed the check"; exit 1; \
+	fi
+	@for check in area distance 'clock leaf' 'scan chain'; do \
+	    grep -q "^FAIL $$check" $(BUILD)/check_spares_bad.log \
+	      || { cat $(BUILD)/check_spares_bad.log; echo "check $$check missed its fault"; exit 1; }; \
+	done
+	@grep FAIL $(BUILD)/check_spares_bad.log
+	@echo "bad spares rejected"
+
+scan-shift: $(SLICE)/final.odb $(TOP)/final.odb
+	$(SCAN_SHIFT) $(SLICE)/final.odb --out $(BUILD)/scan_shift/tps_slice
+	$(SCAN_SHIFT) $(TOP)/final.odb --partition $(SLICE)/final.odb --out $(BUILD)/scan_shift/tps_top
+
+# A cut link and an extra inverter must each fail the shift simulation
+scan-shift-bad: $(SLICE)/final.odb
+	$(SCAN_SHIFT) $(SLICE)/final.odb --self-test --out $(BUILD)/scan_shift/self_test
+
+# ------------------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------------------
+
+# Every level is built to GDS from the committed files, then judged whole.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff
+signoff: views-slice final-top views-top
+	@failed=""; \
+	for step in "$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
+	            "$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
+	            "$(MAKE) check-final" "$(MAKE) check-spares-bad" \
+	            "$(MAKE) scan-shift" "$(MAKE) scan-shift-bad"; do \
+	    echo "== $$step"; \
+	    $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-slice floorplan-slice gpl-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice gpl-slice place-slice
 .PHONY: synth-top floorplan-top place-top check-floorplan check-floorplan-bad FORCE
 
 synth-slice:     $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.odb
 gpl-slice:       $(SLICE)/global_place.odb
 place-slice:     $(SLICE)/place.odb
-abstract-slice:  $(SLICE)/abstract/tps_slice.lef
 synth-top:       $(TOP)/synth.v
 floorplan-top:   $(TOP)/floorplan.odb
 place-top:       $(TOP)/place.odb
@@ -211,6 +321,10 @@ ci-function:
 ci-flow: $(SLICE)/place.odb
 	$(CHECK_FLOORPLAN) --odb $(SLICE)/place.odb $(SLICE_CHECK)
 	$(MAKE) check-floorplan-bad
+	$(CHECK_SPARES) --odb $(SLICE)/place.odb
+	$(MAKE) check-spares-bad
+	$(SCAN_SHIFT) $(SLICE)/place.odb --out $(CI)/scan_shift/tps_slice
+	$(SCAN_SHIFT) $(SLICE)/place.odb --self-test --out $(CI)/scan_shift/self_test
 
 # Constraints and taps of every level before routing
 ci-early: $(SLICE)/global_place.odb $(TOP)/synth.v

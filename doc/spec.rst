@@ -125,7 +125,7 @@ specification gives what the ports show.
 3.1 Die and partitions
 ----------------------
 
-The die is a rectangle of about 551 x 212 um (2.6:1). The partitions stand in
+The die is a rectangle of about 535 x 202 um (2.65:1). The partitions stand in
 two rows of four on either side of a west-east spine of about 53 um, with
 10 um channels between columns and 2 um to the die edge. Slice *k* stands in
 column *k* div 2, in the north row for even *k*, so port 0's slices fill the
@@ -137,23 +137,30 @@ mirrored, so every partition's pins face the spine.
    ==============================  ==========================  ======================================
    Item                            Value                       Derivation
    ==============================  ==========================  ======================================
-   partition                       about 129 x 77.5 um         resized after first synthesis for 54%
-   die width                       2 + 4 x 129 + 3 x 10 + 2    550 um
-   die height                      2 + 77.5 + 53 + 77.5 + 2    212 um
+   partition                       125.388 x 72.36 um          54% of the core with 2,870 um2 of cells
+   die width                       2 + 4 x 125.4 + 3 x 10 + 2  535.6 um
+   die height                      2 + 72.4 + 52.9 + 72.4 + 2  201.6 um
    macro area of a slice           5 x 280.9 + 2 x 234.1       1,873 um2
-   macro row                       7 x (8.36 + 10)             128.5 um, within the partition width
+   macro row                       7 x (8.36 + 9.5)            125.1 um, within the partition width
    ==============================  ==========================  ======================================
 
 The partition outline is set so that utilization after the clock tree and
 repair, not at synthesis, is 54%, because the tree, repair and the macros'
-hold buffers add 8 to 24% to the cell area.
+hold buffers add 8 to 24% to the cell area. The plan's outline of about
+129 x 77.5 um gave 46.6% after the tree and global routing, with 2,717 um2 of
+cells. The retimed RTL, the hold buffers of the register files and the
+spares were expected to come to about 2,870 um2, and with 70 um2 of taps
+and 1,873 um2 of macros the core was set to 8,938 um2. The width is the
+macro row, whose pin channels were narrowed from 10 to 9.5 um, so the die
+stays near 2.6:1 with the spine at its planned height.
 
 3.2 Inside a slice
 ------------------
 
 The seven macros stand in one row along the outer edge, flush with the core
-edge. Each has a 10 um channel on its pin side for its pin nets and hold
-buffers. The next-pointer, head and tail macros sit in the middle, with two
+edge. Each has a 9.5 um channel on its pin side for its pin nets and hold
+buffers. Global placement keeps logic out of the channels, so no pin net has
+to cross a macro, and repair may then put buffers there. The next-pointer, head and tail macros sit in the middle, with two
 flow-state banks on each side. The logic fills the region between the macros
 and the spine edge, with the occupancy and search logic below the
 next-pointer macro. A slice routes signals up to M5. Its grid has M1 and M2
@@ -537,17 +544,28 @@ and the second at the east end, and has no reset.
 7 Scan, Spares and Respin
 =========================
 
-Every functional flip-flop is a scan flip-flop, except the first stage of
-each reset synchroniser. Each slice has four chains stitched by location.
-Top chain *k* runs through the top's own segment and then the four chains of
-slice *k*, with lockup latches where a chain changes clock. In the RTL the
-scan outputs are tied low and the top's chains pass straight to the slices.
+Every functional flip-flop is on a scan chain, except the first stage of
+each synchroniser (the two reset synchronisers and the request and
+acknowledge synchronisers of the register port). Those stay scan flip-flops
+with the scan input tied low, so in shift they load 0 and the second stage,
+which is on a chain, captures a known value. Each slice has four chains
+stitched by location after global placement. Top chain *k* runs through the
+top's own segment, stitched by location in the column of slice *k*, and then
+the four chains of slice *k*. A lockup latch (``DLLx1``) stands where a
+segment changes from ``clk_csr`` to ``clk_core`` and at every hand-off from
+the top's segment to a slice, whose tree matches the top's only at the
+latency target. In the RTL the scan outputs are tied low and the top's
+chains pass straight to the slices; the chain ends keep the RTL's port
+buffers.
 
-Spare clusters stand on a grid of at most 24 um pitch in each partition and
-along the spine, with a cluster in every macro channel. Each cluster holds
-simple gates, a multiplexer, tie cells and one scan flip-flop on its local
-clock leaf and scan chain. Spares take at least 1.5% of each level's cell
-area.
+Spare clusters stand on a grid of at most 24 um pitch over each partition's
+rows and along the spine, with a cluster in every macro channel that has
+rows. Each cluster holds two NAND2, two NOR2, NAND3, NOR3, AND2, OR2, XOR2,
+AO21, AOI21, OAI21, AO22, two inverters and a BUFx4, tie cells and one scan
+flip-flop on ``clk_core`` and its scan chain. The kit has no multiplexer
+cell, so an AO22 with an inverter on its select stands in for one. Spare
+inputs are tied low and the gates are marked do-not-touch. Spares take at
+least 1.5% of each level's cell area.
 
 The base is built for the two changes of the respin. The credit test of each
 arbiter is a small separate compare, and the stall moves from zero to two

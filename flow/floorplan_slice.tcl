@@ -20,12 +20,15 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # The spine edge is north; the register files stand along the south edge.
-# Width is the row of seven register files, each with its pin channel.
+# Width is the row of seven register files, each with its pin channel. The
+# outline gives 54% utilization with the cell area after the tree, hold repair
+# and spares (about 2,870 um2 of cells, 70 of taps, 1,873 of macros); the
+# channels were narrowed from 10 um so the die stays near 2.6:1.
 set site_width    0.054
 set row_height    0.270
-set macro_channel 10.0
-set outline_width  [expr {2389 * $site_width}]
-set outline_height [expr {287 * $row_height}]
+set macro_channel 9.5
+set outline_width  [expr {2322 * $site_width}]
+set outline_height [expr {268 * $row_height}]
 
 # Two rows of margin at the north and south edges: rails that lie on the
 # outline lose their vias to the straps
@@ -150,7 +153,8 @@ puts "scan flops on scan_en: $scan_flops"
 
 # All pins stand on M5 along the spine edge, between the straps. The clock
 # is at the centre and the interfaces run west and east from it.
-dict set pin_keep_clear M5 [list $strap_offset $strap_pitch [expr {2 * $strap_width + $strap_spacing}]]
+# A strap's offset is its centre line, so a pair spans from half a width west of it
+dict set pin_keep_clear M5 [list [expr {$strap_offset - $strap_width / 2}] $strap_pitch [expr {2 * $strap_width + $strap_spacing}]]
 set pin_pitch 0.48
 set pin_gap   1.44
 set centre [expr {$outline_width / 2}]

@@ -143,8 +143,9 @@ puts "scan flops on scan_en: $scan_flops"
 # Pins
 # ------------------------------------------------------------------------------
 
-dict set pin_keep_clear M7 [list $m7_offset $m7_pitch [expr {2 * $m7_width + 0.128}]]
-dict set pin_keep_clear M6 [list $m6_offset $m6_pitch [expr {2 * $m6_width + 0.096}]]
+# A strap's offset is its centre line, so a pair spans from half a width west of it
+dict set pin_keep_clear M7 [list [expr {$m7_offset - $m7_width / 2}] $m7_pitch [expr {2 * $m7_width + 0.128}]]
+dict set pin_keep_clear M6 [list [expr {$m6_offset - $m6_width / 2}] $m6_pitch [expr {2 * $m6_width + 0.096}]]
 set pin_pitch 0.48
 set pin_gap   2.0
 set centre [expr {$die_width / 2}]

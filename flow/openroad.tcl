@@ -10,10 +10,12 @@ set design  $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Hardened partitions seen from the top: name, LEF and one Liberty per corner
+# Hardened partitions seen from the top: the LEF and one Liberty per corner
+# of each routed block
 set hard_blocks $::env(HARD_BLOCKS)
 proc block_view {block kind} {
-    return build/flow/$block/abstract/$block.$kind
+    set suffix [dict get {lef .lef slow _ss.lib fast _ff.lib} $kind]
+    return $::env(BLOCK_DIR)/$block/views/$block$suffix
 }
 
 # ------------------------------------------------------------------------------
@@ -42,7 +44,7 @@ proc read_timing {corners} {
             read_liberty -corner $corner $file
         }
         foreach block $hard_blocks {
-            read_liberty -corner $corner [block_view $block ${corner}.lib]
+            read_liberty -corner $corner [block_view $block $corner]
         }
     }
 }
@@ -269,6 +271,15 @@ proc check_pins_placed {} {
 # ------------------------------------------------------------------------------
 # Scan enable
 # ------------------------------------------------------------------------------
+
+# Repair stages time the scan path together with the functional paths, so
+# that shift gets hold repair (the same tree and edge) and the enable's net
+# gets its buffer tree. The enable's setup belongs to shift mode, whose
+# 10 ns period it meets.
+proc release_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # Synthesis ties the scan pins of every flop; the enable comes from its port
 proc connect_scan_enable {} {

@@ -7,6 +7,7 @@ source flow/openroad.tcl
 
 load_stage global_place {slow fast} constraints/$design/func.sdc
 set block [ord::get_db_block]
+release_scan_enable
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -20,8 +21,8 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair at placement: sizing, buffering and Vt swaps on the paths that
-# the RTL leaves long
-repair_timing -setup -setup_margin 0 -max_passes 50
+# the RTL leaves long, with a margin for what legalisation and the tree take
+repair_timing -setup -setup_margin 30 -max_passes 50
 
 # ------------------------------------------------------------------------------
 # Legal placement

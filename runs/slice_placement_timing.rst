@@ -56,7 +56,46 @@ the append slot, the occupancy multiplexer of 320 slots and the list rules
 into the front register. P7 showed that sizing, buffering and Vt swaps take
 the slice to -111 ps, so ``repair_timing`` now runs in the placement stage.
 
-3 Tool lines
+3 Retiming of the commit stage
+==============================
+
+After F1 the RTL was changed in eight steps, each placed on the F1 floorplan
+with the same flow as F1. Global placement is before repair and varies by
+tens of ps from run to run, so the placed figures decide.
+
+.. table:: Retiming steps (SS, placement)
+
+   ====  ===================================================  ===================  ==============  =========
+   Step  RTL change                                           Global place         Placed          Cells
+                                                              WNS (ps) / TNS (ns)  WNS / TNS (ps)
+   ====  ===================================================  ===================  ==============  =========
+   F1    (the RTL of 242fc6e)                                 -329 / -110.0        -102.9 / -4797  22,432
+   R1    commit-stage register loaded from D or M stage 5     -296 / -40.2         -138.2 / -138   23,233
+   R2    pointer-slot candidates, masked find-first            -275 / -55.4         -3.8 / -15.5    22,236
+   R3    occupancy of the pointer's and next slot in          -220 / -37.9         -2.2 / -3.5     22,107
+         registers, registered queue heads
+   R4    balanced priority tree                                -170 / -20.5         -1.3 / -1.3     22,682
+   R5-7  equality tests in the list rules, scrub counter       -136 to -197         -1.7 to -1.9    21,702 to
+         one ahead, registered pointer lag, split late pop                                          21,899
+   R8    occupancy corrections for the cycle's updates         -158 / -15.4         -0.1 / -0.1     20,922
+   ====  ===================================================  ===================  ==============  =========
+
+The commit-stage register holds the resolved slot, the wheel or ring flag,
+the kind and the slot's occupancy one cycle before the commit, which then
+only selects. The F1 path from ``m_stage[6]`` through the 320-slot occupancy
+multiplexer into ``front`` is gone. R1 alone placed worse than F1 because the
+new register's load step carried the multiplexer, which R2 and R3 took apart.
+``tps_priority`` had compiled to ripple chains, so R4 wrote it as a tree.
+
+R8's last 0.1 ps is left by the flow: ``repair_timing`` stopped at +0.29 ps
+and legalisation took a few tenths. A trial with a setup margin of 30 ps in
+placement repair placed the same RTL at +26.5 ps, so the placement stage now
+repairs with that margin. R8 landed in bdaca94. Equivalence of R8 with F1 at
+the slice's ports rests on the bench at both levels and a lock-step
+simulation against F1's slice (12 runs times 11 seeds, no mismatch); it was
+not proved.
+
+4 Tool lines
 ============
 
 From P6 (the placement report of the slice)::
@@ -72,7 +111,7 @@ From P7 (one-off ``repair_timing`` on the P6 database)::
     worst slack max -111.13
     tns max -5687.88
 
-4 Not checked
+5 Not checked
 =============
 
 Hold is an estimate with ideal clocks. The shift mode was not timed in these

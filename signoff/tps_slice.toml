@@ -6,10 +6,14 @@
 include = "signoff/tps_slice.limits.toml"
 design  = "designs/tps_slice.json"
 
+# The flow's build folder; a trial build elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/tps_slice/synth.v"
-odb   = "build/flow/tps_slice/final.odb"
-gds   = "build/flow/tps_slice/final.gds"
+synth = "$flow/tps_slice/synth.v"
+odb   = "$flow/tps_slice/final.odb"
+gds   = "$flow/tps_slice/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

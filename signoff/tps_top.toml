@@ -6,10 +6,14 @@
 include = "signoff/tps_top.limits.toml"
 design  = "designs/tps_top.json"
 
+# The flow's build folder; a trial build elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/tps_top/synth.v"
-odb   = "build/flow/tps_top/final.odb"
-gds   = "build/flow/tps_top/final.gds"
+synth = "$flow/tps_top/synth.v"
+odb   = "$flow/tps_top/final.odb"
+gds   = "$flow/tps_top/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros and the hardened slice
@@ -25,9 +29,9 @@ model = ["rtl/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "tps_slice"
-lef  = "build/flow/tps_slice/tps_slice.lef"
-gds  = "build/flow/tps_slice/final.gds"
-lib  = { slow = "build/flow/tps_slice/tps_slice_ss.lib", fast = "build/flow/tps_slice/tps_slice_ff.lib" }
+lef  = "$flow/tps_slice/views/tps_slice.lef"
+gds  = "$flow/tps_slice/final.gds"
+lib  = { slow = "$flow/tps_slice/views/tps_slice_ss.lib", fast = "$flow/tps_slice/views/tps_slice_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -210,6 +210,20 @@ def check_layers(block, top_layer):
            (f": {', '.join(above[:5])}" if above else ""))
 
 
+def check_slvt(block, limit):
+    # Share of standard cells by count, told by the kit's _SL master suffix;
+    # fillers, decaps and taps are not logic and are left out
+    physical = ("FILLER", "DECAP", "TAPCELL")
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(physical)]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    if not cells:
+        report(False, "slvt", "no standard cell found")
+        return
+    percent = 100.0 * slvt / len(cells)
+    report(percent <= limit, "slvt", f"{percent:.1f}% of {len(cells)} cells ({slvt} SLVT), at most {limit:g}%")
+
+
 def chain_step(net, depth=0):
     # Scan inputs and scan_out ports reached from a net, through the buffers
     # and inverters that repair inserts
@@ -281,6 +295,7 @@ def main():
     parser.add_argument("--orientation", action="append", default=[], help="PATTERN=ORIENT for macros")
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--chains", type=int)
+    parser.add_argument("--slvt-max", type=float, help="percent of standard cells")
     arguments = parser.parse_args()
 
     database, block = load(arguments)
@@ -297,6 +312,8 @@ def main():
     check_layers(block, arguments.top_layer)
     if arguments.chains is not None:
         check_chains(block, arguments.chains)
+    if arguments.slvt_max is not None:
+        check_slvt(block, arguments.slvt_max)
 
     print(f"floorplan check {'FAILED' if failures else 'passed'}")
     return 1 if failures else 0

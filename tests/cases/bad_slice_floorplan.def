@@ -3,7 +3,8 @@
 # Slice floorplan with faults the floorplan check must find
 # ------------------------------------------------------------------------------
 # Faults: utilization far below range, u_next mirrored, u_tail inside the keep-out of
-# u_head and its channel, a buffer beside u_state0, db_valid on the south edge, now[0] on M6.
+# u_head and its channel, an SLVT buffer beside u_state0 and no other cell, db_valid on the
+# south edge, now[0] on M6.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -301,7 +302,7 @@ COMPONENTS 8 ;
     - u_tail.u_macro fakeregfile_64x64 + PLACED ( 74000 576 ) N ;
     - u_state2.u_macro fakeregfile_128x64 + PLACED ( 101844 576 ) N ;
     - u_state3.u_macro fakeregfile_128x64 + PLACED ( 120204 576 ) N ;
-    - hold_buffer BUFx2_ASAP7_75t_R + PLACED ( 18600 10260 ) N ;
+    - hold_buffer BUFx2_ASAP7_75t_SL + PLACED ( 18600 10260 ) N ;
 END COMPONENTS
 PINS 3 ;
     - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL

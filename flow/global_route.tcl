@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------------------
+# global_route.tcl
+# Global routing and repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+source flow/openroad.tcl
+source flow/stage_report.tcl
+
+set ::clock_tree_built 1
+load_stage cts {slow fast} constraints/$design/func.sdc
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+release_scan_enable
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# Partitions route to M5 and the top to M7; clocks stay on the two upper
+# layers of each, which have the least resistance
+set top_layer [dict get {tps_slice M5 tps_top M7} $design]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# M2 loses tracks to the cell pins and rails, M3 to the pin access vias
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$top_layer 0.20
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $out_dir/congestion.rpt \
+    -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -max_passes 50
+repair_timing -hold -hold_margin 12 -setup_margin 0
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
+check_placement
+
+global_connect
+check_macros
+check_supplies
+check_constrained
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+stage_report global_route
+
+save_stage global_route

@@ -1,57 +1,257 @@
 .. ------------------------------------------------------------------------------
 .. bench_and_mutants.rst
-.. Bench, mutant and four-state results of the trial netlist
+.. Bench, mutant, coverage and four-state results
 .. ------------------------------------------------------------------------------
 
-=============================
-Bench, Mutants and Four-State
-=============================
+=============================================
+Bench, Mutants, Coverage and Four-State
+=============================================
 
 1 Bench
 =======
 
-The bench has eleven runs, each named by its ``+test`` argument. They were run
-by ``signoff run --only lock,design,bench`` at both levels; the slice is tested
-where it stands in the top, as all eight copies.
+The testbench (``tb/tps_tb.sv``, with the DMA credit model
+``tb/tps_tb_dma.sv``) drives the top at its pins and checks every departure
+against a scoreboard of the flows that it has armed. It sees the block only
+through the top's ports, since sign-off fails a bench that reaches inside the
+design, so the slice is tested where it stands in the top, as all eight
+copies. The figures in this record come from the RTL of commit bdaca94 and
+the bench of commit 5e52c49 with the two checks of section 2 added.
 
-.. table:: Bench results
+The bench has twelve runs, each chosen by its ``+test`` argument. The table
+gives what each run covers and its length in the top-level run of
+``signoff run --only design,bench`` (``build/bench2/top``).
 
-   =========  ======  ==============================================  =============
-   Level      Result  Figures                                         Time
-   =========  ======  ==============================================  =============
-   tps_top    PASS    port_departures_per_kcycle 1000                 32 to 41 s
-   tps_slice  PASS    slice_departures_per_kcycle 500                 30 to 41 s
-   =========  ======  ==============================================  =============
+.. table:: Bench runs
 
-The bench time includes about 27 s of Verilator compilation and rises with the
-load of the machine. Two runs failed before the RTL changed: ``early``, since
-early departures could not run further than the wheel, and ``slow``, since a
-flow that joined the pointer's slot late set ``SPLICE``. Both were fixed in
-the RTL (work-conserving flows park in the wheel's last slot, and ``SPLICE``
-counts only slots that held flows when the pointer reached them).
+   ========  ==========================================================================  =========  ========
+   Run       Covers                                                                      Simulated  Wall
+                                                                                         (us)       (s)
+   ========  ==========================================================================  =========  ========
+   workload  both ports saturated by 24 flows per slice, one slice alone, mixed traffic  18         0.52
+   pacing    single flows at 4, 8 and 10 cycles, a mix of rates on both ports            21         0.55
+   hazards   the collisions of the hazard table, in-flight requests, early pops          22         0.63
+   early     work-conserving flows beside due backlogs, one credit on a port             11         0.32
+   credit    one-credit loops, a stall of 5,000 cycles, pulses against grants and loads  41         1.28
+   wrap      time base loaded near 2^32, a stall of three wheel turns across the wrap    20         0.56
+   slow      long and clamped intervals, re-arm mid-interval, scrub passes               158        5.28
+   resets    each reset alone and together, in traffic and in each cycle of a transfer   83         2.40
+   csr       every register, unused addresses, write-one-to-clear against its event      70         2.21
+   sweep     the hazard cases, early pops and early departures on every slice            47         1.43
+   upkeep    TIME loads, spill walks and scrub under request floods                      79         2.31
+   order     early departures from the first nonempty slot only, the wheel search        24         0.79
+   ========  ==========================================================================  =========  ========
 
-2 Mutants
+Every run passes at both levels. In the final runs the twelve runs took
+18.3 s together at the top and 25.6 s at the slice level
+(``rtl_simulation_s``), against the 40 s that sign-off allows, and the bench
+check, which also compiles the bench in Verilator, took 35 s and 43 s at
+three threads. The machine ran at a load of 3 to 6, and the sum of the runs
+lay between 18 and 26 s in every run made for this record. Before the checks
+of section 2 the same command at the top gave 25.7 s and 46 s. The new checks
+add about 1,000 simulated cycles to ``credit``. The workload run gives
+``FIGURE port_departures_per_kcycle 1000`` and
+``FIGURE slice_departures_per_kcycle 500``.
+
+2 Selection, Departure and Re-insertion
+=======================================
+
+The specification bounds the time from a flow's selection to its departure
+at the port by 38 cycles, and the requirements bring a departed flow back into
+the wheel at most 9 cycles after its slot was selected. A selection is the
+issue of a D operation inside the slice, which no port shows, and a reference
+to it from the bench would fail the sign-off rule and would not survive in a
+netlist. Both bounds are therefore checked through what the ports show, in
+cases built so that the selection can be pinned from outside.
+
+2.1 Re-insertion
+----------------
+
+In ``pacing`` one flow is alone on the block at an interval of 4 cycles and
+then of 8 cycles, with credits to spare. Its eligible time never runs ahead
+of its selections, so it is due whenever it is back in the wheel, and its
+offer always finds an empty queue, so each gap between departures equals the
+gap between selections. A flow back in the wheel 9 cycles after its
+selection is selected again in the next even cycle, so the bench fails as
+soon as more than 10 cycles pass without a departure of the flow. The
+longest gap measured is 8 cycles.
+
+2.2 Selection to departure
+--------------------------
+
+In ``credit`` each port holds one credit and one flow that is always due,
+and the DMA model returns each credit 1 to 4 cycles after its departure, at
+random, so the pulse falls in both frame phases. Every departure needs the
+credit of the one before, so its selection follows the pulse that returned
+that credit by at most 6 cycles: the pin register, the counter, the
+registers on both sides of the partition edge, the slice's token count and
+the wait for an even cycle. This allowance is the bench's own, because
+neither specification gives the credit path in cycles. The bench fails when
+a departure comes more than 6 + 38 = 44 cycles after that pulse, or not at
+all. Each port makes 48 such departures, and the longest measured is
+13 cycles.
+
+2.3 Seen to fail
+----------------
+
+Both checks were run against a copy of the project outside the repository,
+with one RTL change each, and the copy was deleted afterwards. The table
+gives the change and the outcome.
+
+.. table:: RTL changes in the scratch copy
+
+   ===========================================================================  =========================  ===============================================
+   Change                                                                       Result of the change       Outcome
+   ===========================================================================  =========================  ===============================================
+   offers delayed by 32 cycles ahead of the slice's output register             selection to departure 39  ``credit`` fails at the first late departure
+   a flow appended by a D commit kept out of the front for 4 more cycles        re-insertion 11 cycles     ``pacing`` fails at the first long gap
+   the same for 3 more cycles                                                   re-insertion 10 cycles     passes, longest gap 10 cycles
+   ===========================================================================  =========================  ===============================================
+
+The first two changes gave these lines.
+
+.. code-block:: text
+
+   BENCH FAIL: port 0: flow 028 departed 45 cycles after the credit pulse that allowed it, 44 allowed (cycle 614, 682000)
+   BENCH FAIL: flow 00a alone: no departure for 11 cycles after the one at 512, 10 allowed (cycle 523, 581000)
+
+With the delayed offers ``early`` and ``resets`` failed as well, on their
+rate checks, because the slice's throughput fell to 190 departures per
+kcycle. In the first trial the loop check failed only when no departure came
+at all, so the departure at 45 cycles passed. The check now fails on a late
+departure as well.
+
+2.4 Limits of these checks
+--------------------------
+
+The ports resolve the re-insertion to one frame. A D operation commits in an
+even cycle, so a re-insertion takes an odd number of cycles, but a design
+that came back after 10 cycles would give the same gaps as one that comes
+back after 9, as the third change shows. The selection-to-departure check
+covers the path through an empty offer queue only, and it leans on the
+6-cycle allowance, so a latency of 39 cycles is caught only in the frame
+phase that takes 6 cycles to the selection. Waits behind other offers in a
+full queue (up to 4 x 7 + 3 cycles) are seen only through the spacing check,
+which allows 40 cycles of spread as the reference model does, and through
+the rate checks.
+
+3 Mutants
 =========
+
+The mutant check draws 30 mutants over all modules and 20 more in control
+logic, and requires 26 and 14 of them caught. The table gives the figures
+before and after the bench of 5e52c49, and the slice-level rerun with the
+checks of section 2.
 
 .. table:: Mutant results
 
-   =========  ===========  ===========  ============================================
-   Level      All (of 30)  Control      Run
-   =========  ===========  ===========  ============================================
-   tps_top    20           13           before the sweep and upkeep runs
-   tps_top    27           17           after them (passes 26 and 14)
-   tps_slice  21           12           after them (fails; listed in signoff/pending)
-   =========  ===========  ===========  ============================================
+   =========  ======================================  ===========  ===========  ==============  ==========================
+   Level      Bench and RTL                           All (of 30)  Control      Equivalent      Run
+                                                                   (of 20)      (all, control)
+   =========  ======================================  ===========  ===========  ==============  ==========================
+   tps_top    before the runs sweep and upkeep        20           13           n/a             earlier record
+   tps_top    after them                              27           17           n/a             earlier record
+   tps_top    bench of 5e52c49, RTL of bdaca94        26           17           0 and 1         ``build/bench/mut_top``
+   tps_slice  CI run of 5375256                       21           12           n/a             earlier record
+   tps_slice  bench of 5e52c49, RTL of bdaca94        23           18           2 and 1         ``build/bench/mut_slice3``
+   tps_slice  with the checks of section 2            23           18           2 and 1         ``build/bench2/mut_slice``
+   =========  ======================================  ===========  ===========  ==============  ==========================
 
-The slice's survivors lie in the hazard compares of the M issue, the
-find-first search, the prefetch bookkeeping and the reset of the second
-register. These are paths where a fault changes the order or the moment of an
-operation, which the short runs seldom turn into a visible failure.
+The top passes both bars. The slice passes the control bar and misses the
+other by three, which ``signoff/pending`` lists. The rerun took 461 s at three
+threads and drew the same mutants with the same verdicts, so the new checks
+neither lose nor gain a mutant.
 
-3 Four-state simulation
+Each slice survivor is listed below with the reason it has no visible effect
+at the ports. Bit numbers refer to the packed pipeline registers as Yosys
+reads them (291 bits for an M stage, 275 for a D stage, 9 for a flow). The
+command's own proof left each of them undecided within its time.
+
+.. table:: Slice survivors
+
+   ====  ==========================================  ================================================================================================
+   No.   Place and change                            Why nothing changes at the ports
+   ====  ==========================================  ================================================================================================
+   7     ``tps_find_first.sv:68``, one group         The search then counts that group as lying after the start while the start is in it or in the
+         index reads two higher in the compare       group above. It acts only when that group holds flows almost a turn ahead of the front and a
+         against the start group                     later group holds flows too. The prefetch then loads the far slot as the second, and the
+                                                     pointer's advance loads the nearer slot into the front when it becomes due, so due departures
+                                                     keep their slots. An early departure could then come from the far slot, but no run builds
+                                                     flows a turn apart beside a work-conserving head.
+   11    ``tps_slice_core.sv:370``, bit 3 of the     M operations issue in odd cycles, so M stage 3 holds an operation only in even cycles, when
+         flow of M stage 3 inverted in the M         the M issue is idle. The compare is never qualified by a valid stage.
+         issue's hazard test
+   19    ``tps_slice_core.sv:370``, bit 6 of the     A rate update may then issue beside a departure of its flow, or wait one frame for another
+         flow of D stage 3 inverted in the rate      flow. It reads no flow state and writes only the interval and work-conserving bits under a
+         update's hazard test                        mask, and the departure has read its state already, so it uses the old interval, as the
+                                                     collision rules allow.
+   23    ``tps_slice_core.sv:370``, bit 4 of the     As for survivor 11: M stage 5 holds an operation only in even cycles.
+         flow of M stage 5 stuck at 0 in the M
+         issue's hazard test
+   25    ``tps_slice_core.sv:1383``, the valid bit   A valid M append placed at the pointer then goes to the slot of its own eligible time. Only a
+         of M stage 5 inverted where it qualifies    doorbell is placed there, with its eligible time in now's slot, and an advance commits at
+         the pointer-slot override of the commit     least seven cycles after now leaves that slot, so the pointer has not moved by the commit and
+                                                     both slots are the same. An idle stage with the override set appends nothing.
+   27    ``tps_slice_core.sv:1437``, reset of the    The front register is reset, and an empty front takes the second and clears its valid bit,
+         second register removed                     so the second is empty from the third cycle of a reset, long before the slice leaves it.
+   28    ``tps_slice_core.sv:1437``, a pending       The slice issues one spill start of coarse slot 0 after its initialisation. The slot is
+         spill set by the reset                      empty, so nothing is detached, and the pointer reaches the end of a half-turn 2,048 cycles
+                                                     after the reset at the earliest, long after the spill start, so no advance is blocked and
+                                                     ``SPILL_LATE`` stays clear.
+   92    ``tps_slice_core.sv:660``, every M          Prefetch, advance, spill start and rate update then read flow state too. The M operations
+         operation reads flow state                  use the state port in odd cycles, which D never uses, and these kinds ignore the word read.
+   100   ``tps_slice_core.sv:804``, the              A re-insertion then always goes to the slot of its new eligible time and reads that slot's
+         pointer-slot bit of D stage 5 stuck at 0    tail from memory. It is placed at the pointer only when that time lies in now's slot, so as
+                                                     for survivor 25 both slots are the same at the commit, and the front register, which holds
+                                                     that slot, supplies the tail ahead of the memory.
+   ====  ==========================================  ================================================================================================
+
+4 Coverage
+==========
+
+Coverage was measured by ``signoff run --only coverage`` with the bench of
+5e52c49 on the RTL of bdaca94 (``build/bench/cov_top`` and
+``build/bench/cov_slice``), with no exclusion. A rerun with the checks of
+section 2 (``build/bench2/cov_*``) gave the same figures and the same
+uncovered list. The table gives the figures.
+
+.. table:: Coverage
+
+   =========  ===========================  ============================
+   Level      Lines                        Branches
+   =========  ===========================  ============================
+   tps_top    98.99% (1,076 of 1,087)      98.01% (344 of 351)
+   tps_slice  98.71% (842 of 853)          97.42% (264 of 271)
+   =========  ===========================  ============================
+
+Everything left uncovered lies in the list updates of ``tps_slice_core.sv``
+and is the same at both levels. The table gives each item and why no run
+reaches it.
+
+.. table:: Uncovered items
+
+   ==========  ========================================================  =================================================================
+   Lines       Branch                                                    Reason
+   ==========  ========================================================  =================================================================
+   1069-1071   second promoted after a last pop and an append            the append of a pop cycle never leaves a second behind an empty
+                                                                         front, so the guard is not reached
+   1113        new head written into the second register after a pop     needs a departure whose slot moved into the second by the cycle
+                                                                         after its pop, that is a re-insertion landing ahead of the front
+                                                                         during an early departure, which no run produces
+   1119        promotion of the second into an empty front before the    the registers never hold an empty front beside a full second,
+               append                                                    because every update promotes the second at once
+   1172        advance held back by a spill still pending                needs a coarse slot with more flows than the M operations of a
+               (``SPILL_LATE``)                                          half-turn can spill, and no run builds such a backlog
+   1182        advance taking its next slot from the second register     needs an advance commit in the cycle after a departure from the
+               while a departure renews that slot's head                 slot after the pointer, which no run lines up
+   1209, 1211  advance while the pointer's slot holds flows but is not   the front is always the first nonempty slot from the pointer, so
+               the front, or with a front further on                     neither case can arise
+   ==========  ========================================================  =================================================================
+
+5 Four-State Simulation
 =======================
 
 ``tools/xcheck.sh`` simulates the top in Icarus with both resets at their
 minimum length and checks that no 1-bit control output is X or Z afterwards.
 It passes on the design, and its self-test fails as it must on a top with one
-unreset ready register.
+unreset ready register. It was not rerun for this record.

@@ -155,7 +155,10 @@ $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_ro
 $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
-$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py)
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/eco.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+	$$(call openroad_stage,$(1),flow/eco.tcl,eco,$(2))
+
+$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py)
 	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))
 	@$$(OPENROAD) -python flow/layout_image.py $$@ $(BUILD)/$(1)/final.png $$(IMAGE_WIDTH) \
 	    > $(BUILD)/$(1)/final_image.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_image.log; exit 1; }

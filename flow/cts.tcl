@@ -18,8 +18,8 @@ set_wire_rc -clock -layer M5
 
 # The tree builder gives macros a tree of their own, which arrives apart from
 # the registers' and costs hold buffers on every macro input. The register
-# files' clock pins are taken off before the tree and hung on the nearest leaf
-# of the register tree after it.
+# files' clock pins are taken off before the tree and joined to the register
+# tree after it.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -47,12 +47,12 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each register file joins the leaf net whose driver lies nearest to it
-proc nearest_leaf {inst} {
+# Each register file gets a clock buffer of its own beside its clock pins,
+# fed from the net one level above the nearest leaf buffer, so it arrives
+# with the leaves. Hung directly on a leaf, two register files (100 fF of
+# clock pins) behind 20 um of M2 and M3 arrived 180 ps after the registers.
+proc nearest_leaf_buffer {x y} {
     set block [ord::get_db_block]
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
     set best_distance 1e18
     foreach candidate [$block getInsts] {
@@ -68,18 +68,37 @@ proc nearest_leaf {inst} {
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
-            set best [$output getNet]
+            set best $candidate
         }
     }
     return $best
 }
 
+set macro_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set macro_insts {}
 foreach pin $macro_clock_pins {
     set inst [$pin getInst]
-    set leaf [nearest_leaf $inst]
+    if {[lsearch -exact $macro_insts $inst] < 0} { lappend macro_insts $inst }
+}
+foreach inst $macro_insts {
+    lassign [[$inst findITerm wclk] getAvgXY] found x y
+    if {!$found} { error "no shape for [$inst getName]/wclk" }
+    set leaf [nearest_leaf_buffer $x $y]
     if {$leaf eq ""} { error "no clock leaf found for [$inst getName]" }
-    $pin connect $leaf
-    puts "[$inst getName] clocked from [$leaf getName]"
+    set feed [[$leaf findITerm A] getNet]
+
+    set name [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach pin_name {rclk wclk} { [$inst findITerm $pin_name] connect $net }
+
+    # In the pin channel, west of the clock pins; legalisation follows
+    $buffer setLocation [expr {[[$inst getBBox] xMin] - 3000}] $y
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName] clocked by [$buffer getName] from [$feed getName]"
 }
 
 # ------------------------------------------------------------------------------

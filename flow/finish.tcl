@@ -7,7 +7,7 @@ source flow/openroad.tcl
 source flow/stage_report.tcl
 
 set ::clock_tree_built 1
-load_stage route {slow fast} constraints/$design/func.sdc
+load_stage eco {slow fast} constraints/$design/func.sdc
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

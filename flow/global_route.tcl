@@ -22,10 +22,12 @@ release_scan_enable
 set top_layer [dict get {tps_slice M5 tps_top M7} $design]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# M2 loses tracks to the cell pins and rails, M3 to the pin access vias
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$top_layer 0.20
+# M2 loses tracks to the cell pins and rails, M3 to the pin access vias.
+# Heavier reductions (0.45, 0.30, 0.20) left 1,396 overflows on M4 and M2
+# in the slice, where the east macros' pin nets turn west; these left six.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.20
+set_global_routing_layer_adjustment M4-$top_layer 0.10
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -50,7 +52,12 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 50
-repair_timing -hold -hold_margin 12 -setup_margin 0
+# Hold was repaired at the tree stage with 15 ps of margin and is not
+# repaired here: on routed parasitics each hold buffer reroutes the congested
+# nets around it (285 endpoints had not finished in 20 minutes), and on
+# placement parasitics the next incremental route crashed. The routed
+# figures are reported below; remaining misses are mended on the routed
+# database with extracted parasitics.
 
 global_route -start_incremental
 detailed_placement

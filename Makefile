@@ -155,7 +155,8 @@ $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_ro
 $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/eco.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
 	$$(call openroad_stage,$(1),flow/eco.tcl,eco,$(2))
 
 $(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py)
@@ -235,7 +236,7 @@ SLICE_FINAL_CHECK := $(subst --utilization 40:60,--utilization 52:56,$(SLICE_CHE
 CHECK_SPARES      := $(OPENROAD) -python tools/check_spares.py
 SCAN_SHIFT        := $(PYTHON_EXE) tools/scan_shift.py --threads $(NUM_THREADS)
 
-.PHONY: check-final check-spares-bad scan-shift scan-shift-bad
+.PHONY: check-final check-spares-bad scan-shift scan-shift-bad flat-timing check-clocks
 
 check-final: $(SLICE)/final.odb $(TOP)/final.odb
 	$(CHECK_FLOORPLAN) --odb $(SLICE)/final.odb $(SLICE_FINAL_CHECK)
@@ -261,6 +262,14 @@ scan-shift: $(SLICE)/final.odb $(TOP)/final.odb
 	$(SCAN_SHIFT) $(SLICE)/final.odb --out $(BUILD)/scan_shift/tps_slice
 	$(SCAN_SHIFT) $(TOP)/final.odb --partition $(SLICE)/final.odb --out $(BUILD)/scan_shift/tps_top
 
+# Flat timing of the top with every slice's netlist and parasitics, and
+# the clock latency and skew at the port registers of each level
+flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+	FLAT_FLOW=$(BUILD) FLAT_OUT=$(BUILD)/flat sta -no_splash -exit tools/flat_timing.tcl
+
+check-clocks: $(SLICE)/final.odb $(TOP)/final.odb
+	CLOCKS_FLOW=$(BUILD) CLOCKS_OUT=$(BUILD)/clocks $(OPENROAD) -no_splash -exit tools/check_clocks.tcl
+
 # A cut link and an extra inverter must each fail the shift simulation
 scan-shift-bad: $(SLICE)/final.odb
 	$(SCAN_SHIFT) $(SLICE)/final.odb --self-test --out $(BUILD)/scan_shift/self_test
@@ -279,7 +288,8 @@ signoff: views-slice final-top views-top
 	for step in "$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
 	            "$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
 	            "$(MAKE) check-final" "$(MAKE) check-spares-bad" \
-	            "$(MAKE) scan-shift" "$(MAKE) scan-shift-bad"; do \
+	            "$(MAKE) scan-shift" "$(MAKE) scan-shift-bad" \
+	            "$(MAKE) flat-timing" "$(MAKE) check-clocks"; do \
 	    echo "== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \

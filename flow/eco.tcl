@@ -17,13 +17,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Extracted slack
 # ------------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so it runs on a copy of the wires
-# that the detailed router rebuilds below when anything changes
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/eco.spef
-read_spef -corner slow $out_dir/eco.spef
-read_spef -corner fast $out_dir/eco.spef
+# Parasitics extracted from the routed database in a session of their own
+read_spef -corner slow $out_dir/route.spef
+read_spef -corner fast $out_dir/route.spef
 
 proc slack_line {label} {
     set setup [expr {1e12 * [sta::worst_slack_scene slow max]}]
@@ -35,39 +31,71 @@ proc slack_line {label} {
 lassign [slack_line before] setup hold
 
 # ------------------------------------------------------------------------------
-# Repair
+# Setup by threshold swaps
+# ------------------------------------------------------------------------------
+
+# Cells on failing paths become their SLVT twins. The flavours share one
+# layout but for the implant, so the wires and the extracted parasitics
+# stay valid and nothing is routed again. Buffering on the routed database
+# failed (RSZ-0074: the global routes no longer match the wires).
+proc swap_to_slvt {} {
+    set swapped 0
+    set seen {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+            if {$inst_name eq "" || [dict exists $seen $inst_name]} continue
+            dict set seen $inst_name 1
+            set cell [get_cells $inst_name]
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+            if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+            replace_cell $cell ${stem}SL
+            incr swapped
+        }
+    }
+    return $swapped
+}
+
+for {set round 1} {$round <= 12 && $setup < 0} {incr round} {
+    set swapped [swap_to_slvt]
+    lassign [slack_line "swap $round"] setup hold
+    puts "round $round: $swapped cells swapped to SLVT"
+    if {$swapped == 0} break
+}
+
+# ------------------------------------------------------------------------------
+# Hold by buffers
 # ------------------------------------------------------------------------------
 
 # The flat timing of the hierarchy reads a few ps less hold inside a block
 # than the block alone, so the routed block keeps a small margin
 set hold_margin 5
-if {$setup < 0 || $hold < $hold_margin} {
+if {$hold < $hold_margin} {
     set_dont_use $dont_use_cells
 
-    # Only new and resized cells may move; the masters are kept to find the
-    # resized ones afterwards
-    array set master_before {}
+    # Only new cells may move; the instance names are kept to find them
+    array set existing {}
     set unchanged {}
     foreach inst [$block getInsts] {
-        set master_before([$inst getName]) [[$inst getMaster] getName]
+        set existing([$inst getName]) 1
         if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged $inst }
     }
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-    if {$setup < 0} { repair_timing -setup -setup_margin 0 }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_gate_cloning
 
     foreach inst $unchanged { $inst setPlacementStatus LOCKED }
     detailed_placement
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
     check_placement
 
-    # Nets on a new or resized cell lose their wires and are routed again
-    set changed 0
+    # Nets on a new cell lose their wires and are routed again
+    set added 0
     foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]} continue
-        incr changed
+        if {[info exists existing([$inst getName])]} continue
+        incr added
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -75,20 +103,18 @@ if {$setup < 0 || $hold < $hold_margin} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
     }
-    puts "new or resized cells: $changed"
+    puts "hold cells added: $added"
     global_route -end_incremental
     global_connect
+}
 
-    detailed_route \
-        -output_drc $out_dir/eco_drc.rpt \
-        -verbose 1
-    if {![design_is_routed]} {
-        error "nets left unrouted after the engineering change"
-    }
-    estimate_parasitics -global_routing
-    slack_line after
-} else {
-    puts "no repair needed"
+# Detailed routing runs again for the new cells and for the last markers
+# that the first run left
+detailed_route \
+    -output_drc $out_dir/eco_drc.rpt \
+    -verbose 1
+if {![design_is_routed]} {
+    error "nets left unrouted after the engineering change"
 }
 
 global_connect

@@ -172,12 +172,15 @@ $(BUILD)/$(1)/views/$(1).lef: $$(call md5,$(BUILD)/$(1)/final.odb flow/views.tcl
 
 $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/gds.py) $(4)
+$(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.py) $(4)
 	@echo "$(1): gds"
-	@$$(PYTHON_EXE) flow/gds.py $(BUILD)/$(1)/final.def $$@ $(1) --lef $$(KIT_LEF) $(3) \
-	    --gds $$(KIT_GDS) $(4) --empty 'fakeregfile_.*' > $(BUILD)/$(1)/gds.log 2>&1 \
+	@$$(PYTHON_EXE) flow/klayout_tech.py $(BUILD)/$(1)/klayout.lyt $$(KIT_LEF) $(3)
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
+	    -rd in_files="$$(KIT_GDS) $(4)" -rd seal_file="" -rd layer_map="" -rd out_file=$$@ \
+	    -rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/gds.log; echo "$(1): gds failed"; exit 1; }
-	@tail -1 $(BUILD)/$(1)/gds.log
+	@grep -q "No orphan cells" $(BUILD)/$(1)/gds.log || { tail -20 $(BUILD)/$(1)/gds.log; echo "$(1): gds incomplete"; exit 1; }
+	@echo "$(1): wrote $$@"
 endef
 
 $(eval $(call level_backend,tps_slice,,,))

@@ -44,3 +44,13 @@ sdc  = ["constraints/tps_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/tps_top/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Logic added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains, lockup latches and spare cells are stitched after global placement"

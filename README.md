@@ -15,35 +15,45 @@ what covers each.
 
 ## Status
 
-This is the trial netlist: the whole design at full size, simulated against
-its specification, and synthesised and placed at both levels on the designed
-floorplan. Nothing is routed yet, and nothing is signed off.
-
-The figures below come from commit `242fc6e` and the runs named. Placed
-timing is at the slow corner with ideal clocks.
+This is the first full pass of the block: both levels are taken from RTL
+through scan, spares, clock trees and routing to GDS by `make`, and the
+slice has run the whole sign-off. Nothing is signed off yet. Run S1 of
+`runs/README.rst` (commit `a714e28` for the slice's layout, the flow and
+sign-off settings of later commits up to the one that holds this README)
+gives the figures below; the records in `runs/` give the tool lines.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | port departures per kcycle | at least 1000 | 1000 | bench `workload`, both levels | met |
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
-| bench runs | all pass | 11 of 11 | `signoff run --only bench`, both levels | met |
-| mutants, top | 26 of 30, 14 of 20 | 27, 17 | `signoff run --only mutants` | met |
-| mutants, slice | 26 of 30, 14 of 20 | 21, 12 | `signoff run --only mutants` | open, in `signoff/pending` |
+| bench runs | all pass | 12 of 12 | `signoff run --only bench`, both levels | met |
+| gate-level bench (slice) | all pass | 24 of 24 | slice `signoff run`, S1 | met |
+| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run --only coverage` | met |
+| mutants, top | 26 of 30, 14 of 20 | 26, 17 | `signoff run --only mutants` | met |
+| mutants, slice | 26 of 30, 14 of 20 | 23, 18 | `signoff run --only mutants` | open: seven survivors without a visible effect, `signoff/pending` |
 | control outputs known after reset | no X | none X | `tools/xcheck.sh` | met |
-| placed slice setup WNS at SS | at least -56 ps | -103 ps (TNS -4.8 ns) | `make place-slice`, runs/README.rst run F1 | open |
-| placed top setup WNS at SS | at least -56 ps | +2.3 ps (hold +21 ps at FF) | `make place-top`, runs/README.rst run F1 | met at placement, with the slice's timing model |
-| slice cells after synthesis | about 23,000 (ceiling 46,000) | 17,464 | `make synth-slice` | recorded |
-| top cells after synthesis | about 14,000 (ceiling 28,000) | 8,439 | `make synth-top` | recorded |
-| SLVT share | at most 25% | 0% | synthesis reports | met |
-| slice utilization | 54% after tree and repair | 45.1% placed | `make place-slice` | open until the tree |
+| slice setup at SS, 5% OCV, 33 ps | slack at least 0 | +4.7 ps (extracted, after the change stage) | S1, `build/flow/tps_slice/final.rpt` | met; sign-off `slack` passes |
+| slice hold at FF and SS | slack at least 0 | +5.0 ps at FF, +12.8 ps at SS | S1 | met; sign-off `slack` passes |
+| slice routing | no marker | 1 short into a register file's M4 obstruction | S1 | open, `signoff/pending` |
+| slice slew at every corner | Liberty's limit | 38 pins over at SS (spare flops' scan links) | sign-off `electrical`, S1 | open, `signoff/pending` |
+| slice cells placed | about 23,000 (ceiling 46,000) | 20,673 | S1 | recorded |
+| top cells placed | about 14,000 (ceiling 28,000) | 17,305 after the tree | S1 | recorded |
+| SLVT share | at most 25% | slice 5.7%, top 2.6% | S1 stage reports | met |
+| partition utilization | 54% after tree and repair | 50.9% without taps, about 51.7% with | S1 | open, `signoff/pending` |
+| spare kit | 1.5% of cell area, 20 um | slice 1.82%, 16.1 um; top 6.3% at placement | `tools/check_spares.py`, S1 placement | met at placement |
+| scan chains | every flop, shift passes | slice 4 x 527 to 528; top 8 x 408 plus slice chains | `tools/scan_shift.py` | met at placement |
+| top timing | slack at least 0 | see below | S1 | open |
 
 `WHEEL_SLOTS` is 256, the value nearest the size estimate: the slice has
-17,464 cells at 256 wheel slots, and 128 would take it further from 23,000.
+17,862 cells after synthesis and 20,673 placed at 256 wheel slots, and 128
+would take it further from 23,000.
 
-Open beyond the table: clock trees, routing, GDS, the hand-off views, the
-spare kit, scan flushing, flat timing, coverage and a whole `signoff run`
-at either level. The slice timing model that the top reads comes from the
-placed slice, so the top's slack leaves out paths inside the slice.
+TOP_STATUS
+
+Open beyond the table: the top's sign-off run, flat timing across the
+hierarchy (`make flat-timing`, written but not yet run on routed views),
+the clock checks at port registers (`make check-clocks`, likewise), and
+RTL freeze. `signoff/pending` lists every miss with its figure.
 
 ## Tools
 
@@ -60,17 +70,22 @@ lies.
 `.ci/run` installs what is missing and calls it. It runs the reference
 model's tests, the four-state reset check, `signoff run --only
 lock,design,bench,mutants` at both levels, the slice through detailed
-placement with the flow's own checks and the floorplan check (and the check's
-self-test on a bad floorplan), and `signoff run --early` at both levels.
+placement with the flow's own checks, the floorplan, spare and scan-shift
+checks on it (each also on its bad input in `tests/cases/`), and `signoff
+run --early` at both levels.
 
 ## Building
 
-    make synth-slice place-slice abstract-slice synth-top place-top
-    make check-floorplan
+    make views-slice views-top      # both levels to GDS and hand-off views
+    make signoff                    # the above, then sign-off and the project's checks
 
 Each stage reads the previous stage's database and writes its own under
-`build/flow/`, and reruns only when the content of an input changes.
-`NUM_THREADS` sets the thread count (default 4).
+`build/flow/LEVEL/`: synthesis, floorplan, global placement (with spares and
+scan stitching), placement, clock tree, global route, detailed route, the
+change stage on extracted parasitics, final (fillers, DEF, netlist, SPEF,
+SDC), views (LEF and one Liberty per corner, one corner a session) and GDS.
+A stage reruns only when the content of an input changes. `NUM_THREADS`
+sets the thread count (default 4). The top reads the routed slice's views.
 
 ## Layout of the repository
 
@@ -85,5 +100,5 @@ Each stage reads the previous stage's database and writes its own under
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface and review findings |
 | `runs/` | run table, run records and pictures |
-| `tools/` | floorplan check and four-state check |
+| `tools/` | floorplan, spare, scan-shift, flat-timing, clock and four-state checks |
 | `tests/cases/` | inputs that the project's own checks must reject |

@@ -18,25 +18,26 @@ lines and the diagnosis.
 
 .. table:: Runs
 
-   ===  =====  =========  =============  ================  ========  =====  ========  =========  ==========================
-   Run  Level  Commit     Stage reached  WNS (ps)          TNS (ns)  Hold   Overflow  Cell area  Record
-                                                                     (ps)   / DRC     (um2)
-   ===  =====  =========  =============  ================  ========  =====  ========  =========  ==========================
-   P1   slice  12c3636    global place   -880              -553.6    n/a    n/a       2,301      slice_placement_timing.rst
-   P2   slice  7d8d369    placement      -683              -306.8    -6.7   n/a       2,591      slice_placement_timing.rst
-   P3   slice  work tree  placement      -400              -267.8    -6.6   n/a       2,603      slice_placement_timing.rst
-   P4   slice  work tree  placement      -497              -323.0    -6.6   n/a       2,739      slice_placement_timing.rst
-   P5   slice  work tree  placement      -297              -198.3    -6.6   n/a       2,606      slice_placement_timing.rst
-   P6   slice  242fc6e    placement      -333              -110.9    -6.6   n/a       2,558      slice_placement_timing.rst
-   P7   slice  242fc6e    placement      -111              -5.7      n/a    n/a       n/a        slice_placement_timing.rst
-   F1   slice  242fc6e    placement      -103              -4.8      -6.6   n/a       2,577      this table
-   F1   top    242fc6e    placement      +2.3              0.0       +21.0  n/a       2,225      this table
-   R8   slice  bdaca94    placement      -0.1              -0.0      n/a    n/a       n/a        slice_placement_timing.rst
-   D1   slice  work tree  global route   -118.2 (tree)     -5.7      +10.1  1,828     2,678      slice_routing.rst
-   D2   slice  work tree  routed         -119.0 (global)   -6.1      +12.1  0 / 0     2,717      slice_routing.rst
-   S1   slice  a714e28    final          +4.7 (extracted)  0.0       +5.0   0 / 1     2,673      slice_routing.rst
-   S1   top    a714e28    placement      +26.2             0.0       +7.1   n/a       2,437      this table
-   ===  =====  =========  =============  ================  ========  =====  ========  =========  ==========================
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
+   Run  Level  Commit     Stage reached  WNS (ps)           TNS (ns)  Hold   Overflow  Cell area  Record
+                                                                      (ps)   / DRC     (um2)
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
+   P1   slice  12c3636    global place   -880               -553.6    n/a    n/a       2,301      slice_placement_timing.rst
+   P2   slice  7d8d369    placement      -683               -306.8    -6.7   n/a       2,591      slice_placement_timing.rst
+   P3   slice  work tree  placement      -400               -267.8    -6.6   n/a       2,603      slice_placement_timing.rst
+   P4   slice  work tree  placement      -497               -323.0    -6.6   n/a       2,739      slice_placement_timing.rst
+   P5   slice  work tree  placement      -297               -198.3    -6.6   n/a       2,606      slice_placement_timing.rst
+   P6   slice  242fc6e    placement      -333               -110.9    -6.6   n/a       2,558      slice_placement_timing.rst
+   P7   slice  242fc6e    placement      -111               -5.7      n/a    n/a       n/a        slice_placement_timing.rst
+   F1   slice  242fc6e    placement      -103               -4.8      -6.6   n/a       2,577      this table
+   F1   top    242fc6e    placement      +2.3               0.0       +21.0  n/a       2,225      this table
+   R8   slice  bdaca94    placement      -0.1               -0.0      n/a    n/a       n/a        slice_placement_timing.rst
+   D1   slice  work tree  global route   -118.2 (tree)      -5.7      +10.1  1,828     2,678      slice_routing.rst
+   D2   slice  work tree  routed         -119.0 (global)    -6.1      +12.1  0 / 0     2,717      slice_routing.rst
+   S1   slice  a714e28    final          +4.7 (extracted)   0.0       +5.0   0 / 1     2,673      slice_routing.rst
+   S1   top    a714e28    placement      +26.2              0.0       +7.1   n/a       2,437      this table
+   S1   top    a714e28    routed         -33.0 (extracted)  n/a       -8.6   0 / 0     2,742      this table
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
 "Work tree" marks runs on uncommitted RTL or flow scripts between two
 commits; their changes landed in a later commit. P6, P7 and F1 ran on the RTL that landed in
@@ -50,7 +51,9 @@ figures are from the final stage on parasitics extracted by OpenRCX after
 the engineering change; the DRC column counts the router's markers (one
 short into a register file's M4 obstruction). Its slice was placed at
 +28.3 ps, and the tree stage read +8.9 ps of setup and +13.6 ps of hold.
-The top in S1 is timed with the routed slice's timing views.
+The top in S1 is timed with the routed slice's timing views; its routed
+row is from the change stage's first extraction, in the flow's session that
+also times the scan paths, before any repair.
 
 Synthesis in F1 gave 17,464 cells and 2,077 flip-flops for the slice and
 8,439 cells and 3,199 flip-flops for the top, all flip-flops scan, with no

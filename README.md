@@ -42,13 +42,26 @@ gives the figures below; the records in `runs/` give the tool lines.
 | partition utilization | 54% after tree and repair | 50.9% without taps, about 51.7% with | S1 | open, `signoff/pending` |
 | spare kit | 1.5% of cell area, 20 um | slice 1.82%, 16.1 um; top 6.3% at placement | `tools/check_spares.py`, S1 placement | met at placement |
 | scan chains | every flop, shift passes | slice 4 x 527 to 528; top 8 x 408 plus slice chains | `tools/scan_shift.py` | met at placement |
-| top timing | slack at least 0 | see below | S1 | open |
+| top timing | slack at least 0 | -6.2 ps setup, -8.6 ps hold at FF (routed, flow's session) | S1, `build/flow/tps_top/eco.log` | open |
 
 `WHEEL_SLOTS` is 256, the value nearest the size estimate: the slice has
 17,862 cells after synthesis and 20,673 placed at 256 wheel slots, and 128
 would take it further from 23,000.
 
-TOP_STATUS
+The top in S1 is placed (+26.2 ps setup, 16,030 cells, 69.9% utilization
+of its 535.6 x 201.6 um die), clocked (the tree balances the top's
+registers to each slice's clock pin plus its insertion delay from the
+slice's timing view, with 2,689 hold buffers), globally routed without
+overflow and detail-routed to 0 markers in 38 minutes. Extracted, the
+routed top read -33.0 ps of setup and -8.6 ps of hold at FF in the flow's
+own session, which also times the scan paths; SLVT swaps took setup to
+-6.2 ps, and the change stage's reroute had not finished when this README
+was written, so the top has no final database, GDS or sign-off run yet.
+The top's worst paths are the asynchronous reset input and the scan-in
+ports: their 1.111 ns bound counts from the mean clock arrival, which the
+top's tree puts at about 600 ps. The clock check at the top after its tree
+finds 51 of 3,186 registers outside the window around the latency target
+(worst 111.7 ps).
 
 Open beyond the table: the top's sign-off run, flat timing across the
 hierarchy (`make flat-timing`, written but not yet run on routed views),

@@ -55,8 +55,9 @@ slice's timing view, with 2,689 hold buffers), globally routed without
 overflow and detail-routed to 0 markers in 38 minutes. Extracted, the
 routed top read -33.0 ps of setup and -8.6 ps of hold at FF in the flow's
 own session, which also times the scan paths; SLVT swaps took setup to
--6.2 ps, and the change stage's reroute had not finished when this README
-was written, so the top has no final database, GDS or sign-off run yet.
+-6.2 ps, but the change stage's detailed reroute stopped with DRT-1231 (no
+access point for the SE pin of a boundary register), so the top has no final
+database, GDS or sign-off run yet.
 The top's worst paths are the asynchronous reset input and the scan-in
 ports: their 1.111 ns bound counts from the mean clock arrival, which the
 top's tree puts at about 600 ps. The clock check at the top after its tree

@@ -8,8 +8,8 @@
 # Settings by environment, defaults in brackets:
 #   CLOCKS_OUT      output folder [build/flat/clocks]
 #   CLOCKS_FLOW     folder of the level builds [build/flow]
-#   CLOCKS_STAGE    final: final.odb with final.spef [final]
-#                   any other stage: STAGE.odb with estimate_parasitics -placement
+#   CLOCKS_STAGE    STAGE.odb with STAGE.spef, or with estimate_parasitics
+#                   -placement where a stage has no SPEF [final]
 #   CLOCKS_LEVELS   [tps_slice tps_top]
 #   CLOCKS_CORNERS  [slow fast]
 #   CLOCKS_OVERLAY  Tcl file sourced after the constraints
@@ -121,7 +121,8 @@ if {$role ne "driver"} {
     read_db $input_dir/$level.odb
     set block [ord::get_db_block]
 
-    if {$stage eq "final"} {
+    set extracted [file exists $input_dir/$level.spef]
+    if {$extracted} {
         capture messages { read_spef $input_dir/$level.spef }
         puts $messages
         foreach line [split $messages "\n"] {
@@ -155,7 +156,7 @@ if {$role ne "driver"} {
 
     # Drivers without loads (spare cells, dummy clock loads, unused ports and
     # register file outputs) need no parasitics
-    if {$stage eq "final"} {
+    if {$extracted} {
         capture annotation { report_parasitic_annotation -report_unannotated }
         if {![regexp {Found \d+ partially unannotated drivers} $annotation]} {
             lappend faults "parasitic annotation report not understood"
@@ -416,7 +417,8 @@ file mkdir $input_dir
 set results {}
 foreach level $levels {
     # Copies, so a flow that is running cannot change them under a session
-    set kinds [expr {$stage eq "final" ? {odb spef} : {odb}}]
+    set kinds [expr {$stage eq "final" || [file exists $flow_dir/$level/$stage.spef] ? {odb spef} : {odb}}]
+    file delete -force $input_dir/$level.spef
     set missing 0
     foreach kind $kinds {
         set source $flow_dir/$level/$stage.$kind

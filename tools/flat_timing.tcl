@@ -12,6 +12,8 @@
 #                    placement: each level's STAGE.odb with estimate_parasitics
 #                    -placement (needs openroad)
 #   FLAT_STAGE       database for placement parasitics; clocks are ideal at place [place]
+#   FLAT_TOP_STAGE   with spef, the top's STAGE.odb and STAGE.spef in place of its
+#                    final netlist, while the top has no final one [final]
 #   FLAT_SDC         folder with func.sdc and shift.sdc [constraints/tps_top]
 #   FLAT_SPEF_PATHS  file of slice instance paths, one a line [u_slice0 to u_slice7]
 #   FLAT_RUNS        mode:corner runs [func:slow func:fast shift:slow shift:fast]
@@ -25,6 +27,7 @@ set flow_dir [expr {[info exists ::env(FLAT_FLOW)] ? $::env(FLAT_FLOW) : "build/
 set sdc_dir  [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/tps_top"}]
 set parasitics [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "spef"}]
 set stage    [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "place"}]
+set top_stage [expr {[info exists ::env(FLAT_TOP_STAGE)] ? $::env(FLAT_TOP_STAGE) : "final"}]
 set threads  [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 set input_dir $out_dir/inputs
@@ -55,11 +58,11 @@ proc ps {seconds} {
 set role [expr {[info exists ::env(FLAT_SESSION)] ? $::env(FLAT_SESSION) : "driver"}]
 
 # ==============================================================================
-# Placed level: netlist and estimated parasitics
+# Netlist of a level database, with estimated parasitics when placed
 # ==============================================================================
 
 if {[string match prepare:* $role]} {
-    set level [lindex [split $role :] 1]
+    lassign [split $role :] - level stage
     source flow/asap7.tcl
     suppress_msg 1212
     define_corners slow
@@ -67,9 +70,17 @@ if {[string match prepare:* $role]} {
         read_liberty -corner slow $file
     }
     read_db $flow_dir/$level/$stage.odb
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement -spef_file $input_dir/$level.spef
-    write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $input_dir/$level.v
+    if {$parasitics eq "placement"} {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement -spef_file $input_dir/$level.spef
+    }
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} { lappend physical_only [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical_only $input_dir/$level.v
     exit 0
 }
 
@@ -150,7 +161,8 @@ if {$role ne "driver"} {
     # OpenSTA stops the clock at an integrated clock gate whose enable or test
     # enable is held constant, so every register behind a gate would go
     # untimed in shift, where scan_mode (the test enable) is set to 1. Shift
-    # is timed with scan_mode left free, which times both of its values.
+    # is timed with scan_mode left free, which times both of its values. It
+    # stays a static input without a delay, as it is in the tester.
     if {$mode eq "shift"} {
         rename set_case_analysis flat_sdc_case_analysis
         proc set_case_analysis {value objects} {
@@ -170,13 +182,6 @@ if {$role ne "driver"} {
         if {[regexp {Warning|Error} $line]} { lappend faults "$mode.sdc: [string trim $line]" }
     }
     if {[llength $faults]} { finish }
-
-    # The free scan_mode is timed like every other input in shift, so the
-    # gates' test enable keeps its check
-    if {$mode eq "shift"} {
-        set_input_delay {*}[at_mean_arrival clk_core] -max 4000 [get_ports scan_mode]
-        set_input_delay {*}[at_mean_arrival clk_core] -min 0    [get_ports scan_mode]
-    }
 
     # ------------------------------------------------------------------------------
     # Annotation
@@ -229,11 +234,12 @@ if {$role ne "driver"} {
     # ------------------------------------------------------------------------------
 
     # Constant endpoints have nothing to time, clock pins have their pulse
-    # width checks and unloaded outputs of a cell drive nothing. Any other
-    # endpoint without a setup or hold check is untimed.
+    # width checks, unloaded outputs of a cell drive nothing and the gates'
+    # test enable is fed by the static scan_mode alone. Any other endpoint
+    # without a setup or hold check is untimed.
     set endpoints [sta::endpoints]
     set untimed {}
-    set skipped {constant 0 clock 0 unloaded 0}
+    set skipped {constant 0 clock 0 unloaded 0 static 0}
     foreach pin $endpoints {
         if {[sta::pin_sim_logic_value $pin] ne "X"} {
             dict incr skipped constant
@@ -244,6 +250,9 @@ if {$role ne "driver"} {
             dict incr skipped clock
         } elseif {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
             dict incr skipped unloaded
+        } elseif {$mode eq "shift" &&
+                  [lsort -unique [lmap start [get_fanin -to $pin -startpoints_only -flat] { get_full_name $start }]] eq "scan_mode"} {
+            dict incr skipped static
         } else {
             lappend untimed [get_full_name $pin]
         }
@@ -324,23 +333,22 @@ set tool [expr {[info commands ::ord::get_db] ne "" ? "openroad" : "sta"}]
 # The level builds are copied, so a flow that is running cannot change them
 # under a session
 foreach level {tps_slice tps_top} {
-    if {$parasitics eq "spef"} {
-        foreach kind {v spef} {
-            set source $flow_dir/$level/final.$kind
-            if {![file exists $source]} {
-                puts "FAIL inputs: $source is missing"
-                exit 1
-            }
-            file copy -force $source $input_dir/$level.$kind
-        }
-    } else {
-        if {![file exists $flow_dir/$level/$stage.odb]} {
-            puts "FAIL inputs: $flow_dir/$level/$stage.odb is missing"
+    set level_stage [expr {$parasitics eq "placement" ? $stage : ($level eq "tps_top" ? $top_stage : "final")}]
+    set needed [list $flow_dir/$level/$level_stage.[expr {$level_stage eq "final" ? "v" : "odb"}]]
+    if {$parasitics eq "spef"} { lappend needed $flow_dir/$level/$level_stage.spef }
+    foreach file $needed {
+        if {![file exists $file]} {
+            puts "FAIL inputs: $file is missing"
             exit 1
         }
-        set ::env(FLAT_SESSION) prepare:$level
+    }
+    if {$parasitics eq "spef"} { file copy -force $flow_dir/$level/$level_stage.spef $input_dir/$level.spef }
+    if {$level_stage eq "final"} {
+        file copy -force $flow_dir/$level/final.v $input_dir/$level.v
+    } else {
+        set ::env(FLAT_SESSION) prepare:$level:$level_stage
         if {[catch {exec openroad -no_splash -threads $threads -exit $script > $input_dir/$level.log 2>@1}]} {
-            puts "FAIL inputs: $level at $stage could not be written, see $input_dir/$level.log"
+            puts "FAIL inputs: $level at $level_stage could not be written, see $input_dir/$level.log"
             exit 1
         }
     }
@@ -389,7 +397,7 @@ dict for {run figures} $results {
     }
     lappend lines [format $format {*}$row]
 }
-set source [expr {$parasitics eq "spef" ? "final.spef" : "estimated on $stage.odb"}]
+set source [expr {$parasitics eq "spef" ? "from the levels' SPEF (top at $top_stage)" : "estimated on $stage.odb"}]
 lappend lines "" "Slack in ps, parasitics $source, constraints $sdc_dir"
 dict for {run figures} $results {
     foreach fault [dict get $figures faults] {

@@ -40,6 +40,15 @@ foreach block [concat $macro_names $::env(HARD_BLOCKS)] {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $design
 
+# A register whose signal the RTL marks keep stays apart from its equals:
+# the attribute moves from the wire to the flop that drives it, since
+# merging looks at cells only. The top keeps each slice's copy of the
+# time base and reset so that one register stands beside each partition.
+yosys proc
+yosys flatten
+yosys select -set kept_wires w:* a:keep %i
+yosys setattr -set keep 1 @kept_wires %ci1:+\$dff\[Q\] t:\$dff %i
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------

@@ -249,9 +249,12 @@ module tps_top
   // Every signal to and from slice k passes one register placed beside it.
   for (genvar k = 0; k < SLICES; k++) begin : boundary
 
-    logic                        reset_n_out;
-    logic [TIME_WIDTH-1:0]       now_out;
-    logic                        now_load_out;
+    // The eight copies of the reset and the time base hold equal values;
+    // keep stops synthesis from merging them into one register that would
+    // drive every partition across the die
+    (* keep *) logic              reset_n_out;
+    (* keep *) logic [TIME_WIDTH-1:0] now_out;
+    (* keep *) logic              now_load_out;
     logic                        db_valid_out;
     logic [DB_SLICE_WIDTH-1:0]   db_data_out;
     logic                        rate_valid_out;

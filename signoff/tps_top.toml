@@ -31,7 +31,7 @@ model = ["rtl/fakeregfile_64x64.sv"]
 name = "tps_slice"
 lef  = "$flow/tps_slice/views/tps_slice.lef"
 gds  = "$flow/tps_slice/final.gds"
-lib  = { slow = "$flow/tps_slice/views/tps_slice_ss.lib", fast = "$flow/tps_slice/views/tps_slice_ff.lib" }
+lib  = { slow = "$flow/tps_slice/views/tps_slice_ss.lib", typical = "$flow/tps_slice/views/tps_slice_tt.lib", fast = "$flow/tps_slice/views/tps_slice_ff.lib" }
 
 # ------------------------------------------------------------------------------
 # Modes

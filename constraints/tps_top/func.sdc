@@ -22,6 +22,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Each slice ties its reserved read-data bits and its reserved status bit low
+# in this revision (tie cells, which its timing view leaves without an arc),
+# so the top's boundary registers for them hold a constant
+set reserved_pins {}
+for {set bit 20} {$bit < 32} {incr bit} {
+    lappend reserved_pins "u_slice*/cfg_rdata\[$bit\]"
+}
+lappend reserved_pins u_slice*/cfg_status_rsvd
+set_case_analysis 0 [get_pins $reserved_pins]
+
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------
@@ -101,11 +111,15 @@ set_output_delay {*}$register -min 0    [get_ports {csr_ack csr_rdata[*]}]
 # The resets are asserted asynchronously and released through synchronisers, so
 # each is bounded to one core period into its synchroniser and has no hold check.
 # The port delays only anchor the paths; the bound below replaces their check.
+# They count from the clock's source edge, not from the mean arrival at the
+# registers: the bound ignores clock latency at the capture, and a delay
+# counted from the mean arrival (about 0.5 ns into the top's tree) would
+# keep that latency at the launch. In run S1 that left -146 ps on rst_core_n.
 set resets [get_ports {rst_core_n rst_csr_n}]
-set_input_delay {*}$core     -max 445 [get_ports rst_core_n]
-set_input_delay {*}$core     -min 0   [get_ports rst_core_n]
-set_input_delay {*}$register -max 445 [get_ports rst_csr_n]
-set_input_delay {*}$register -min 0   [get_ports rst_csr_n]
+set_input_delay -clock clk_core -max 445 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0   [get_ports rst_core_n]
+set_input_delay -clock clk_csr  -max 445 [get_ports rst_csr_n]
+set_input_delay -clock clk_csr  -min 0   [get_ports rst_csr_n]
 set_max_delay 1111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -20,6 +20,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test mode on; scan_en stays free, so capture cycles are timed with shift
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive through shift and capture
+set_case_analysis 1 [get_ports {rst_core_n rst_csr_n}]
+
+# Each slice ties its reserved read-data bits and its reserved status bit low
+# in this revision (tie cells, which its timing view leaves without an arc),
+# so the top's boundary registers for them hold a constant
+set reserved_pins {}
+for {set bit 20} {$bit < 32} {incr bit} {
+    lappend reserved_pins "u_slice*/cfg_rdata\[$bit\]"
+}
+lappend reserved_pins u_slice*/cfg_status_rsvd
+set_case_analysis 0 [get_pins $reserved_pins]
+
 # ------------------------------------------------------------------------------
 # Variation
 # ------------------------------------------------------------------------------
@@ -75,7 +88,8 @@ set_input_delay  {*}$core -min 0    [get_ports {pt_in[*]}]
 set_output_delay {*}$core -max 4000 [get_ports {pt_out[*]}]
 set_output_delay {*}$core -min 0    [get_ports {pt_out[*]}]
 
-# Scan
+# Scan. The enable reaches the registers of both clocks, so it is timed
+# against each.
 set_input_delay  {*}$core -max 4000 [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$core -min 0    [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
@@ -93,28 +107,30 @@ set_input_delay  {*}$register -min 0    [get_ports {csr_req csr_write csr_addr[*
 set_output_delay {*}$register -max 4000 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$register -min 0    [get_ports {csr_ack csr_rdata[*]}]
 
+# Scan enable, for the registers of this clock
+set_input_delay  {*}$register -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$register -min 0    -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
-# Asynchronous inputs and crossings
+# Crossings
 # ------------------------------------------------------------------------------
 
-# The resets are asserted asynchronously and released through synchronisers, so
-# each is bounded to one core period into its synchroniser and has no hold check.
-# The port delays only anchor the paths; the bound below replaces their check.
-set resets [get_ports {rst_core_n rst_csr_n}]
-set_input_delay {*}$core     -max 4000 [get_ports rst_core_n]
-set_input_delay {*}$core     -min 0   [get_ports rst_core_n]
-set_input_delay {*}$register -max 4000 [get_ports rst_csr_n]
-set_input_delay {*}$register -min 0   [get_ports rst_csr_n]
-set_max_delay 1111 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# The resets are held by case analysis above and have no paths here; their
+# port delays stand for the port budget alone
+set_input_delay -clock clk_core -max 4000 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0    [get_ports rst_core_n]
+set_input_delay -clock clk_csr  -max 4000 [get_ports rst_csr_n]
+set_input_delay -clock clk_csr  -min 0    [get_ports rst_csr_n]
 
-# The register port request enters the core domain through a synchroniser, and
-# address and data are sampled only once it has passed, so the crossing is
-# bounded to one core period and has no hold check
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_clocks clk_core]
+# Registers of one clock feed the other's through synchronisers, and the
+# chains change clock only through lockup latches, so each crossing between
+# registers keeps the functional bound of one core period and has no hold
+# check. The bound starts at registers: a port delayed against one clock
+# (the scan enable) is timed to the other's registers as a plain path of the
+# shift period.
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk_csr] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk_core]
 
-# The acknowledge returns through a synchroniser, and read data is sampled only
-# once it has passed, so the crossing is bounded in the same way
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_csr]
+# The acknowledge and read data return to the register clock in the same way
+set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_csr]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csr]

@@ -66,36 +66,59 @@ for {set round 1} {$round <= 12 && $setup < 0} {incr round} {
 }
 
 # ------------------------------------------------------------------------------
-# Hold by buffers
+# Slew, capacitance and hold by buffers and sizing
 # ------------------------------------------------------------------------------
+
+# A cell's layout differs between drive strengths but not between threshold
+# flavours, so only a change of stem needs its nets routed again
+proc cell_stem {master_name} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} stem
+    return $stem
+}
 
 # The flat timing of the hierarchy reads a few ps less hold inside a block
 # than the block alone, so the routed block keeps a small margin
 set hold_margin 5
-if {$hold < $hold_margin} {
-    set_dont_use $dont_use_cells
+set_dont_use $dont_use_cells
+tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}
+set electrical_misses [regexp -all {VIOLATED} $slew_report]
+puts "slew and capacitance misses on extracted parasitics: $electrical_misses"
 
-    # Only new cells may move; the instance names are kept to find them
+if {$hold < $hold_margin || $electrical_misses > 0} {
+    # Only new and resized cells may move; the names and masters are kept
+    # to find them
     array set existing {}
-    set unchanged {}
     foreach inst [$block getInsts] {
-        set existing([$inst getName]) 1
-        if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged $inst }
+        set existing([$inst getName]) [cell_stem [[$inst getMaster] getName]]
     }
 
     global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_gate_cloning
+    if {$electrical_misses > 0} {
+        # Sizing only: buffering stopped the incremental route (GRT-0183)
+        puts "drivers sized up: [upsize_violator_drivers]"
+    }
+    if {$hold < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_gate_cloning
+    }
 
+    set changed {}
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists existing($name)] &&
+            $existing($name) eq [cell_stem [[$inst getMaster] getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { lappend unchanged $inst }
+        } else {
+            lappend changed $inst
+        }
+    }
     foreach inst $unchanged { $inst setPlacementStatus LOCKED }
     detailed_placement
     foreach inst $unchanged { $inst setPlacementStatus PLACED }
     check_placement
 
-    # Nets on a new cell lose their wires and are routed again
-    set added 0
-    foreach inst [$block getInsts] {
-        if {[info exists existing([$inst getName])]} continue
-        incr added
+    # Nets on a new or resized cell lose their wires and are routed again
+    foreach inst $changed {
         foreach pin [$inst getITerms] {
             set net [$pin getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -103,19 +126,47 @@ if {$hold < $hold_margin} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
     }
-    puts "hold cells added: $added"
+    puts "cells added or resized: [llength $changed]"
     global_route -end_incremental
     global_connect
 }
 
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
 # Detailed routing runs again for the new cells and for the last markers
-# that the first run left
-detailed_route \
-    -output_drc $out_dir/eco_drc.rpt \
-    -verbose 1
+# that the first run left. On a routed database it can stop with DRT-1231
+# (a pin without an access point) on a net that was not touched, as the
+# top did in run S1 on a scan flop's enable: that net loses its wires too,
+# and routing starts again, a few times at most.
+set attempts 0
+while 1 {
+    incr attempts
+    set routing_log ""
+    if {![catch {tee -variable routing_log [list detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1]} message]} break
+    # The router names the pins in its log, with escaped brackets
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routing_log]
+    if {![regexp {DRT-1231} $message] || ![llength $pins] || $attempts >= 4} {
+        error "detailed routing of the change stopped: $message"
+    }
+    foreach {match pin_name} $pins {
+        set pin_name [string map {\\ {}} $pin_name]
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "DRT-1231 names an unknown pin $pin_name" }
+        set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "DRT-1231 on $pin_name: wires of [$net getName] destroyed, routing again"
+    }
+}
 if {![design_is_routed]} {
     error "nets left unrouted after the engineering change"
 }
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 
 global_connect
 check_supplies

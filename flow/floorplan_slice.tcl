@@ -22,13 +22,15 @@ set block [ord::get_db_block]
 # The spine edge is north; the register files stand along the south edge.
 # Width is the row of seven register files, each with its pin channel. The
 # outline gives 54% utilization with the cell area after the tree, hold repair
-# and spares (about 2,870 um2 of cells, 70 of taps, 1,873 of macros); the
-# channels were narrowed from 10 um so the die stays near 2.6:1.
+# and spares. Run S1 read 51.6% on 125.4 x 72.4 um with 9.5 um channels
+# (4,612 um2 of cells, taps and macros in the core), so the channels were
+# narrowed to 9 um and the height cut to 261 rows, for 54.5% on the same
+# cells; the die stays near 2.6:1.
 set site_width    0.054
 set row_height    0.270
-set macro_channel 9.5
-set outline_width  [expr {2322 * $site_width}]
-set outline_height [expr {268 * $row_height}]
+set macro_channel 9.0
+set outline_width  [expr {2258 * $site_width}]
+set outline_height [expr {261 * $row_height}]
 
 # Two rows of margin at the north and south edges: rails that lie on the
 # outline lose their vias to the straps

@@ -43,10 +43,14 @@ global_route \
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-repair_design
-
+# repair_design on global-route parasitics stopped with GRT-0183 on the
+# first new buffer (see upsize_violator_drivers); it runs on placement
+# parasitics here, and the routed misses are sized below. New cells must
+# come inside the incremental route: buffers added before it crashed the
+# legaliser's callback into the router (addDirtyNet) in a top trial.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
@@ -59,7 +63,16 @@ repair_timing -setup -setup_margin 5 -max_passes 50
 # figures are reported below; remaining misses are mended on the routed
 # database with extracted parasitics.
 
+# In run S1 two long scan links to spare flops left this stage at 430 ps of
+# slew. Drivers of the misses on routed parasitics are sized up, a few
+# rounds, inside the incremental route.
 global_route -start_incremental
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set resized [upsize_violator_drivers]
+    puts "slew round $round: $resized drivers sized up"
+    if {$resized == 0} break
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_final.rpt
 check_placement

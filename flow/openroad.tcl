@@ -14,7 +14,7 @@ set_thread_count $::env(NUM_THREADS)
 # of each routed block
 set hard_blocks $::env(HARD_BLOCKS)
 proc block_view {block kind} {
-    set suffix [dict get {lef .lef slow _ss.lib fast _ff.lib} $kind]
+    set suffix [dict get {lef .lef slow _ss.lib typical _tt.lib fast _ff.lib} $kind]
     return $::env(BLOCK_DIR)/$block/views/$block$suffix
 }
 
@@ -39,7 +39,7 @@ proc read_timing {corners} {
     global macro_libs hard_blocks
     define_corners {*}$corners
     foreach corner $corners {
-        set kit_corner [dict get {slow SS fast FF} $corner]
+        set kit_corner [dict get {slow SS typical TT fast FF} $corner]
         foreach file [concat [liberty_files $kit_corner] $macro_libs] {
             read_liberty -corner $corner $file
         }
@@ -294,4 +294,74 @@ proc connect_scan_enable {} {
         incr count
     }
     return $count
+}
+
+# ------------------------------------------------------------------------------
+# Slew repair by sizing
+# ------------------------------------------------------------------------------
+
+# repair_design on global-route parasitics stopped with GRT-0183 (heap
+# underflow in the incremental maze route of the first new buffer's net)
+# in both levels' trials, so slew and capacitance misses found on routed
+# parasitics are mended here: each violator's driver becomes the next larger
+# drive of its cell (scan flops included, whose larger drives keep the same
+# pins), and a driver with none gets a BUFx4 beside it for all its loads.
+# Run inside an incremental global route. Returns the count of changes.
+proc upsize_violator_drivers {} {
+    global dont_use_cells
+    tee -variable messages -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set block [ord::get_db_block]
+    set seen {}
+    set changed 0
+    foreach line [split $messages "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $seen $cell_name]} continue
+        dict set seen $cell_name 1
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*x)(\d+)(p\d+)?(_ASAP7_75t_(R|L|SL))$} $master -> stem drive fraction suffix]} continue
+        set done 0
+        for {set larger [expr {$drive + 1}]} {$larger <= 16} {incr larger} {
+            set candidate $stem$larger$suffix
+            if {[get_lib_cells -quiet */$candidate] eq ""} continue
+            set barred 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $candidate]} { set barred 1 }
+            }
+            if {$barred && ![string match SDFH* $candidate]} continue
+            replace_cell $cell $candidate
+            set done 1
+            break
+        }
+        if {!$done} {
+            # The driver moves to a new net that feeds the buffer, and the
+            # buffer takes over the old net with all its loads. Names carry
+            # the stage, so that a later stage adds new ones.
+            set tag [file rootname [file tail [info script]]]_[incr ::slew_buffer_index]
+            set output [sta::sta_to_db_pin $driver]
+            set old_net [$output getNet]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] slew_buffer_$tag]
+            set new_net [odb::dbNet_create $block slew_net_$tag]
+            $output disconnect
+            $output connect $new_net
+            [$buffer findITerm A] connect $new_net
+            [$buffer findITerm Y] connect $old_net
+            foreach supply {VDD VSS} {
+                set supply_pin [$buffer findITerm $supply]
+                if {$supply_pin ne "NULL"} { $supply_pin connect [$block findNet $supply] }
+            }
+            lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        incr changed
+    }
+    return $changed
 }

@@ -17,8 +17,24 @@ release_scan_enable
 repair_tie_fanout -separation 1 $tie_lo_cell/L
 repair_tie_fanout -separation 1 $tie_hi_cell/H
 
+# Repair passes over a net held by case analysis. At the top the test mode
+# reaches 92 clock gates and the eight partitions across the die, and left
+# alone it read 4.4 ns of slew in a trial, so its case analysis is lifted
+# while ports are buffered and the tree is built.
+if {$design eq "tps_top"} {
+    unset_case_analysis [get_ports scan_mode]
+}
+
+# A buffer at every switching port, so that the outside sees one known
+# load and the logic one known driver
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+if {$design eq "tps_top"} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # Setup repair at placement: sizing, buffering and Vt swaps on the paths that
 # the RTL leaves long, with a margin for what legalisation and the tree take

@@ -16,7 +16,7 @@ read_spef $out_dir/final.spef
 
 set view_dir $out_dir/views
 file mkdir $view_dir
-set kit_corner [dict get {slow ss fast ff} $corner]
+set kit_corner [dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -library_name ${design}_$kit_corner -cell_name $design $view_dir/${design}_$kit_corner.lib
 
 if {$corner eq "slow"} {

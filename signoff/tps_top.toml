@@ -6,6 +6,9 @@
 include = "signoff/tps_top.limits.toml"
 design  = "designs/tps_top.json"
 
+# The top holds eight slices' layouts: every tool gets four times its time
+patience = 4
+
 # The flow's build folder; a trial build elsewhere is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"

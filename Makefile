@@ -13,7 +13,7 @@ OPENROAD      ?= openroad
 PYTHON_EXE    ?= python3
 export FLOW_HOME
 
-BUILD := build/flow
+BUILD ?= build/flow
 STAMP := $(BUILD)/stamp
 
 # ------------------------------------------------------------------------------
@@ -26,7 +26,7 @@ PLACE_DENSITY   ?= 0.60
 IMAGE_WIDTH     := 640
 
 # Floorplan targets held by the floorplan check
-SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.5 --pin-edge '*=north' \
+SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.0 --pin-edge '*=north' \
                --orientation 'fakeregfile_*=R0' --top-layer M5 --chains 4 --slvt-max 25
 TOP_CHECK   := --utilization 60:80 --keep-out 0 --pin-edge 'pt_in*=west' --pin-edge 'pt_out*=east' \
                --pin-edge 'dep*=south' --pin-edge '*=north' \
@@ -146,7 +146,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
 define level_backend
-$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
 
 $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
@@ -168,9 +168,10 @@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/
 
 $(BUILD)/$(1)/views/$(1).lef: $$(call md5,$(BUILD)/$(1)/final.odb flow/views.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/views.tcl,views_fast,$(2),VIEW_CORNER=fast)
+	$$(call openroad_stage,$(1),flow/views.tcl,views_typical,$(2),VIEW_CORNER=typical)
 	$$(call openroad_stage,$(1),flow/views.tcl,views_slow,$(2),VIEW_CORNER=slow)
 
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef
+$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef
 
 $(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.py) $(4)
 	@echo "$(1): gds"

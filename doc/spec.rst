@@ -59,12 +59,18 @@ and the acknowledge back, each through a two-stage synchroniser
 stable before the synchronised signal that qualifies them rises. Their
 paths are bounded to one core period.
 
-The core clock enters at the north centre. A placed trunk in the spine taps
-each column, the clock pin of each partition at the centre of its spine
-edge, and the top's leaf clusters. Every register of the top has one latency
-target, the arrival at a partition's clock pin plus the partition's
-insertion delay from its timing view, so the registers beside a partition
-and those at the die's ends are balanced with the slice's own registers.
+The core clock enters at the north centre. The tree builder places the
+trunk in the spine, and its branches reach the clock pin of each partition
+at the centre of its spine edge and the top's leaf clusters. Every register
+of the top then has one latency target, and each partition's clock pin is
+hung on the trunk where its arrival plus the partition's insertion delay
+from its timing view meets the same target, so the registers beside a
+partition and those at the die's ends are balanced with the slice's own
+registers. The target is the median arrival of the top's ungated registers
+after the tree. Leaf buffers and clock gates whose registers miss it by more
+than 20 ps are moved to a trunk net that arrives nearer it, or get a delay
+buffer in front, and no register changes clock or gate. The port-register
+window is 5% of the core period (55.6 ps).
 
 2.2 Clock gating
 ----------------
@@ -125,8 +131,8 @@ specification gives what the ports show.
 3.1 Die and partitions
 ----------------------
 
-The die is a rectangle of about 535 x 202 um (2.65:1). The partitions stand in
-two rows of four on either side of a west-east spine of about 53 um, with
+The die is a rectangle of 521.7 x 197.9 um (2.64:1). The partitions stand in
+two rows of four on either side of a west-east spine of 52.9 um, with
 10 um channels between columns and 2 um to the die edge. Slice *k* stands in
 column *k* div 2, in the north row for even *k*, so port 0's slices fill the
 two west columns and port 1's the two east columns. The north row is
@@ -137,28 +143,30 @@ mirrored, so every partition's pins face the spine.
    ==============================  ==========================  ======================================
    Item                            Value                       Derivation
    ==============================  ==========================  ======================================
-   partition                       125.388 x 72.36 um          54% of the core with 2,870 um2 of cells
-   die width                       2 + 4 x 125.4 + 3 x 10 + 2  535.6 um
-   die height                      2 + 72.4 + 52.9 + 72.4 + 2  201.6 um
+   partition                       121.932 x 70.47 um          2,258 sites x 261 rows, 8,593 um2
+   partition core                  121.932 x 69.39 um          two rows kept clear at each edge
+   die width                       2 + 4 x 121.9 + 3 x 10 + 2  521.7 um
+   die height                      2 + 70.5 + 52.9 + 70.5 + 2  197.9 um
    macro area of a slice           5 x 280.9 + 2 x 234.1       1,873 um2
-   macro row                       7 x (8.36 + 9.5)            125.1 um, within the partition width
+   macro row                       7 x (8.36 + 9.0)            121.7 um, within the partition width
    ==============================  ==========================  ======================================
 
 The partition outline is set so that utilization after the clock tree and
 repair, not at synthesis, is 54%, because the tree, repair and the macros'
 hold buffers add 8 to 24% to the cell area. The plan's outline of about
-129 x 77.5 um gave 46.6% after the tree and global routing, with 2,717 um2 of
-cells. The retimed RTL, the hold buffers of the register files and the
-spares were expected to come to about 2,870 um2, and with 70 um2 of taps
-and 1,873 um2 of macros the core was set to 8,938 um2. The width is the
-macro row, whose pin channels were narrowed from 10 to 9.5 um, so the die
-stays near 2.6:1 with the spine at its planned height.
+129 x 77.5 um gave 46.6% after the tree and global routing. The outline of
+125.4 x 72.4 um with 9.5 um channels gave 51.6% in run S1, with 2,673 um2 of
+cells, 70 um2 of taps and 1,873 um2 of macros, which is 4,612 um2 in the
+core. The channels were then narrowed to 9 um and the height cut to 261 rows
+for 54.5% on the same cells. Run S2 finished at 54.1% (sign-off's
+utilization, with 2,637 um2 of cells), and the die stays near 2.6:1 with the
+spine at its planned height.
 
 3.2 Inside a slice
 ------------------
 
 The seven macros stand in one row along the outer edge, flush with the core
-edge. Each has a 9.5 um channel on its pin side for its pin nets and hold
+edge. Each has a 9 um channel on its pin side for its pin nets and hold
 buffers. Global placement keeps logic out of the channels, so no pin net has
 to cross a macro, and repair may then put buffers there. The next-pointer, head and tail macros sit in the middle, with two
 flow-state banks on each side. The logic fills the region between the macros

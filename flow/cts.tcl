@@ -102,6 +102,23 @@ foreach inst $macro_insts {
 }
 
 # ------------------------------------------------------------------------------
+# One latency target at a level with partitions
+# ------------------------------------------------------------------------------
+
+# Every top register, and every partition's inside, at the median arrival
+# of the top's registers (flow/clock_balance.tcl says how). The window is
+# the specification's 5% of the core period for port registers.
+if {[llength $hard_blocks]} {
+    set ::clock_tree_built 1
+    read_constraints constraints/$design/func.sdc
+    source flow/clock_balance.tcl
+    set clock_target [clock_balance::run [expr {0.05 * 1111}]]
+    detailed_placement
+    clock_balance::refresh
+    clock_balance::report $clock_target [expr {0.05 * 1111}]
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 

@@ -24,9 +24,9 @@ namespace eval clock_balance {
     variable roots
     array set roots {}
     variable tolerance_ps 20.0
-    variable reach_um 80.0
+    variable reach_um 60.0
     variable max_added_loads 2
-    variable delay_buffer BUFx2_ASAP7_75t_R
+    variable delay_buffer BUFx4_ASAP7_75t_R
 }
 
 # Clock pins of the level's registers, lockup latches and spare flops

@@ -77,8 +77,10 @@ proc cell_stem {master_name} {
 }
 
 # The flat timing of the hierarchy reads a few ps less hold inside a block
-# than the block alone, so the routed block keeps a small margin
-set hold_margin 5
+# than the block alone, so the routed block keeps a small margin. At the top
+# the reroute after repair and sign-off's own extraction took 9 ps from the
+# input ports' hold in run S2 (-3.9 ps at FF), so the top keeps more.
+set hold_margin [dict get {tps_slice 5 tps_top 12} $design]
 set_dont_use $dont_use_cells
 tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}
 set electrical_misses [regexp -all {VIOLATED} $slew_report]

@@ -108,13 +108,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 straps in the spine, M6 straps over the partitions joining
 # their M5 pins, and M7 straps carrying the supply pins. Vias between M6 and
-# M7 are spread to the deck's cut spacing.
-set m6_width 0.288
-set m6_pitch 10.8
-set m6_offset 5.4
+# M7 are spread to the deck's cut spacing. In run S2, M6 of 0.288 um every
+# 10.8 um and M7 every 21.6 um dropped 4.6% into the partitions, mostly in
+# the 36 M6-M7 via arrays above each: M6 is now twice as wide and dense and
+# M7 twice as dense.
+set m6_width 0.576
+set m6_pitch 5.4
+set m6_offset 2.7
 set m7_width 0.544
-set m7_pitch 21.6
-set m7_offset 10.8
+set m7_pitch 10.8
+set m7_offset 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -143,9 +146,12 @@ puts "scan flops on scan_en: $scan_flops"
 # Pins
 # ------------------------------------------------------------------------------
 
-# A strap's offset is its centre line, so a pair spans from half a width west of it
+# A strap's offset is its centre line, so a pair spans from half a width
+# before it. Offsets count from the core's corner, which sits two rows above
+# the die's on the south: the M6 pins of run S2, placed from the die's corner,
+# shorted to 32 straps.
 dict set pin_keep_clear M7 [list [expr {$m7_offset - $m7_width / 2}] $m7_pitch [expr {2 * $m7_width + 0.128}]]
-dict set pin_keep_clear M6 [list [expr {$m6_offset - $m6_width / 2}] $m6_pitch [expr {2 * $m6_width + 0.096}]]
+dict set pin_keep_clear M6 [list [expr {$core_margin + $m6_offset - $m6_width / 2}] $m6_pitch [expr {2 * $m6_width + 0.096}]]
 set pin_pitch 0.48
 set pin_gap   2.0
 set centre [expr {$die_width / 2}]

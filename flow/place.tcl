@@ -29,8 +29,12 @@ if {$design eq "tps_top"} {
 # load and the logic one known driver
 buffer_ports -inputs -outputs
 
+# The top's long nets, the test mode's among them, lose more slew to routing
+# than placement estimates show: in run S2 its tree read 377 ps on routed
+# parasitics after a 10% margin here
+set slew_margin [dict get {tps_slice 10 tps_top 25} $design]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $slew_margin -cap_margin 10
 
 if {$design eq "tps_top"} {
     set_case_analysis 0 [get_ports scan_mode]

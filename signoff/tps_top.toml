@@ -54,6 +54,60 @@ sdc  = ["constraints/tps_top/shift.sdc"]
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage  = "layout"
 reason = "scan chains, lockup latches and spare cells are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dep0_flow[11]"]
+reason = "port 0 is served by slices 0 to 3, which hold flows 0 to 2047, so bit 11 of its flow ID is always 0"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["u_csr.acknowledge_reg", "u_csr.request_reg", "u_csr.request_data[*]_reg", "u_csr.request_write_reg",
+          "u_csr.request_address[*]_reg", "u_csr.read_data[*]_reg"]
+reason = "in scan shift and capture the scan multiplexers carry these paths; the functional schemes are judged in func"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.acknowledge_reg", "u_csr.request_reg"]
+reason = "request and acknowledge are level handshakes, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_csr_n"]
+to     = ["u_csr_reset_sync.stage1_reg"]
+reason = "asserted asynchronously, released through the register clock's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.stage1_reg"]
+reason = "asserted asynchronously, released through the core clock's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.request_data[*]_reg", "u_csr.request_write_reg", "u_csr.request_address[*]_reg"]
+reason = "held from before the request rises until it is acknowledged, and sampled only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.read_data[*]_reg"]
+reason = "held from before the acknowledge rises, and sampled only after the acknowledge synchroniser"

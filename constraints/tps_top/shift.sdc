@@ -131,6 +131,8 @@ set_input_delay -clock clk_csr  -min 0    [get_ports rst_csr_n]
 set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk_csr] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_csr] -to [get_clocks clk_core]
 
-# The acknowledge and read data return to the register clock in the same way
+# The acknowledge and read data return to the register clock in the same way.
+# The hold cut starts at registers too: a scan input delayed against the core
+# clock that enters a chain at a register-clock flip-flop keeps its hold check.
 set_max_delay 1111 -ignore_clock_latency -from [all_registers -clock clk_core] -to [get_clocks clk_csr]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csr]
+set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_csr]

@@ -53,10 +53,10 @@ sdc  = ["constraints/tps_top/shift.sdc"]
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold   = { scan_en = 0, "tps_slice/scan_in" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains, lockup latches and spare cells are stitched after global placement"
+reason = "scan chains, lockup latches and spare cells are stitched after global placement; each slice's first chain input then comes from the top's segment, not from the scan input port, and is compared at 0 as the enable holds it unused"
 
 # ------------------------------------------------------------------------------
 # Structure

@@ -209,13 +209,20 @@ proc clock_balance::retap {unit wanted points loads_added} {
     set current [$input getNet]
     lassign [location $unit] ux uy
     set own_output [[output_of $unit] getNet]
+    # A late unit may reach further for an earlier tap: its new wire feeds
+    # one clock input, not registers
+    set reach $reach_um
+    set current_point [net_point $current]
+    if {$current_point ne "" && $wanted < [lindex $current_point 0]} {
+        set reach [expr {1.5 * $reach_um}]
+    }
     set candidates {}
     foreach point $points {
         lassign $point net arrival nx ny
         if {$net eq $own_output} continue
         set name [$net getName]
         if {[info exists added($name)] && $added($name) >= $max_added_loads} continue
-        if {abs($nx - $ux) + abs($ny - $uy) > $reach_um} continue
+        if {abs($nx - $ux) + abs($ny - $uy) > $reach} continue
         # The wire from the tap adds a little; count 0.1 ps an um
         set error [expr {abs($arrival + 0.1 * (abs($nx - $ux) + abs($ny - $uy)) - $wanted)}]
         lappend candidates [list $error $net]
@@ -374,7 +381,7 @@ proc clock_balance::run {target_window_ps} {
     # and with it the bulk of the registers keep their arrival
     array set added {}
     set delays 0
-    for {set round 1} {$round <= 8} {incr round} {
+    for {set round 1} {$round <= 12} {incr round} {
         set points [tap_points]
         set moved 0
 

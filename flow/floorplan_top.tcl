@@ -176,12 +176,44 @@ foreach port {0 1} {
     place_pin_line $names M7 south $x $pin_pitch
 }
 
-# West and east: the pass-through bus within the spine, alternating M4 and M6
-set bus_step 0.072
-set bus_span [expr {576 * $bus_step}]
-set y [expr {($spine_bottom + $spine_top) / 2 - $bus_span / 2}]
-place_pin_line [port_names {pt_in*}]  {M4 M6} west $y $bus_step
-place_pin_line [port_names {pt_out*}] {M4 M6} east $y $bus_step
+# West and east: the pass-through bus within the spine, on every third M4
+# track and every second M6 track clear of the straps, in order of height.
+# Alternating the layers pin by pin lost a slot on both for each blocked M6
+# track, and in run S3 the bus ran 26 um past the spine over the north
+# partitions, where its input buffers could not follow.
+proc bus_slots {low high} {
+    global pin_layers pin_keep_clear
+    set slots {}
+    foreach {layer stride} {M4 3 M6 2} {
+        lassign [dict get $pin_layers $layer] offset pitch width
+        set step [expr {$stride * $pitch}]
+        for {set y [expr {$offset + ceil(($low - $offset) / $step) * $step}]} {$y <= $high} {set y [expr {$y + $step}]} {
+            if {[dict exists $pin_keep_clear $layer]} {
+                lassign [dict get $pin_keep_clear $layer] strap_offset strap_pitch strap_span
+                set phase [expr {fmod($y - $strap_offset + 1000 * $strap_pitch, $strap_pitch)}]
+                if {$phase <= $strap_span + 0.1 || $phase >= $strap_pitch - 0.1} continue
+            }
+            lappend slots [list $y $layer $width]
+        }
+    }
+    return [lsort -real -index 0 $slots]
+}
+
+set bus_slots [bus_slots [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
+set bus_pins 576
+if {[llength $bus_slots] < $bus_pins} {
+    error "pass-through bus: [llength $bus_slots] pin slots in the spine for $bus_pins pins"
+}
+set first [expr {([llength $bus_slots] - $bus_pins) / 2}]
+set bus_slots [lrange $bus_slots $first [expr {$first + $bus_pins - 1}]]
+foreach {side pattern} {west pt_in east pt_out} {
+    set x [expr {$side eq "west" ? 0 : $die_width}]
+    foreach name [port_names [list ${pattern}*]] slot $bus_slots {
+        lassign $slot y layer width
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.384 $width] \
+            -force_to_die_boundary
+    }
+}
 check_pins_placed
 
 # ------------------------------------------------------------------------------

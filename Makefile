@@ -327,10 +327,11 @@ CI      := build/ci
 ci-model:
 	python3 -m pytest -q model
 
-# Sign-off of the sources at both levels: lock, design, bench and mutants
+# Sign-off of the sources at both levels: lock, design, bench, coverage and
+# mutants (coverage from the RTL freeze on)
 ci-function:
-	$(SIGNOFF) run signoff/tps_slice.toml --only lock,design,bench,mutants --out $(CI)/tps_slice
-	$(SIGNOFF) run signoff/tps_top.toml --only lock,design,bench,mutants --out $(CI)/tps_top
+	$(SIGNOFF) run signoff/tps_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/tps_slice
+	$(SIGNOFF) run signoff/tps_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/tps_top
 
 # The slice through global and detailed placement, with the flow's own
 # checks, and the floorplan and scan targets held by the floorplan check on

@@ -147,13 +147,12 @@ while 1 {
     incr attempts
     set routing_log ""
     if {![catch {tee -variable routing_log [list detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1]} message]} break
-    # The router names the pins in its log, with escaped brackets
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routing_log]
     if {![regexp {DRT-1231} $message] || ![llength $pins] || $attempts >= 4} {
         error "detailed routing of the change stopped: $message"
     }
+    # The log's escaped name is the database's own
     foreach {match pin_name} $pins {
-        set pin_name [string map {\\ {}} $pin_name]
         set slash [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} { error "DRT-1231 names an unknown pin $pin_name" }

@@ -588,3 +588,17 @@ which a tie cell drives in the base.
 Each slice has ``WHEEL_SLOTS`` = 256 wheel slots, the planned size. The
 counts after synthesis and the choice between 256 and 128 are recorded in
 the run records.
+
+9 RTL Freeze
+============
+
+The RTL is frozen at commit 3751566, the last RTL change of the first full
+pass (each slice's copy of the reset and time-base registers kept apart in
+synthesis). From the freeze on, CI also runs sign-off's coverage check at
+both levels, and every RTL change must give its reason from a report, a
+review finding or a failing test.
+
+The first full pass settled the die at 521.7 x 197.9 um (103,230 um2) and
+each partition at 121.9 x 70.5 um (8,593 um2). The partition's utilization
+after the tree, repair and the change stage is 54.07% and the top's 69.9%
+(sign-off's figure in run S2).

@@ -13,7 +13,7 @@ ideal, so those hold figures are estimates. Overflow and DRC are given where
 a run reached global or detailed routing. Area is the standard-cell area.
 Up to F1 the slice's core was 9,857 um2 with 1,873 um2 of macros and the
 top's core 115,839 um2 with the eight slices as macros; from S1 they are
-8,938 um2 and 107,297 um2. Each record named in the last column gives the tool's
+8,938 um2 and 107,297 um2, and from S2 8,461 um2 and 102,555 um2. Each record named in the last column gives the tool's
 lines and the diagnosis.
 
 .. table:: Runs
@@ -37,6 +37,8 @@ lines and the diagnosis.
    S1   slice  a714e28    final          +4.7 (extracted)   0.0       +5.0   0 / 1     2,673      slice_routing.rst
    S1   top    a714e28    placement      +26.2              0.0       +7.1   n/a       2,437      this table
    S1   top    a714e28    routed         -33.0 (extracted)  n/a       -8.6   0 / 0     2,742      this table
+   S2   slice  864aed5    sign-off       +3.7 (extracted)   0.0       +5.1   0 / 0     2,637      closure_s2.rst
+   S2   top    864aed5    sign-off       +3.1 (extracted)   0.0       -3.9   0 / 0     2,849      closure_s2.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
 "Work tree" marks runs on uncommitted RTL or flow scripts between two
@@ -60,3 +62,10 @@ Synthesis in F1 gave 17,464 cells and 2,077 flip-flops for the slice and
 SLVT cells. The slice was placed at 45.1% utilization of its 129 x 77.5 um
 outline; the outline is resized once the clock tree and repair give the
 final cell area.
+
+S2 is ``make views-slice views-top`` at 8 threads on the resized slice
+(121.9 x 70.5 um) with port buffers, the top's clock balance and the fixed
+top constraints; both levels then ran the whole sign-off. Its rows give
+sign-off's slack (the top's hold at FF), and the DRC column the router's
+markers. The flow and scripts are those of 864aed5 and 41a3f03 (the top's
+clock balance), with the sign-off configuration of later commits.

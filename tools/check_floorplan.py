@@ -70,6 +70,9 @@ def check_utilization(block, low, high):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        # Fillers of a finished layout occupy no area that logic needs
+        if master.getType() == "CORE_SPACER" or master.getName().startswith("FILLER"):
+            continue
         used += master.getWidth() * master.getHeight() / unit ** 2
     percent = 100.0 * used / core_area
     report(low <= percent <= high, "utilization", f"{percent:.1f}% of {core_area:.0f} um2, range {low:g} to {high:g}")
@@ -195,7 +198,19 @@ def check_layers(block, top_layer):
         wire = net.getWire()
         if wire is None:
             continue
-        for layer in {shape.getTechLayer().getName() for shape in wire.getShapes() if shape.getTechLayer()}:
+        layers = set()
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+                if layer is not None:
+                    layers.add(layer.getName())
+        for layer in layers:
             if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > limit:
                 above.append(f"net {net.getName()} on {layer}")
     setting = block.getMaxRoutingLayer()

@@ -7,7 +7,7 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 top (`tps_top`), which holds the doorbell and rate dispatch, one departure
 arbiter per port, the time base, the register port and a 576-bit pass-through.
 
-![Placed top: eight slices in two rows of four, the top's logic in the spine](runs/tps_top_place.png)
+![Routed slice: seven register files along the south edge, logic toward the spine](runs/tps_slice_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and `doc/design_review.rst` keeps the review findings and
@@ -15,59 +15,58 @@ what covers each.
 
 ## Status
 
-This is the first full pass of the block: both levels are taken from RTL
-through scan, spares, clock trees and routing to GDS by `make`, and the
-slice has run the whole sign-off. Nothing is signed off yet. Run S1 of
-`runs/README.rst` (commit `a714e28` for the slice's layout, the flow and
-sign-off settings of later commits up to the one that holds this README)
-gives the figures below; the records in `runs/` give the tool lines.
+Both levels are built from RTL through scan, spares, clock trees, routing
+and the change stage to GDS and hand-off views by `make`, and both have run
+the whole sign-off. Nothing is signed off yet. The slice is OPEN (only its
+mutants are pending); the top failed seven physical checks in run S2, and
+run S3, the top rebuilt with their fixes, had not finished its change stage
+when this README was written, so its figures are not given. Runs S2 and S3
+are in `runs/closure_s2.rst` and `runs/README.rst`; S2 is the flow of commit
+`864aed5` with the top's clock balance of `41a3f03`, and the sign-off
+configuration of later commits. The RTL is frozen at commit `3751566`.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | port departures per kcycle | at least 1000 | 1000 | bench `workload`, both levels | met |
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
-| bench runs | all pass | 12 of 12 | `signoff run --only bench`, both levels | met |
-| gate-level bench (slice) | all pass | 24 of 24 | slice `signoff run`, S1 | met |
+| bench runs | all pass | 12 of 12 (16 items) | `signoff run`, S2, both levels | met |
+| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S2 | met |
 | coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run --only coverage` | met |
-| mutants, top | 26 of 30, 14 of 20 | 26, 17 | `signoff run --only mutants` | met |
-| mutants, slice | 26 of 30, 14 of 20 | 23, 18 | `signoff run --only mutants` | open: seven survivors without a visible effect, `signoff/pending` |
-| control outputs known after reset | no X | none X | `tools/xcheck.sh` | met |
-| slice setup at SS, 5% OCV, 33 ps | slack at least 0 | +4.7 ps (extracted, after the change stage) | S1, `build/flow/tps_slice/final.rpt` | met; sign-off `slack` passes |
-| slice hold at FF and SS | slack at least 0 | +5.0 ps at FF, +12.8 ps at SS | S1 | met; sign-off `slack` passes |
-| slice routing | no marker | 1 short into a register file's M4 obstruction | S1 | open, `signoff/pending` |
-| slice slew at every corner | Liberty's limit | 38 pins over at SS (spare flops' scan links) | sign-off `electrical`, S1 | open, `signoff/pending` |
-| slice cells placed | about 23,000 (ceiling 46,000) | 20,673 | S1 | recorded |
-| top cells placed | about 14,000 (ceiling 28,000) | 17,305 after the tree | S1 | recorded |
-| SLVT share | at most 25% | slice 5.7%, top 2.6% | S1 stage reports | met |
-| partition utilization | 54% after tree and repair | 50.9% without taps, about 51.7% with | S1 | open, `signoff/pending` |
-| spare kit | 1.5% of cell area, 20 um | slice 1.82%, 16.1 um; top 6.3% at placement | `tools/check_spares.py`, S1 placement | met at placement |
-| scan chains | every flop, shift passes | slice 4 x 527 to 528; top 8 x 408 plus slice chains | `tools/scan_shift.py` | met at placement |
-| top timing | slack at least 0 | -6.2 ps setup, -8.6 ps hold at FF (routed, flow's session) | S1, `build/flow/tps_top/eco.log` | open |
+| mutants, top | 26 of 30, 14 of 20 | pass | `signoff run`, S2 | met |
+| mutants, slice | 26 of 30, 14 of 20 | 23, 18 | `signoff run`, S2 | open, `signoff/pending` |
+| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S2, `runs/signoff.csv` | open |
+| slice setup and hold | slack at least 0 | +3.7 ps at SS, +5.1 ps at FF | S2 sign-off | met |
+| slice routing, slew, ports | no marker, Liberty's limits | 0 markers, no slew miss, every port buffered | S2 sign-off | met |
+| slice IR drop | at most 1.5% | 0.93% | S2 sign-off | met |
+| partition utilization | 54% | 54.07% (121.9 x 70.5 um) | S2 sign-off | met |
+| top sign-off | SIGNOFF PASS | FAIL: 16 pass; routing, lvs, drc, ir, electrical, slack, clocks fail | S2 | open, `signoff/pending`; S3 not judged |
+| top setup and hold | slack at least 0 | +3.1 ps setup; hold -3.9 ps at FF | S2 sign-off | open |
+| top IR drop | at most 1% | 4.65% | S2 sign-off | open |
+| flat timing, func and shift | slack at least 0 | setup +0.5 ps (func) and +870.6 ps (shift) at SS; hold -3.5 ps at FF | `make flat-timing`, S2 | open |
+| top clock target | within 55.6 ps | 3,421 of 3,421 top registers; u_slice4 65.7 ps off | `tools/check_clocks.tcl`, S2 | open |
+| SLVT share | at most 25% | slice 3.9%, top 2.5% | `tools/check_floorplan.py`, S2 | met |
+| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um; top 4.85%, 15.1 um; 11 of 20 and 4 of 66 spare flops alone on a leaf | `tools/check_spares.py`, S2 | open |
+| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py` on both final layouts, S2 | met |
+| slice cells placed | about 23,000 (ceiling 46,000) | 20,568 | S2 | recorded |
+| top cells placed | about 14,000 (ceiling 28,000) | 18,457 | S2 | recorded |
 
 `WHEEL_SLOTS` is 256, the value nearest the size estimate: the slice has
-17,862 cells after synthesis and 20,673 placed at 256 wheel slots, and 128
+17,862 cells after synthesis and 20,568 placed at 256 wheel slots, and 128
 would take it further from 23,000.
 
-The top in S1 is placed (+26.2 ps setup, 16,030 cells, 69.9% utilization
-of its 535.6 x 201.6 um die), clocked (the tree balances the top's
-registers to each slice's clock pin plus its insertion delay from the
-slice's timing view, with 2,689 hold buffers), globally routed without
-overflow and detail-routed to 0 markers in 38 minutes. Extracted, the
-routed top read -33.0 ps of setup and -8.6 ps of hold at FF in the flow's
-own session, which also times the scan paths; SLVT swaps took setup to
--6.2 ps, but the change stage's detailed reroute stopped with DRT-1231 (no
-access point for the SE pin of a boundary register), so the top has no final
-database, GDS or sign-off run yet.
-The top's worst paths are the asynchronous reset input and the scan-in
-ports: their 1.111 ns bound counts from the mean clock arrival, which the
-top's tree puts at about 600 ps. The clock check at the top after its tree
-finds 51 of 3,186 registers outside the window around the latency target
-(worst 111.7 ps).
+The die is 521.7 x 197.9 um and each partition 121.9 x 70.5 um (8,593
+um2), which gave 54.07% utilization in S2 and 69.9% at the top. The top's
+clock tree is balanced after it is built (`flow/clock_balance.tcl`): in S2
+every top register lay within 55.6 ps of the target, against 2,443 of 3,186
+outside in S1.
 
-Open beyond the table: the top's sign-off run, flat timing across the
-hierarchy (`make flat-timing`, written but not yet run on routed views),
-the clock checks at port registers (`make check-clocks`, likewise), and
-RTL freeze. `signoff/pending` lists every miss with its figure.
+The checks that `signoff` does not make are the project's: the floorplan,
+utilization, SLVT and scan targets (`tools/check_floorplan.py`), the spare
+kit (`tools/check_spares.py`), the shift through every chain
+(`tools/scan_shift.py`), flat timing across the hierarchy
+(`tools/flat_timing.tcl`) and the clock target at port registers
+(`tools/check_clocks.tcl`). Each has been seen to fail on a bad input.
+`signoff/pending` lists every miss with its figure.
 
 ## Tools
 
@@ -83,14 +82,14 @@ lies.
 
 `.ci/run` installs what is missing and calls it. It runs the reference
 model's tests, the four-state reset check, `signoff run --only
-lock,design,bench,mutants` at both levels, the slice through detailed
+lock,design,bench,coverage,mutants` at both levels, the slice through detailed
 placement with the flow's own checks, the floorplan, spare and scan-shift
 checks on it (each also on its bad input in `tests/cases/`), and `signoff
 run --early` at both levels.
 
 ## Building
 
-    make views-slice views-top      # both levels to GDS and hand-off views
+    make views-slice views-top      # both levels to GDS and hand-off views (LEF, Liberty at SS, TT and FF)
     make signoff                    # the above, then sign-off and the project's checks
 
 Each stage reads the previous stage's database and writes its own under

@@ -176,4 +176,7 @@ route, so the bus was placed on its own tracks inside the spine. The second
 attempt routed to 0 markers in 31 minutes and met ``DRT-1231`` in the change
 stage's reroute (``boundary[1].rate_data_out[14]_reg/SE``), whose retry
 stopped on an unescaped name. The stage was restarted at 10 threads with
-that fixed. S3 has not been judged by sign-off.
+that fixed; it met ``DRT-1231`` on the same pin again, destroyed the wires of
+its net (``net10254``) and routed again, which is the first run of that
+path. The stage had not finished at the end of the session, so S3 has not
+been judged by sign-off.

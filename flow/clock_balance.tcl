@@ -10,14 +10,14 @@
 # from 174 to 755 ps at SS, partition pins at 318 ps plus 167 ps inside).
 #
 # The target is the median arrival of the top's ungated registers. Every
-# partition's clock pin is then hung on the tree net whose arrival plus the
-# partition's insertion delay (the mean of the slow view's min and max
-# clock tree paths) comes nearest the target; every leaf unit (a leaf
-# buffer, or a clock gate with all below it) whose registers miss the
+# partition's clock pin gets a driver of its own, and every leaf unit (a
+# leaf buffer, or a clock gate with all below it) whose registers miss the
 # target by more than a tolerance is hung on the nearby ungated tree net
-# that brings its registers nearest it. Where no net is late enough, a
-# delay buffer goes in front of the unit. Buffers left without loads are
-# removed. A few rounds run, since every move loads a net.
+# that brings its registers nearest it. A partition counts from its pin
+# arrival plus its insertion delay (the mean of the slow view's min and
+# max clock tree paths). Where no net is late enough, a delay buffer goes
+# in front of the unit. Buffers left without loads are removed. A few
+# rounds run, since every move loads a net.
 
 namespace eval clock_balance {
     variable clock_root clk_core
@@ -27,6 +27,8 @@ namespace eval clock_balance {
     variable reach_um 60.0
     variable max_added_loads 2
     variable delay_buffer BUFx4_ASAP7_75t_R
+    variable partition_buffer BUFx8_ASAP7_75t_L
+    variable delays 0
 }
 
 # Clock pins of the level's registers, lockup latches and spare flops
@@ -112,6 +114,7 @@ proc clock_balance::ungated_nets {} {
         set net [$output getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         if {[string match clknet_balance_* [$net getName]]} continue
+        if {[string match clknet_partition_* [$net getName]]} continue
         if {[is_gate [unit_of $inst]]} continue
         if {[root_of $net] ne $clock_balance::clock_root} continue
         # Inner nets only: a load added to a leaf net would move its registers
@@ -295,37 +298,59 @@ proc clock_balance::spread {pins} {
     return [list [lindex $sorted 0] [median $values] [lindex $sorted end]]
 }
 
+# Each partition's clock pin gets a driver of its own in the spine, which
+# then moves like a register unit. Hung directly on a tree net, the pin could
+# only take the arrivals that the tree offered: in run S2 u_slice4 ended
+# 65.7 ps from the target.
+proc clock_balance::partition_drivers {} {
+    variable partition_buffer
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $partition_buffer]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm clk_core]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set name [string map {. _} [$inst getName]]
+        set buffer [odb::dbInst_create $block $master clkbuf_partition_$name]
+        set net [odb::dbNet_create $block clknet_partition_$name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        [$buffer findITerm Y] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+
+        # In the spine beside the pin; legalisation follows
+        lassign [$clock_pin getAvgXY] found x y
+        if {!$found} { error "no shape for [$inst getName]/clk_core" }
+        set box [$inst getBBox]
+        if {abs($y - [$box yMax]) < abs($y - [$box yMin])} {
+            set y [expr {[$box yMax] + 1500}]
+        } else {
+            set y [expr {[$box yMin] - 1500}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        dict set drivers $buffer $inst
+    }
+    return $drivers
+}
+
 # Partitions: pin arrival plus insertion at the target; returns the moves
-proc clock_balance::retap_partitions {target points loads_added} {
+proc clock_balance::retap_partitions {target points loads_added drivers} {
     variable tolerance_ps
-    variable reach_um
-    variable max_added_loads
     upvar $loads_added added
     set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set master [[$inst getMaster] getName]
-        set clock_pin [$inst findITerm clk_core]
-        if {$clock_pin eq "NULL"} continue
-        set wanted [expr {$target - [insertion_ps $master]}]
-        set arrival [arrival [sta_pin $clock_pin]]
-        if {abs($arrival - $wanted) <= $tolerance_ps / 2} continue
-        lassign [location $inst] ux uy
-        set best ""
-        set best_error [expr {abs($arrival - $wanted)}]
-        foreach point $points {
-            lassign $point net net_arrival nx ny
-            set name [$net getName]
-            if {[info exists added($name)] && $added($name) >= $max_added_loads} continue
-            set distance [expr {abs($nx - $ux) + abs($ny - $uy)}]
-            if {$distance > 2 * $reach_um} continue
-            set error [expr {abs($net_arrival + 0.1 * $distance - $wanted)}]
-            if {$error < $best_error} { set best_error $error; set best $net }
-        }
-        if {$best ne ""} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-            incr added([$best getName])
+    dict for {buffer inst} $drivers {
+        set inside [expr {[arrival [sta_pin [$inst findITerm clk_core]]] + [insertion_ps [[$inst getMaster] getName]]}]
+        if {abs($inside - $target) <= $tolerance_ps / 2} continue
+        set input_arrival [arrival [sta_pin [clock_input $buffer]]]
+        set wanted [expr {$target - ($inside - $input_arrival)}]
+        if {[retap $buffer $wanted $points added]} {
+            incr moved
+        } elseif {$inside < $target - $tolerance_ps / 2} {
+            variable delays
+            delay_unit $buffer [incr delays]
             incr moved
         }
     }
@@ -376,16 +401,18 @@ proc clock_balance::run {target_window_ps} {
     }
     set target [median $ungated]
     puts [format "clock balance: target %.1f ps, registers %s" $target [spread $registers]]
+    set drivers [partition_drivers]
+    refresh
 
     # A net takes at most a few new loads over all rounds, so that the trunk
     # and with it the bulk of the registers keep their arrival
     array set added {}
-    set delays 0
+    variable delays
     for {set round 1} {$round <= 12} {incr round} {
         set points [tap_points]
         set moved 0
 
-        incr moved [retap_partitions $target $points added]
+        incr moved [retap_partitions $target $points added $drivers]
 
         # Register units
         set units {}
@@ -421,7 +448,7 @@ proc clock_balance::run {target_window_ps} {
     set arrivals {}
     foreach pin $registers { lappend arrivals [arrival $pin] }
     set target [median $arrivals]
-    set moved [retap_partitions $target [tap_points] added]
+    set moved [retap_partitions $target [tap_points] added $drivers]
     remove_idle_buffers
     refresh
     puts [format "clock balance: final target %.1f ps, %d partition moves" $target $moved]

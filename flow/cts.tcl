@@ -33,6 +33,21 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held out of the tree: [llength $macro_clock_pins]"
 
+# Spare flops are held out too. Clustered by place, a spare group far from
+# the logic got a leaf buffer of its own, which a metal-only change can't
+# use without touching the tree; they are hung on the nearest functional
+# leaf once the tree is built.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL"} continue
+    lappend spare_clock_pins $pin
+    $pin disconnect
+}
+puts "spare clock pins held out of the tree: [llength $spare_clock_pins]"
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
@@ -117,6 +132,19 @@ if {[llength $hard_blocks]} {
     clock_balance::refresh
     clock_balance::report $clock_target [expr {0.05 * 1111}]
 }
+
+# ------------------------------------------------------------------------------
+# Spare flops on functional leaves
+# ------------------------------------------------------------------------------
+
+foreach pin $spare_clock_pins {
+    set inst [$pin getInst]
+    lassign [$inst getLocation] x y
+    set leaf [nearest_leaf_buffer $x $y]
+    if {$leaf eq ""} { error "no clock leaf found for [$inst getName]" }
+    $pin connect [[$leaf findITerm Y] getNet]
+}
+puts "spare flops hung on functional leaves: [llength $spare_clock_pins]"
 
 # ------------------------------------------------------------------------------
 # Timing repair on the built tree

@@ -38,6 +38,18 @@ lassign [slack_line before] setup hold
 # layout but for the implant, so the wires and the extracted parasitics
 # stay valid and nothing is routed again. Buffering on the routed database
 # failed (RSZ-0074: the global routes no longer match the wires).
+# A path's pins include its launch clock path. A faster clock buffer moves
+# every register below it, which cost run S3 52 ps of hold in one round, so
+# the tree stays as built.
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 proc swap_to_slvt {} {
     set swapped 0
     set seen {}
@@ -48,6 +60,7 @@ proc swap_to_slvt {} {
             if {$inst_name eq "" || [dict exists $seen $inst_name]} continue
             dict set seen $inst_name 1
             set cell [get_cells $inst_name]
+            if {[drives_clock [sta::sta_to_db_inst $cell]]} continue
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
             if {[get_lib_cells -quiet */${stem}SL] eq ""} continue

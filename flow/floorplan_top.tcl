@@ -106,18 +106,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and M5 straps in the spine, M6 straps over the partitions joining
-# their M5 pins, and M7 straps carrying the supply pins. Vias between M6 and
-# M7 are spread to the deck's cut spacing. In run S2, M6 of 0.288 um every
-# 10.8 um and M7 every 21.6 um dropped 4.6% into the partitions, mostly in
-# the 36 M6-M7 via arrays above each: M6 is now twice as wide and dense and
-# M7 twice as dense.
+# Rails and M5 straps in the spine, M6 straps joining the M5 pins, and M7
+# straps carrying the supply pins. Vias between M6 and M7 are spread to the
+# deck's cut spacing.
 set m6_width 0.576
 set m6_pitch 5.4
 set m6_offset 2.7
 set m7_width 0.544
-set m7_pitch 10.8
-set m7_offset 5.4
+set m7_pitch 5.4
+set m7_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -130,8 +127,18 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# The drop analysis feeds a partition at the middle of each M5 pin, so the
+# pair of M6 straps over a partition straddles the pins' middle row (35.235
+# um up the partition, the offset counting from the halo) with one strap
+# of each net. Run S3's 0.576 um straps every 5.4 um left that row up to
+# 0.9 um from the nearest cut and dropped 1.5% there.
+set partition_m6_width  0.864
+set partition_m6_offset 2.343
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tps_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid partitions -layer M6 -width $partition_m6_width -spacing 0.096 -pitch 5.4 \
+    -offset $partition_m6_offset
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

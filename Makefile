@@ -6,7 +6,7 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
-NUM_THREADS   ?= 4
+NUM_THREADS   ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 YOSYS         ?= yosys
 OPENROAD      ?= openroad
@@ -23,7 +23,7 @@ STAMP := $(BUILD)/stamp
 CLOCK_PERIOD_PS := 1111
 SYNTH_VT        ?= LVT RVT
 PLACE_DENSITY   ?= 0.60
-IMAGE_WIDTH     := 640
+IMAGE_WIDTH     := 800
 
 # Floorplan targets held by the floorplan check
 SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.0 --pin-edge '*=north' \
@@ -240,7 +240,7 @@ SLICE_FINAL_CHECK := $(subst --utilization 40:60,--utilization 52:56,$(SLICE_CHE
 CHECK_SPARES      := $(OPENROAD) -python tools/check_spares.py
 SCAN_SHIFT        := $(PYTHON_EXE) tools/scan_shift.py --threads $(NUM_THREADS)
 
-.PHONY: check-final check-spares-bad scan-shift scan-shift-bad flat-timing check-clocks
+.PHONY: check-final check-spares-bad scan-shift scan-shift-bad flat-timing check-clocks check-pacing-bad
 
 check-final: $(SLICE)/final.odb $(TOP)/final.odb
 	$(CHECK_FLOORPLAN) --odb $(SLICE)/final.odb $(SLICE_FINAL_CHECK)
@@ -277,6 +277,11 @@ check-clocks: $(SLICE)/final.odb $(TOP)/final.odb
 # A cut link and an extra inverter must each fail the shift simulation
 scan-shift-bad: $(SLICE)/final.odb
 	$(SCAN_SHIFT) $(SLICE)/final.odb --self-test --out $(BUILD)/scan_shift/self_test
+
+# The slice's pacing assertions pass on the design and must each fail on a
+# slice whose departure commit or offer comes a cycle late
+check-pacing-bad:
+	PACING_BUILD=$(BUILD)/pacing_bad PACING_JOBS=$(NUM_THREADS) bash tools/pacing_bad.sh
 
 # ------------------------------------------------------------------------------
 # Sign-off of every level

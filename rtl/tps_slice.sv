@@ -394,4 +394,60 @@ module tps_slice (
     assign cfg_status_rsvd = 1'b0;
     assign scan_out        = 4'd0;
 
+`ifndef SYNTHESIS
+    // ==========================================================================
+    // Pacing assertions
+    // ==========================================================================
+
+    // Simulation only: synthesis defines SYNTHESIS and never sees this block.
+    // Each selection is followed by counting cycles from its issue, because
+    // the ports resolve a re-insertion only to a frame.
+    localparam int OFFER_CYCLES  = 4;
+    localparam int COMMIT_CYCLES = 6;
+
+    logic                        reset_seen = 1'b0;
+    logic                        checking;
+    logic [COMMIT_CYCLES:1]      selected;
+    logic [COMMIT_CYCLES:1][8:0] selected_flow;
+    logic [COMMIT_CYCLES:3]      selected_departs;
+    logic [COMMIT_CYCLES:3]      selected_relinks;
+    logic                        relink_commit;
+
+    assign checking      = reset_seen && !rst;
+    assign relink_commit = u_core.commit.append && !u_core.commit.m_valid;
+
+    // selections by age in cycles
+    always @(posedge clk_core) begin
+        reset_seen       <= reset_seen || rst;
+        selected         <= {selected[COMMIT_CYCLES-1:1], u_core.d_issue} & {COMMIT_CYCLES{!rst}};
+        selected_flow    <= {selected_flow[COMMIT_CYCLES-1:1], u_core.front.head};
+        selected_departs <= {selected_departs[COMMIT_CYCLES-1:3],
+                             selected[2] && u_core.d_outcome == u_core.D_DEPART} & {(COMMIT_CYCLES-2){!rst}};
+        selected_relinks <= {selected_relinks[COMMIT_CYCLES-1:3],
+                             selected[2] && u_core.d_outcome != u_core.D_DROP} & {(COMMIT_CYCLES-2){!rst}};
+    end
+
+    // Selection to departure: the offer reaches the pin in the fourth cycle
+    // after the selection, the slice's share of the 38-cycle bound.
+    always @(posedge clk_core) begin
+        offer_cycle: assert (!checking
+                             || (dep_offer_valid == selected_departs[OFFER_CYCLES]
+                                 && (!dep_offer_valid || dep_offer_flow == selected_flow[OFFER_CYCLES])))
+            else $error("pacing: offer %b of flow %03h at the pin does not match the selection %0d cycles earlier (departure %b, flow %03h)",
+                        dep_offer_valid, dep_offer_flow, OFFER_CYCLES,
+                        selected_departs[OFFER_CYCLES], selected_flow[OFFER_CYCLES]);
+    end
+
+    // Re-insertion: the commit in the sixth cycle after the selection links the
+    // flow, so it is back in the wheel 7 cycles after its selection (9 allowed).
+    always @(posedge clk_core) begin
+        relink_cycle: assert (!checking
+                              || (relink_commit == selected_relinks[COMMIT_CYCLES]
+                                  && (!relink_commit || u_core.commit.flow == selected_flow[COMMIT_CYCLES])))
+            else $error("pacing: commit %b of flow %03h does not match the selection %0d cycles earlier (re-insertion %b, flow %03h)",
+                        relink_commit, u_core.commit.flow, COMMIT_CYCLES,
+                        selected_relinks[COMMIT_CYCLES], selected_flow[COMMIT_CYCLES]);
+    end
+`endif
+
 endmodule

@@ -118,7 +118,11 @@ set m7_offset 2.7
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+# The last M5 pair ends 0.5 um short of the east edge. At an offset of 2.7
+# um it stood 20 nm from the inner ends of the M4 bus pins, and its rail
+# via stacks broke the 40 nm tip-to-tip rule there in run S2 (20 markers of
+# M4.S.2), which the router did not flag.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.2
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing 0.128 -pitch $m7_pitch -offset $m7_offset \
     -extend_to_boundary

@@ -20,9 +20,17 @@ repair_tie_fanout -separation 1 $tie_hi_cell/H
 # Repair passes over a net held by case analysis. At the top the test mode
 # reaches 92 clock gates and the eight partitions across the die, and left
 # alone it read 4.4 ns of slew in a trial, so its case analysis is lifted
-# while ports are buffered and the tree is built.
+# while ports are buffered and the tree is built. The partitions' reserved
+# read-data and status outputs are constant too, and one of them read 564
+# ps at its boundary register in run S3.
+set constant_pins {}
 if {$design eq "tps_top"} {
+    set constant_pins [get_pins u_slice*/cfg_status_rsvd]
+    for {set bit 20} {$bit < 32} {incr bit} {
+        set constant_pins [concat $constant_pins [get_pins "u_slice*/cfg_rdata\[$bit\]"]]
+    }
     unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis $constant_pins
 }
 
 # A buffer at every switching port, so that the outside sees one known
@@ -38,6 +46,7 @@ repair_design -slew_margin $slew_margin -cap_margin 10
 
 if {$design eq "tps_top"} {
     set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 $constant_pins
 }
 
 # Setup repair at placement: sizing, buffering and Vt swaps on the paths that

@@ -12,9 +12,10 @@ Design Review Findings
 
 The plan was reviewed against the requirements before design work, and a
 second review added the cases S1 to S4. Each finding below was worked as a
-concrete case through the plan. The table gives the failing case, its
-severity, the fix that the design carries, and the bench run or flow run that
-covers it. Bench runs are named by their ``+test`` argument.
+concrete case through the plan. The review of the first full pass added F1.
+The table gives the failing case, its severity, the fix that the design
+carries, and the bench run or flow run that covers it. Bench runs are named by
+their ``+test`` argument.
 
 .. table:: Findings
 
@@ -62,4 +63,9 @@ covers it. Bench runs are named by their ``+test`` argument.
    S4     Early departures from a slot with several flows while doorbells arrive need     high         The head write of such a departure is made in the commit cycle of the M         bench ``hazards``; the
           three head-memory writes in one frame, and the macro has one write port.                      operation issued in its stage 1, which is left empty.                           reservation table of the
                                                                                                                                                                                         specification
+   F1     The ports resolve a re-insertion only to one frame, so a flow back in the       medium       Simulation-only assertions in the slice, which synthesis does not read, follow  every bench run at both
+          wheel 10 cycles after its selection passed the bench, and the 38-cycle bound                 each selection by its cycle count. The offer must reach the slice's pin 4       levels, all passing, and
+          from selection to departure was checked only through a credit loop.                          cycles after the selection and the commit that relinks the flow 6 cycles after  ``make check-pacing-bad``,
+                                                                                                       it, so the flow is back in the wheel after 7 cycles. The top's share of the 38  which fails a late commit
+                                                                                                       cycles, from the slice's pin to the port, is still checked only by ``credit``.  and a late offer
    =====  ==============================================================================  ===========  ==============================================================================  ==========================

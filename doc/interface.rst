@@ -172,6 +172,10 @@ Each port *p* (0 or 1) issues at most one departure per cycle. A departure is a
 cycle in which ``depP_valid`` is high, and ``depP_flow`` then gives the flow ID.
 Port 0 carries the flows of slices 0 to 3 and port 1 those of slices 4 to 7.
 
+While ``depP_valid`` is low, ``depP_flow`` holds the flow ID of the port's last
+departure. A core reset sets it to 0, which it shows until the first departure
+after the reset.
+
 6.2 Credits
 -----------
 
@@ -384,4 +388,81 @@ or counter.
    credit pulse and ``CREDITP`` write in one cycle               the write wins and the pulse is lost
    register access during a core reset                           performed after the reset
    register access during a register-port reset                  not accepted
+   ==========================================================  ==================================================================
+
+12 Respin
+=========
+
+The respin is a metal-only change of the base layout that differs from the
+base in the two rules below. Every other rule of this specification holds for
+both revisions.
+
+12.1 Departure stall at two credits
+-----------------------------------
+
+In the respin a port stops granting tokens when its counter holds two
+remaining credits, instead of zero (section 6.3). A token is granted only in a
+cycle that starts with at least three credits in the counter, so every grant
+leaves at least two. The two credits stay in reserve for the stage that the
+next stepping of the DMA engine adds to its credit return. The counter is
+loaded and read as in the base, so a port loaded with *n* credits can have at
+most *n* - 2 departures outstanding.
+
+The table gives the departures of a port whose DMA engine returns no credit,
+for each value written to ``CREDITP``.
+
+.. table:: Departures against the loaded count, no credit returned
+
+   ============  ==========  ====================
+   Loaded        Departures  ``COUNT`` afterwards
+   ============  ==========  ====================
+   0             0           0
+   1             0           1
+   2             0           2
+   3             1           2
+   *n* >= 3      *n* - 2     2
+   ============  ==========  ====================
+
+The grant of a cycle is decided on the count at the start of that cycle. The
+counter then moves by the returned tokens and the credit pulse less the grant.
+A pulse counted in the cycle whose grant takes the counter from three to two
+keeps it at three, and the next cycle can grant again. A pulse counted while
+the counter holds two raises it to three, and the token that it allows can be
+granted from the next cycle on. Either way the pulse allows exactly one more
+departure, and the counter settles at two once no slice requests a token.
+
+12.2 Sticky clamp bit
+---------------------
+
+In the respin bit 2 of ``SLICEk_STATUS``, reserved in the base, is ``CLAMP``.
+It is set when the slice clamps an eligible time to the last coarse slot
+(section 6.4), for example at each departure of a flow whose interval
+exceeds the coarse horizon. It is cleared by writing 1 to it and is 0 after a
+core reset. A register-port reset alone, a read, a write of 0 to the bit and a
+write to another address leave it unchanged.
+
+The bit follows the rule of ``STATUS`` (section 10.4): when a write of 1 meets
+a clamp in the same cycle, the bit stays set, so no clamp is lost.
+
+.. table:: SLICEk_STATUS bit 2 in the respin
+
+   ====  ===========  ======  ====================================================
+   Bit   Field        Access  Description
+   ====  ===========  ======  ====================================================
+   2     ``CLAMP``    RW1C    an eligible time was clamped to the last coarse slot
+   ====  ===========  ======  ====================================================
+
+12.3 Requests that meet in the respin
+-------------------------------------
+
+The table adds the respin's cases to those of section 11.
+
+.. table:: Collisions in the respin
+
+   ==========================================================  ==================================================================
+   Case                                                        Outcome
+   ==========================================================  ==================================================================
+   credit pulse and the grant that leaves two credits          both counted: the counter stays at three and the next cycle can grant again
+   credit pulse while the counter holds two                    the counter rises to three, and one token can be granted from the next cycle on
+   clamp and a write of 1 to ``CLAMP`` in one cycle            the bit stays set
    ==========================================================  ==================================================================

@@ -585,9 +585,27 @@ which a tie cell drives in the base.
 8 Size
 ======
 
-Each slice has ``WHEEL_SLOTS`` = 256 wheel slots, the planned size. The
-counts after synthesis and the choice between 256 and 128 are recorded in
-the run records.
+Each slice has ``WHEEL_SLOTS`` = 256 wheel slots, the top of the parameter's
+range and the value nearest the first estimate. The counts after synthesis
+and the choice between 256 and 128 are recorded in the run records.
+
+The first estimate of the plan was about 23,000 placed cells a slice and
+14,000 at the top, 198,000 in all. The design reached a full layout in run
+S2, and the planned size is corrected to what that run placed, given in the
+following table. It is neither padded nor cut to meet the first estimate.
+
+=============  ===============  ================  =========
+Level          First estimate   Corrected plan    Run S2
+=============  ===============  ================  =========
+Slice          23,000           20,600            20,568
+Top            14,000           18,500            18,457
+Whole design   198,000          183,000           183,001
+=============  ===============  ================  =========
+
+The slice synthesizes to 17,862 cells at 256 wheel slots, and no larger
+setting exists. The top synthesizes to 8,870 cells. In run S2 its layout
+added about 2,970 hold buffers, 3,760 repeaters, 1,250 spare cells, 750
+port buffers and 930 clock cells to them.
 
 9 RTL Freeze
 ============

@@ -146,7 +146,8 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
 define level_backend
-$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/clock_balance.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+# Only a level with partitions sources the clock balance
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl $(if $(2),flow/clock_balance.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
 
 $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)

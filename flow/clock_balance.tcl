@@ -357,6 +357,38 @@ proc clock_balance::retap_partitions {target points loads_added drivers} {
     return $moved
 }
 
+# Spare flops at the top hang beside the nearest functional flop whose clock
+# comes through no gate. On the nearest leaf buffer alone, as cts.tcl hangs
+# them, 30 of 66 landed behind clock gates and 9 ended up to 78 ps from the
+# target in run S4.
+proc clock_balance::hang_spares {pins} {
+    variable clock_root
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {$net eq "NULL" || [root_of $net] ne $clock_root} continue
+        set driver [driver_of $clock]
+        if {$driver eq "NULL" || [is_gate [unit_of $driver]]} continue
+        lappend flops [concat [location $inst] [list $net]]
+    }
+    if {![llength $flops]} { error "no ungated functional flop for the spare flops" }
+    foreach pin $pins {
+        lassign [location [$pin getInst]] x y
+        set best ""
+        set best_distance 1e18
+        foreach flop $flops {
+            lassign $flop fx fy net
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $net }
+        }
+        $pin connect $best
+    }
+    puts "clock balance: [llength $pins] spare flops hung beside ungated functional flops"
+}
+
 proc clock_balance::tap_points {} {
     set points {}
     foreach net [ungated_nets] {
@@ -467,6 +499,13 @@ proc clock_balance::run {target_window_ps} {
         error "clock balance changed the clock or the gates above $changed registers"
     }
     puts "clock balance: clock and gates above all [dict size $after] registers unchanged"
+
+    # cts.tcl holds the spare flops out of the tree and hangs whatever is
+    # left in its list after the balance
+    if {[info exists ::spare_clock_pins]} {
+        hang_spares $::spare_clock_pins
+        set ::spare_clock_pins {}
+    }
     return $target
 }
 

@@ -28,8 +28,8 @@ their ``+test`` argument.
    R2     An early offer queued ahead of a due offer in one slice blocks it while other    high         Early tokens are requested only while nothing in the slice is due, and the       bench ``early``
           slices' due offers are served first.                                                          arbiter grants early requests only while no slice of the port requests due
                                                                                                         work.
-   R3     An early pop leaves the old head in the head memory, so a later prefetch of the  high         A departure from any slot other than the pointer's writes the new head to the    bench ``hazards``
-          slot serves that flow twice.                                                                  head memory, and a read of that slot before the write takes it from the
+   R3     An early pop leaves the old head in the head memory, so a later prefetch of     high         A departure from any slot other than the pointer's writes the new head to the    bench ``hazards``
+          the slot serves that flow twice.                                                              head memory, and a read of that slot before the write takes it from the
                                                                                                         pipeline.
    R4     With the grant and offer registered twice across the boundary, one slice        high         Tokens, and an offer queue of 8 entries for each slice beside the arbiter.       bench ``workload``, figure
           offers once per four cycles.                                                                                                                                                   slice_departures_per_kcycle
@@ -43,9 +43,9 @@ their ``+test`` argument.
                                                                                                         counts the synchroniser, the boundary registers and one gated edge.
    R9     A credit stall of seconds leaves the pointer 2.7e9 cycles behind now, which      high         The pointer advances with now, splicing the rest of its slot ahead of the        bench ``wrap``
           modulo 2^32 reads as ahead.                                                                   next slot's list, so its lag stays within one slot and one advance.
-   R10    The pass-through's middle leg on M6 and M7 does not fit a 33 um spine, since     high         A 53 um spine, the leg on M4 and M6 with repeaters, pins alternating between      top pin placement and
+   R10    The pass-through's middle leg on M6 and M7 does not fit a 33 um spine, since     high         A 53 um spine, the leg on M4 and M6 with repeaters, pins alternating between    top pin placement and
           M7 is vertical.                                                                               M4 and M6.                                                                      placement run
-   R11    A 115 x 76 um partition is at 54% before the clock tree.                         medium-high  Partitions of about 129 x 77.5 um, resized after first synthesis.               slice placement run
+   R11    A 115 x 76 um partition is at 54% before the clock tree.                        medium-high  Partitions of about 129 x 77.5 um, resized after first synthesis.               slice placement run
    R12    Taps of the trunk put the top's port registers about 200 ps apart.               medium       One latency target for every top register, with padded branches.                top clock tree run
                                                                                                                                                                                         (first full pass)
    R13    A 28 um spare grid leaves instances more than 20 um from a spare.                low-medium   A grid of at most 24 um and a cluster in every macro channel.                   spare distance script
@@ -66,6 +66,8 @@ their ``+test`` argument.
    F1     The ports resolve a re-insertion only to one frame, so a flow back in the       medium       Simulation-only assertions in the slice, which synthesis does not read, follow  every bench run at both
           wheel 10 cycles after its selection passed the bench, and the 38-cycle bound                 each selection by its cycle count. The offer must reach the slice's pin 4       levels, all passing, and
           from selection to departure was checked only through a credit loop.                          cycles after the selection and the commit that relinks the flow 6 cycles after  ``make check-pacing-bad``,
-                                                                                                       it, so the flow is back in the wheel after 7 cycles. The top's share of the 38  which fails a late commit
-                                                                                                       cycles, from the slice's pin to the port, is still checked only by ``credit``.  and a late offer
+                                                                                                       it, so the flow is back in the wheel after 7 cycles. A simulation-only          which fails a late commit,
+                                                                                                       assertion in the top dates each selection from its offer at the slice's pin     a late offer and a stuck
+                                                                                                       and holds every departure at the ports, and every offer still waiting, to 38    departure round robin
+                                                                                                       cycles after the selection.
    =====  ==============================================================================  ===========  ==============================================================================  ==========================

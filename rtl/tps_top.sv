@@ -614,4 +614,93 @@ module tps_top
     .cfg_status_rsvd  (slice_cfg_status_rsvd[7])
   );
 
+`ifndef SYNTHESIS
+  // ----------------------------------------------------------------------------
+  // Selection to departure
+  // ----------------------------------------------------------------------------
+
+  // Simulation only: synthesis defines SYNTHESIS and never sees this block.
+  // A selection is dated from its offer at the slice pin, which the slice's
+  // own assertion holds at exactly 4 cycles after the selection. The slices
+  // are flat netlists in the slice's gate-level bench, so their cores cannot
+  // be read from here.
+  localparam int OFFER_CYCLES  = 4;
+  localparam int DEPART_CYCLES = 38;
+  localparam int PENDING_DEPTH = 32;
+  localparam int PENDING_WIDTH = 5;
+
+  logic                                    reset_seen = 1'b0;
+  logic                                    checking;
+  int                                      cycle = 0;
+  logic [SLICES-1:0]                       pin_offer;
+  logic [SLICES-1:0][SLICE_FLOW_WIDTH-1:0] pin_flow;
+  logic [PORTS-1:0]                        port_valid;
+  logic [FLOW_WIDTH-1:0]                   port_flow [PORTS];
+  int                                      pending_count  [SLICES];
+  logic [PENDING_WIDTH-1:0]                pending_first  [SLICES];
+  int                                      pending_select [SLICES][PENDING_DEPTH];
+  logic [SLICE_FLOW_WIDTH-1:0]             pending_flow   [SLICES][PENDING_DEPTH];
+  int                                      depart_slice;
+  logic [PENDING_WIDTH-1:0]                depart_slot;
+  logic [PENDING_WIDTH-1:0]                offer_slot;
+
+  assign checking     = reset_seen && (core_reset_n === 1'b1);
+  assign port_valid   = {dep1_valid, dep0_valid};
+  assign port_flow[0] = dep0_flow;
+  assign port_flow[1] = dep1_flow;
+
+  // Offers as the boundary registers pass them to the arbiters
+  always @(posedge clk_core) begin
+    reset_seen <= reset_seen || (core_reset_n === 1'b0);
+    cycle      <= cycle + 1;
+    pin_offer  <= slice_offer_valid;
+    pin_flow   <= slice_offer_flow;
+  end
+
+  // A slice's offers leave its port in the order in which they were made, so
+  // each departure belongs to the oldest waiting offer of the slice that its
+  // flow names. An offer that still waits can leave in the next cycle at the
+  // earliest.
+  always @(posedge clk_core) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_valid[port]) begin
+        depart_slice = int'(port_flow[port][FLOW_WIDTH-1 -: SLICE_INDEX_WIDTH]);
+        depart_slot  = pending_first[depart_slice];
+        depart_bound: assert (!checking
+                              || (pending_count[depart_slice] > 0
+                                  && depart_slice / SLICES_PER_PORT == port
+                                  && port_flow[port][SLICE_FLOW_WIDTH-1:0] == pending_flow[depart_slice][depart_slot]
+                                  && cycle - pending_select[depart_slice][depart_slot] <= DEPART_CYCLES))
+          else $error("pacing: departure of flow %03h at port %0d comes %0d cycles after the selection of flow %03h, %0d allowed (%0d offers of the slice waiting)",
+                      port_flow[port], port, cycle - pending_select[depart_slice][depart_slot],
+                      {depart_slice[SLICE_INDEX_WIDTH-1:0], pending_flow[depart_slice][depart_slot]}, DEPART_CYCLES,
+                      pending_count[depart_slice]);
+        pending_first[depart_slice] = depart_slot + 1'b1;
+        pending_count[depart_slice] = pending_count[depart_slice] - 1;
+      end
+    end
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      depart_waiting: assert (!checking
+                              || pending_count[slice] == 0
+                              || (pending_count[slice] > 0
+                                  && pending_count[slice] < PENDING_DEPTH
+                                  && cycle + 1 - pending_select[slice][pending_first[slice]] <= DEPART_CYCLES))
+        else $error("pacing: offer of flow %03h still waits %0d cycles after its selection, %0d allowed (%0d offers of the slice waiting)",
+                    {slice[SLICE_INDEX_WIDTH-1:0], pending_flow[slice][pending_first[slice]]},
+                    cycle + 1 - pending_select[slice][pending_first[slice]], DEPART_CYCLES, pending_count[slice]);
+      if (pin_offer[slice]) begin
+        offer_slot = pending_first[slice] + PENDING_WIDTH'(pending_count[slice]);
+        pending_select[slice][offer_slot] = cycle - 1 - OFFER_CYCLES;
+        pending_flow[slice][offer_slot]   = pin_flow[slice];
+        pending_count[slice]              = pending_count[slice] + 1;
+      end
+      if (core_reset_n !== 1'b1) begin
+        pending_count[slice] = 0;
+        pending_first[slice] = '0;
+      end
+    end
+  end
+`endif
+
 endmodule

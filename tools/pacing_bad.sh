@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
 # pacing_bad.sh
-# Pacing assertions against slices with late pipelines
+# Pacing assertions against late slices and a starved port
 # ------------------------------------------------------------------------------
 #
-# Exit status: 0 when the design passes and each bad slice fails its own
+# Exit status: 0 when the design passes and each bad build fails its own
 # assertion, 1 when a case gives another result, 2 tool error.
 
 set -uo pipefail
@@ -13,6 +13,9 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$(realpath -m "${PACING_BUILD:-$root/build/pacing_bad}")
 jobs=${PACING_JOBS:-2}
 run=${PACING_RUN:-+test=pacing}
+
+# The starved port shows only where several slices of a port keep offering
+port_run=+test=early
 
 design_files() {
   "${PYTHON_EXE:-python3}" -c 'import json, sys
@@ -24,9 +27,12 @@ print("\n".join(design["files"] + design["bench"]["files"]))' "$root/designs/tps
 # One bench build and run on a patched copy
 # ------------------------------------------------------------------------------
 
-# $1 case name, $2 patch or "", $3 assertion expected to fail or ""
+# $1 case name, $2 patch or "", $3 assertion expected to fail or "", then the
+# runs. The design must pass every run, and a bad build must fail its one run
+# at the expected assertion.
 run_case() {
   local name=$1 patch=$2 expected=$3
+  shift 3
   local dir=$build/$name
   rm -rf "$dir"
   mkdir -p "$dir/src/rtl" "$dir/src/tb"
@@ -49,24 +55,29 @@ run_case() {
       "${sources[@]}" > "$dir/build.log" 2>&1 \
     || { echo "pacing $name: verilator failed, see $dir/build.log"; tail -5 "$dir/build.log"; return 2; }
 
-  (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $run +period_ns=1.111) > "$dir/run.log" 2>&1
-  local status=$?
-  local failed
-  failed=$(grep -o "Assertion failed in [A-Za-z0-9_.]*" "$dir/run.log" | head -1)
-  grep -E "Assertion failed|BENCH (PASS|FAIL)" "$dir/run.log" | head -4
+  local one log status failed
+  for one in "$@"; do
+    log=$dir/run.${one//[^A-Za-z0-9=]/_}.log
+    (cd "$root" && timeout 300 "$dir/obj/bench" +verilator+seed+1 $one +period_ns=1.111) > "$log" 2>&1
+    status=$?
+    failed=$(grep -o "Assertion failed in [A-Za-z0-9_.]*" "$log" | head -1)
+    echo "pacing $name $one:"
+    grep -E "Assertion failed|BENCH (PASS|FAIL)" "$log" | head -4
 
-  # Verilator closes with its own report, so the verdict is the last BENCH line
-  if [ -z "$expected" ]; then
-    if [ $status -eq 0 ] && [ -z "$failed" ] \
-        && [ "$(grep -E '^BENCH (PASS|FAIL)' "$dir/run.log" | tail -n 1)" = "BENCH PASS" ]; then
-      return 0
+    # Verilator closes with its own report, so the verdict is the last BENCH line
+    if [ -z "$expected" ]; then
+      if [ $status -ne 0 ] || [ -n "$failed" ] \
+          || [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+        return 1
+      fi
+    else
+      case "$failed" in
+        *".$expected") ;;
+        *) return 1 ;;
+      esac
     fi
-    return 1
-  fi
-  case "$failed" in
-    *".$expected") return 0 ;;
-    *) return 1 ;;
-  esac
+  done
+  return 0
 }
 
 # ------------------------------------------------------------------------------
@@ -75,17 +86,19 @@ run_case() {
 
 result=0
 
-run_case design "" ""
+run_case design "" "" "$run" "$port_run"
 case $? in
-  0) echo "pacing: design passes $run" ;;
-  1) echo "pacing: design fails $run"; result=1 ;;
+  0) echo "pacing: design passes $run $port_run" ;;
+  1) echo "pacing: design fails $run $port_run"; result=1 ;;
   *) result=2 ;;
 esac
 
-for bad in commit_late:relink_cycle offer_late:offer_cycle; do
+for bad in commit_late:relink_cycle offer_late:offer_cycle depart_starved:depart_waiting; do
   name=${bad%%:*}
   assertion=${bad##*:}
-  run_case "$name" "$root/tests/cases/pacing_$name.patch" "$assertion"
+  case_run=$run
+  [ "$name" = depart_starved ] && case_run=$port_run
+  run_case "$name" "$root/tests/cases/pacing_$name.patch" "$assertion" "$case_run"
   case $? in
     0) echo "pacing: $name fails $assertion as it must" ;;
     1) echo "pacing: $name did not fail $assertion"; [ $result -eq 2 ] || result=1 ;;

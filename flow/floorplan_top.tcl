@@ -131,13 +131,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# The drop analysis feeds a partition at the middle of each M5 pin, so the
-# pair of M6 straps over a partition straddles the pins' middle row (35.235
-# um up the partition, the offset counting from the halo) with one strap
-# of each net. Run S3's 0.576 um straps every 5.4 um left that row up to
-# 0.9 um from the nearest cut and dropped 1.5% there.
-set partition_m6_width  0.864
-set partition_m6_offset 2.343
+# The drop analysis draws a partition's current at the middle of each of
+# its M5 pins, so the pair of M6 straps over a partition straddles the
+# pins' middle row (35.235 um up the partition, the offset counting from
+# the halo) with one strap of each net. Run S3's 0.576 um straps every 5.4
+# um left that row up to 0.9 um from the nearest cut and dropped 1.5%. The
+# straps are as wide as M6 may be (M6.W.2: 0.64 um); S4's 0.864 um broke
+# that rule 152 times.
+set partition_m6_width  0.64
+set partition_m6_offset 2.487
+
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tps_slice -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid partitions -layer M6 -width $partition_m6_width -spacing 0.096 -pitch 5.4 \
     -offset $partition_m6_offset

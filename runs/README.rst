@@ -39,7 +39,16 @@ lines and the diagnosis.
    S1   top    a714e28    routed         -33.0 (extracted)  n/a       -8.6   0 / 0     2,742      this table
    S2   slice  864aed5    sign-off       +3.7 (extracted)   0.0       +5.1   0 / 0     2,637      closure_s2.rst
    S2   top    864aed5    sign-off       +3.1 (extracted)   0.0       -3.9   0 / 0     2,849      closure_s2.rst
+   S3   top    8d3257f    change stage   -13.8 (extracted)  n/a       -16.6  0 / 558   n/a        closure_s4.rst
+   S4   slice  a10d1c1    sign-off       +1.4 (extracted)   0.0       +5.5   0 / 0     2,620      closure_s4.rst
+   S4   top    2b73368    routed         -20.8 (sign-off)   -0.089    -2.5   0 / 0     2,797      closure_s4.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
+
+S3 and S4 are in ``closure_s4.rst``. S3's DRC column counts the markers
+that its change stage's second detailed route left when it stopped. S4 ran
+from an empty build folder; its top was rebuilt from the clock tree at
+2b73368 and judged by sign-off on its routed database before the change
+stage, which did not converge.
 
 "Work tree" marks runs on uncommitted RTL or flow scripts between two
 commits; their changes landed in a later commit. P6, P7 and F1 ran on the RTL that landed in

@@ -155,12 +155,23 @@ checks of section 2.
    tps_slice  CI run of 5375256                       21           12           n/a             earlier record
    tps_slice  bench of 5e52c49, RTL of bdaca94        23           18           2 and 1         ``build/bench/mut_slice3``
    tps_slice  with the checks of section 2            23           18           2 and 1         ``build/bench2/mut_slice``
+   tps_slice  bench of 40e4369, RTL of a4b6f8e        24           18           2 and 1         ``build/bench_h/mut``
+   tps_top    bench of 40e4369, RTL of a4b6f8e        26           17           0 and 1         ``build/bench_h/mut_top``
    =========  ======================================  ===========  ===========  ==============  ==========================
 
 The top passes both bars. The slice passes the control bar and misses the
 other by three, which ``signoff/pending`` lists. The rerun took 461 s at three
 threads and drew the same mutants with the same verdicts, so the new checks
 neither lose nor gain a mutant.
+
+The bench of 40e4369 catches survivor 28. Sign-off's version of it inverts
+the whole input of the spill-pending register, and its only visible effect
+is that early departures from a slot ahead of the pointer leave one per two
+frames. The specification lets such a departure wait a frame only while M
+work waits, and the early run now requires most gaps in a burst to be one
+frame (64 one-frame gaps to 26 longer ones on the design, 6 to 54 on the
+mutant). The slice then misses the bar by two. The run took 551 s at three
+threads for the mutants step.
 
 Each slice survivor is listed below with the reason it has no visible effect
 at the ports. Bit numbers refer to the packed pipeline registers as Yosys
@@ -194,10 +205,6 @@ command's own proof left each of them undecided within its time.
                                                      both slots are the same. An idle stage with the override set appends nothing.
    27    ``tps_slice_core.sv:1437``, reset of the    The front register is reset, and an empty front takes the second and clears its valid bit,
          second register removed                     so the second is empty from the third cycle of a reset, long before the slice leaves it.
-   28    ``tps_slice_core.sv:1437``, a pending       The slice issues one spill start of coarse slot 0 after its initialisation. The slot is
-         spill set by the reset                      empty, so nothing is detached, and the pointer reaches the end of a half-turn 2,048 cycles
-                                                     after the reset at the earliest, long after the spill start, so no advance is blocked and
-                                                     ``SPILL_LATE`` stays clear.
    92    ``tps_slice_core.sv:660``, every M          Prefetch, advance, spill start and rate update then read flow state too. The M operations
          operation reads flow state                  use the state port in odd cycles, which D never uses, and these kinds ignore the word read.
    100   ``tps_slice_core.sv:804``, the              A re-insertion then always goes to the slot of its new eligible time and reads that slot's

@@ -1,0 +1,430 @@
+.. ------------------------------------------------------------------------------
+.. integration.rst
+.. Integration notes of Ringsted-TPS
+.. ------------------------------------------------------------------------------
+
+==========================================
+Ringsted-TPS Integration Notes
+==========================================
+
+1 Design
+========
+
+Ringsted-TPS is the transmit pacing scheduler of a dual-400G RDMA NIC. The
+chip takes it as one hard block, ``tps_top``, built in the ASAP7 kit at
+900 MHz, with eight hardened slice partitions (``tps_slice``) inside. The
+chip places the block from its abstract and its timing views and connects
+its ports, two clocks, two resets, the scan ports and the two supplies.
+What the ports and registers do is given in the interface specification,
+and the design and its budgets in the design specification.
+
+Two revisions ship: the base and a metal-only respin (section 11). They
+share the outline, the pins, the placement and the clock tree.
+
+Nothing is signed off yet. Each figure that the coming rebuild will change
+is given with the run that it comes from, S2 or S3, as the table of
+Implementation Runs names them: S2 built both levels to GDS and ran the
+whole sign-off, and S3 rebuilt the top alone on the S2 slice. Section 12
+lists what is open.
+
+2 Outline
+=========
+
+The block is a rectangle with its origin at its lower left corner. It holds
+two rows of four partitions with the spine between the rows, 10 um channels
+between the columns and 2 um to every edge, and its width is rounded up to
+the 0.054 um site. The table gives the outline and what it holds.
+
+.. table:: Outline
+
+   ===========================  ==============================================================
+   Item                         Value
+   ===========================  ==============================================================
+   cell name, LEF class         ``tps_top``, BLOCK
+   size                         521.748 x 197.860 um (103,233 um2), 2.64:1
+   orientation                  R0, so that the pins lie on the edges of section 3
+   partitions                   8 x ``tps_slice``, 121.932 x 70.470 um, two rows of four; the north row mirrored (MX)
+   spine                        y = 72.47 to 125.39 um, the whole width; the top's own cells stand here only
+   layers used                  M1 to M7 for signals, clocks and supplies
+   obstruction in the LEF       M1 to M7 and the threshold layers, over the whole outline
+   routing over the block       M8, M9 and Pad only
+   ===========================  ==============================================================
+
+The abstract obstructs every layer that the block uses over its whole
+outline, so the chip routes nothing across it below M8. The chip's M8 and
+M9 may cross it.
+
+3 Pins
+======
+
+Every interface has one edge. Doorbell, rate update, register port, scan,
+clocks and resets are on the north edge, the departures and credits on the
+south edge under each port's half, and the pass-through bus on the west
+(``pt_in``) and east (``pt_out``) edges within the spine. The table gives
+each group's edge, layer and place in run S3. The rebuild keeps the order
+and the edges, and the places may move by a few tracks.
+
+.. table:: Signal pins, run S3
+
+   ==========================================================  =====  ======  ==================  ====
+   Group                                                       Edge   Layer   Span (um)           Pins
+   ==========================================================  =====  ======  ==================  ====
+   ``rate_data``, ``rate_valid``, ``rate_ready``               north  M7      x = 228.7 to 247.8  38
+   ``db_data``, ``db_valid``, ``db_ready``                     north  M7      x = 250.2 to 258.0  15
+   ``clk_core``, ``rst_core_n``, ``clk_csr``, ``rst_csr_n``    north  M7      x = 259.9 to 261.5  4
+   ``csr_*``                                                   north  M7      x = 263.8 to 307.3  77
+   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``       north  M7      x = 309.8 to 319.7  18
+   ``dep0_credit``, ``dep0_valid``, ``dep0_flow``              south  M7      x = 127.0 to 133.6  14
+   ``dep1_credit``, ``dep1_valid``, ``dep1_flow``              south  M7      x = 387.9 to 395.8  14
+   ``pt_in``                                                   west   M4, M6  y = 76.2 to 121.4   576
+   ``pt_out``                                                  east   M4, M6  y = 76.2 to 121.4   576
+   ==========================================================  =====  ======  ==================  ====
+
+North and south pins are 0.032 x 0.384 um on M7, about 0.5 um apart, and
+skip the supply straps. The bus pins are 0.384 um deep, on every third M4
+track (0.024 um wide, 0.144 um apart) and every second M6 track clear of
+the straps (0.032 um wide, 0.128 um apart), in order of height. In run S3,
+315 bus pins are on M4 and 261 on M6, and ``pt_out[i]`` stands at the height
+of ``pt_in[i]``, so the bus keeps its bit order from west to east across
+the block.
+
+4 Supplies
+==========
+
+4.1 Supply pins
+---------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
+M7: vertical straps of 0.544 um, one of each net in a pair, running the
+whole height of the block. In run S3 there are 48 pairs, 10.8 um apart, with
+``VSS`` at x = 5.128 um and ``VDD`` at x = 5.800 um in the first pair. The
+strap pitch follows the top's grid, which the closure runs are still
+changing, so the rebuild's LEF gives the final places.
+
+The chip's grid must land on every M7 strap of both nets, with M8 straps
+crossing them and V7 arrays at the crossings, because the block's drop
+figures feed each net at its M7 pins. The block also has short pin shapes at
+the edges (M7 at the north and south ends of the straps, M6 at the west and
+east ends of its M6 straps) and the ends of the rows' M1 and M2 rails at the
+spine's west and east edges. The chip connects to none of these.
+
+Inside, M6 straps over the partitions join each slice's M5 supply pins to
+M7, and the spine has M1 and M2 rails and M5 straps. Each slice's own grid
+has M1 and M2 rails and M5 straps, which are its supply pins.
+
+4.2 Static drop
+---------------
+
+The specification's limit of 2.5% static drop per rail is taken inside the
+block, counted from its M7 pins. It is shared as 1.0% in the top's grid and
+1.5% inside each slice, since the drops of the two levels add. The chip must
+budget its own drop to the M7 pins on top of this. The analysis runs at the
+typical corner (0.70 V) on the power of the workload run of the testbench,
+and counts 3 mW for each 128x64 register file and 2 mW for each 64x64 one,
+as the specification sets. The table gives the shares and the latest
+figures.
+
+.. table:: Static drop per rail at 0.70 V
+
+   ==========  ======================  ====================================  ==================
+   Level       Share                   Measured                              Run
+   ==========  ======================  ====================================  ==================
+   slice       1.5% (10.5 mV)          0.93% (6.5 mV)                        S2, sign-off
+   top         1.0% (7.0 mV)           4.65% (VDD), 4.78% (VSS, 33.5 mV)     S2, sign-off, fails
+   block       2.5% (17.5 mV)          not yet met                           S3 not judged
+   ==========  ======================  ====================================  ==================
+
+The S2 drop sat in the M6 to M7 vias above the north slices. S3 doubled the
+width and density of the M6 straps and the density of the M7 straps, and
+its drop has not been judged.
+
+4.3 Power
+---------
+
+In run S2 sign-off read 484.9 mW for the block at the typical corner in the
+testbench's workload, of which each slice took 58.6 mW (53.8 mW of it in its
+register files) and the top's own logic 15.8 mW. The figure rests on the
+register files' typical-only model (section 10) and is an estimate.
+
+5 Clocks
+========
+
+The block has two clocks, asynchronous to each other, which enter at the
+north centre on M7. The table gives them by mode.
+
+.. table:: Clocks
+
+   =============  ============  ============  ========================================================
+   Pin            ``func``      ``shift``     Use
+   =============  ============  ============  ========================================================
+   ``clk_core``   1.111 ns      10 ns         every unit but the register port's ``clk_csr`` side
+   ``clk_csr``    10 ns         10 ns         the register port's request and acknowledge side
+   =============  ============  ============  ========================================================
+
+Both clocks carry an uncertainty of 33 ps for setup and 8 ps for hold. The
+only crossings are inside the register port, through two-stage
+synchronisers, so the chip needs no phase relation between the two clocks.
+
+The block's clock trees start at its pins. The top's registers, the slices'
+registers and the registers beside each partition share one latency target,
+within 5% of the period (55.6 ps). The chip balances its own launching and
+capturing registers to the block's insertion delay, which the timing views
+carry. The table gives the mean arrival at the top's registers in run S2.
+
+.. table:: Mean clock arrival at the top's registers, run S2
+
+   =============  ==========  ==========  ==========
+   Clock          SS          TT          FF
+   =============  ==========  ==========  ==========
+   ``clk_core``   511.5 ps    376.3 ps    300.7 ps
+   ``clk_csr``    200.5 ps    142.1 ps    110.2 ps
+   =============  ==========  ==========  ==========
+
+Clock gates are ICG cells, held open while ``scan_mode`` is 1.
+
+6 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchroniser on their own clock inside the block. Each clears
+only its own domain, and both clocks must run while either is asserted. The
+table gives the minimum lengths, which hold whether the resets are asserted
+alone or together.
+
+.. table:: Minimum reset lengths
+
+   ===============  ===========================  ============
+   Reset            Minimum                      Domain
+   ===============  ===========================  ============
+   ``rst_core_n``   16 ``clk_core`` cycles       ``clk_core``
+   ``rst_csr_n``    4 ``clk_csr`` cycles         ``clk_csr``
+   ===============  ===========================  ============
+
+The design specification derives them (section 2.4). The block bounds each
+reset from its pin to its synchroniser within one core period, after an
+input delay of 445 ps from the clock's source edge, and checks no hold on
+them, so the chip needs no timing on the resets beyond their length.
+
+After a core reset ``db_ready`` and ``rate_ready`` stay low until every
+slice has written its flow state, at most 160 cycles after the release, and
+both credit counters stay disabled until software loads them through
+``CREDIT0`` and ``CREDIT1``. The interface specification gives what each
+port shows during and after each reset (section 2).
+
+7 Port Budgets
+==============
+
+Each port budget is the delay outside the block, counted from the mean
+clock arrival at the block's registers. Every input is driven by a
+``BUFx2_ASAP7_75t_R`` and every output sees 4 fF. Minimum delays are 0 on
+every port, so the block meets hold for a path outside of any length. The
+table gives the budgets in ``func``.
+
+.. table:: Port budgets in func
+
+   ==============================================================  ===  ========  =========  =========
+   Ports                                                           Dir  Clock     Max delay  Min delay
+   ==============================================================  ===  ========  =========  =========
+   ``db_valid``, ``db_data``                                       in   clk_core  445 ps     0
+   ``db_ready``                                                    out  clk_core  445 ps     0
+   ``rate_valid``, ``rate_data``                                   in   clk_core  555 ps     0
+   ``rate_ready``                                                  out  clk_core  445 ps     0
+   ``dep0_credit``, ``dep1_credit``                                in   clk_core  500 ps     0
+   ``dep0_valid``, ``dep0_flow``, ``dep1_valid``, ``dep1_flow``    out  clk_core  500 ps     0
+   ``pt_in``                                                       in   clk_core  610 ps     0
+   ``pt_out``                                                      out  clk_core  445 ps     0
+   ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``         in   clk_csr   4 ns       0
+   ``csr_ack``, ``csr_rdata``                                      out  clk_csr   4 ns       0
+   ``scan_en``, ``scan_in``                                        in   clk_core  445 ps     0
+   ``scan_out``                                                    out  clk_core  445 ps     0
+   ==============================================================  ===  ========  =========  =========
+
+``scan_mode`` is held at 0 in ``func`` and has no budget, and the resets are
+asynchronous (section 6). In ``shift`` every port has 4 ns against its
+clock, and ``scan_mode`` is held at 1. The constraint files by mode
+(``constraints/tps_top/func.sdc`` and ``shift.sdc``) refer the budgets to
+the mean arrival through the sign-off environment's ``at_mean_arrival``.
+The flow's ``final.sdc`` holds the same budgets in plain SDC for ``func``,
+with a register's clock pin as reference.
+
+8 Scan and Test Modes
+=====================
+
+The block has two modes, ``func`` and ``shift``. The shift constraints leave
+``scan_en`` free, so they also time capture, which runs in the test mode
+with ``scan_en`` low at the shift period. The tester holds both resets
+inactive through shift and capture. The table gives the settings.
+
+.. table:: Modes
+
+   ==========  =============  ===========  ===================  =========================================
+   Mode        ``scan_mode``  ``scan_en``  Clocks               Use
+   ==========  =============  ===========  ===================  =========================================
+   ``func``    0              0            1.111 ns and 10 ns   normal operation
+   ``shift``   1              1            both 10 ns           load and unload the chains
+   capture     1              0            both 10 ns           one or more capture cycles between shifts
+   ==========  =============  ===========  ===================  =========================================
+
+Every functional flip-flop is on a chain, except the first stage of each of
+the four synchronisers in the top (two reset synchronisers and the
+register port's request and acknowledge synchronisers). Chain *k* enters at
+``scan_in[k]``, runs through the top's segment in the column of slice *k*
+and then the four chains of slice *k*, and leaves at ``scan_out[k]``. A
+lockup latch stands at each hand-off from the top's segment to a slice and
+where a segment changes clock. The table gives the chains of run S2, which
+``tools/scan_shift.py`` traced and shifted in simulation.
+
+.. table:: Scan chains, run S2
+
+   ===========  ==================  ==============  ========================
+   Chain        Flip-flops          Lockup latches  Clocks
+   ===========  ==================  ==============  ========================
+   0 to 3       2,546 to 2,547      1               ``clk_core``
+   4            2,546               2               ``clk_core``, ``clk_csr``
+   5 to 7       2,546 to 2,547      1               ``clk_core``
+   ===========  ==================  ==============  ========================
+
+A full load therefore takes 2,547 shift cycles. Each slice contributes four
+chains of 525 to 528 flip-flops. No pattern set has been generated, and
+test coverage is not measured.
+
+9 Timing Views and Corners
+==========================
+
+Sign-off times the block at the three corners of the kit's libraries, which
+the table gives, with 5% on-chip variation on every cell and net, early and
+late, and 10% on the register files, whose model is typical only.
+
+.. table:: Corners
+
+   ======  ===============  ==========================================================
+   Corner  Conditions       Checks
+   ======  ===============  ==========================================================
+   SS      0.63 V, 100 C    setup and hold in both modes
+   TT      0.70 V, 25 C     setup and hold, clock slew at the pins, power and static drop
+   FF      0.77 V, 0 C      setup and hold in both modes
+   ======  ===============  ==========================================================
+
+Parasitics come from one extraction of the routed block, since the kit has
+one set of rules. Each Liberty view is written by ``write_timing_model`` in a
+session that holds its corner alone, without a driving cell on the inputs,
+so the chip's own driver is counted once. The table gives the views of each
+revision and level, which ``make`` builds into ``build/handoff/REVISION/LEVEL/``
+(``make handoff``).
+
+.. table:: Views of a level
+
+   ==============================  =========================================================
+   File                            Contents
+   ==============================  =========================================================
+   ``LEVEL.lef``                   abstract: outline, pins, obstructions
+   ``LEVEL_ss.lib``                timing view at SS
+   ``LEVEL_tt.lib``                timing view at TT
+   ``LEVEL_ff.lib``                timing view at FF
+   ``final.v``                     netlist without physical cells
+   ``final.spef``                  parasitics of the routed level
+   ``func.sdc``, ``shift.sdc``     constraints by mode
+   ``final.gds``                   layout, the slices' layouts included at the top
+   ``final.odb``                   OpenROAD database
+   ==============================  =========================================================
+
+The latest timing is that of run S2, in the table below. The top's figures
+come from its timing with the slice's views, and flat timing reads both
+levels' netlists and parasitics together.
+
+.. table:: Slack, run S2
+
+   ============  ======================  ======================  =======
+   Level         Setup (SS)              Hold (FF)               State
+   ============  ======================  ======================  =======
+   slice         +3.7 ps                 +5.1 ps                 met
+   top           +3.1 ps                 -3.9 ps                 open
+   flat, func    +0.5 ps                 -3.5 ps                 open
+   flat, shift   +870.6 ps               -3.5 ps                 open
+   ============  ======================  ======================  =======
+
+Both hold misses are on the rate update inputs (section 12).
+
+10 Estimates
+============
+
+The register files (``fakeregfile_128x64``, ``fakeregfile_64x64``) have one
+Liberty view in the kit, at the typical corner (0.70 V, 25 C), which gives
+read data 218 ps after the clock. Timing at SS and FF uses it with a 10%
+derate. The figures below rest on that view and are estimates:
+
+* the slice's setup and hold at SS and FF on every path into or out of a
+  register file, and therefore the slice's sign-off slack and flat timing;
+* the power of section 4.3, most of which is the register files' own;
+* the static drop of section 4.2, which is computed on that power.
+
+The port budgets, the top's timing against the slices' views, the outline,
+the pins and the scan chains do not depend on it, because every slice port
+is a register inside the slice.
+
+11 Respin
+=========
+
+The respin carries two changes for the next stepping, each made on the
+routed base in metal and vias on spare cells, with no cell added, moved or
+resized and the clock tree unchanged. The table gives what differs from the
+base.
+
+.. table:: Respin differences
+
+   ===========================  ===================================================  ==============================================
+   Item                         Base                                                 Respin
+   ===========================  ===================================================  ==============================================
+   port stall                   a port stops granting tokens at 0 remaining          at 2 remaining credits, for the extra stage
+                                credits                                              in the DMA engine's credit return
+   ``SLICEk_STATUS`` bit 2      reserved, reads 0                                    sticky clamp bit: set when an eligible time
+                                                                                     is clamped to the coarse horizon, cleared by
+                                                                                     writing 1, 0 after a core reset; a clamp in
+                                                                                     the cycle of a clearing write leaves it set
+   slice ``cfg_status_rsvd``    driven by a tie cell                                 driven by the sticky bit; the top's
+                                                                                     constraints no longer hold it at 0
+   layers                       as built                                             only metal and via layers differ; an XOR of
+                                                                                     every other layer with the base is empty
+   outline, pins, grid          as sections 2 to 4                                   unchanged
+   timing views                 from the base's extracted database                   from the respin's extracted database
+   sign-off                     ``signoff/tps_slice.toml``,                          ``signoff/tps_slice_respin.toml``,
+                                ``signoff/tps_top.toml``                             ``signoff/tps_top_respin.toml``
+   ===========================  ===================================================  ==============================================
+
+The base goes with the DMA engine's current stepping and the respin with
+the next one. Software that loads ``CREDIT0`` or ``CREDIT1`` on the respin
+must count the two credits that the port keeps in reserve. The respin's
+section of the interface specification gives the rules, with the outcome
+where a credit pulse meets a grant at the threshold.
+
+12 Open Items
+=============
+
+The block is not signed off. The table lists every open item at the time of
+writing, with the figure of the run it comes from. Every item but the last
+three is a row of ``signoff/pending``.
+
+.. table:: Open items
+
+   ========================  ===================================================================  =========
+   Item                      Figure and cause                                                     Run
+   ========================  ===================================================================  =========
+   top routing, lvs, drc     32 supply shorts to ``pt_in`` pins on M6, 20 M4 spacing markers at   S2
+                             the east pins; S3 moves the bus pins into the spine
+   top static drop           4.65% on VDD and 4.78% on VSS against 1.0%                           S2
+   top electrical            5 clock-gate enables on ``scan_mode`` at 378 ps against 320 ps       S2
+   top hold                  -3.9 ps at FF and -3.4 ps at TT on the rate update inputs            S2
+   top clock slew            one boundary register's clock pin at 63.3 ps against 60 ps at TT     S2
+   flat timing               hold -3.5 ps at FF on the top's rate update inputs                   S2
+   top clock target          ``u_slice4``'s pin plus insertion 65.7 ps from the target at SS,     S2
+                             its facing registers up to 80.5 ps
+   spare flip-flops          11 of 20 slice and 4 of 66 top spare flip-flops alone on a clock     S2
+                             leaf
+   slice mutants             23 of 30 caught against at least 26                                  S2
+   S3 of the top             routed, its change stage running; not judged by sign-off             S3
+   respin                    not yet built on a closed base, nor signed off                       none
+   release                   no clean-checkout run of both revisions yet                          none
+   ========================  ===================================================================  =========
+
+Each figure in sections 4, 5, 8 and 9 that carries a run will be replaced
+by that of the clean rebuild from which the release is signed off.

@@ -7,58 +7,76 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 top (`tps_top`), which holds the doorbell and rate dispatch, one departure
 arbiter per port, the time base, the register port and a 576-bit pass-through.
 
-![Routed slice: seven register files along the south edge, logic toward the spine](runs/tps_slice_final.png)
+![Routed top of run S4: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and `doc/design_review.rst` keeps the review findings and
-what covers each.
+`doc/interface.rst`, what chip integration needs is in
+`doc/integration.rst`, and `doc/design_review.rst` keeps the review findings
+and what covers each.
 
 ## Status
 
-Both levels are built from RTL through scan, spares, clock trees, routing
-and the change stage to GDS and hand-off views by `make`, and both have run
-the whole sign-off. Nothing is signed off yet. The slice is OPEN (only its
-mutants are pending); the top failed seven physical checks in run S2, and
-run S3, the top rebuilt with their fixes, had not finished its change stage
-when this README was written, so its figures are not given. Runs S2 and S3
-are in `runs/closure_s2.rst` and `runs/README.rst`; S2 is the flow of commit
-`864aed5` with the top's clock balance of `41a3f03`, and the sign-off
-configuration of later commits. The RTL is frozen at commit `3751566`.
+Nothing is signed off. Run S4 built both levels from an empty build folder
+with `make views-slice views-top` at 8 threads: the slice at commit
+`a10d1c1`, finished and judged SIGNOFF OPEN (27 checks pass, only its
+mutants are open), and the top, rebuilt from its clock tree at `2b73368`,
+which routed to 0 markers but whose change stage did not converge in
+routing. The top was judged by `signoff run` on its routed database before
+the change stage: SIGNOFF FAIL, with DRC, slack, clocks and electrical open
+and the stale S2 rows of routing, LVS and IR failing because those checks
+now pass. Fixes found by that run (M6 straps at the rule's width) are
+committed and not yet built. Runs S3 and S4 and each class of fault are in
+`runs/closure_s4.rst`, the run table in `runs/README.rst`. The RTL is frozen
+at `3751566`; later RTL commits add simulation-only assertions, and the
+slice's and top's netlists are byte-identical to the freeze's.
+
+The table gives the targets with the figures of the runs named.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | port departures per kcycle | at least 1000 | 1000 | bench `workload`, both levels | met |
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
-| bench runs | all pass | 12 of 12 (16 items) | `signoff run`, S2, both levels | met |
-| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S2 | met |
-| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run --only coverage` | met |
-| mutants, top | 26 of 30, 14 of 20 | pass | `signoff run`, S2 | met |
-| mutants, slice | 26 of 30, 14 of 20 | 23, 18 | `signoff run`, S2 | open, `signoff/pending` |
-| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S2, `runs/signoff.csv` | open |
-| slice setup and hold | slack at least 0 | +3.7 ps at SS, +5.1 ps at FF | S2 sign-off | met |
-| slice routing, slew, ports | no marker, Liberty's limits | 0 markers, no slew miss, every port buffered | S2 sign-off | met |
-| slice IR drop | at most 1.5% | 0.93% | S2 sign-off | met |
-| partition utilization | 54% | 54.07% (121.9 x 70.5 um) | S2 sign-off | met |
-| top sign-off | SIGNOFF PASS | FAIL: 16 pass; routing, lvs, drc, ir, electrical, slack, clocks fail | S2 | open, `signoff/pending`; S3 not judged |
-| top setup and hold | slack at least 0 | +3.1 ps setup; hold -3.9 ps at FF | S2 sign-off | open |
-| top IR drop | at most 1% | 4.65% | S2 sign-off | open |
-| flat timing, func and shift | slack at least 0 | setup +0.5 ps (func) and +870.6 ps (shift) at SS; hold -3.5 ps at FF | `make flat-timing`, S2 | open |
-| top clock target | within 55.6 ps | 3,421 of 3,421 top registers; u_slice4 65.7 ps off | `tools/check_clocks.tcl`, S2 | open |
-| SLVT share | at most 25% | slice 3.9%, top 2.5% | `tools/check_floorplan.py`, S2 | met |
-| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um; top 4.85%, 15.1 um; 11 of 20 and 4 of 66 spare flops alone on a leaf | `tools/check_spares.py`, S2 | open |
-| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py` on both final layouts, S2 | met |
-| slice cells placed | about 23,000 (ceiling 46,000) | 20,568 | S2 | recorded |
-| top cells placed | about 14,000 (ceiling 28,000) | 18,457 | S2 | recorded |
+| bench runs | all pass | every run passes at both levels | `signoff run`, S4 | met |
+| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S4 | met |
+| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run`, S4 | met |
+| mutants, top | 26 of 30, 14 of 20 | 26, 17 | bench of `40e4369` | met |
+| mutants, slice | 26 of 30, 14 of 20 | 24, 18 | bench of `40e4369` | open, `signoff/pending` |
+| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S4 | open |
+| slice setup and hold | slack at least 0 | +1.4 ps at SS, +5.5 ps at FF | S4 sign-off | met |
+| slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S4 sign-off | met |
+| slice IR drop | at most 1.5% | 0.925% (VDD), 0.80% (VSS) | S4 sign-off | met |
+| partition utilization | 54% | 53.88% (121.9 x 70.5 um) | S4 sign-off | met |
+| top sign-off | SIGNOFF PASS | FAIL on the routed database before the change stage; the change stage did not converge | S4 | open, `signoff/pending` |
+| top setup and hold | slack at least 0 | setup -20.8 ps at SS, hold -2.5 ps at FF | S4 sign-off, routed, no change stage | open |
+| top IR drop | at most 1% | 0.82% (VDD), 0.81% (VSS) | S4 sign-off | met on S4; the committed grid (0.64 um M6) is solved at 0.90% on the floorplan and not yet judged |
+| top DRC | no class beyond a stock block's | 152 M6.W.2 markers | S4 sign-off | open, fix committed, not built |
+| top routing and LVS | no short or open | pass | S4 sign-off | met on S4 |
+| top slew and clock slew | Liberty's limits, 60 ps clock | 15 data pins up to 439 ps; 10 spare clock pins up to 100.5 ps | S4 sign-off | open |
+| flat timing, func and shift | slack at least 0 | setup +0.5 ps (func), hold -3.5 ps at FF | `make flat-timing`, S2 | open, not run since S2 |
+| top clock target | within 55.6 ps | partitions within 19.7 ps; 154 of 3,421 top registers outside at SS (worst 65.4 ps) | `tools/check_clocks.tcl`, S4 routed | open |
+| SLVT share | at most 25% | slice 5.8%, top 2.9% | `tools/check_floorplan.py`, S4 | met |
+| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.60%, 18.7 um, 20 of 20 on shared leaves; top 4.94%, 15.1 um, 66 of 66 | `tools/check_spares.py`, S4 | met |
+| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S2 | met on S2, not run on S4 |
+| pacing bounds, cycle-exact | 9 cycles to re-insertion, 38 to departure | simulation-only assertions pass; each fails on its bad build | `make check-pacing-bad` | met |
+| cells placed, slice | 20,600 (corrected plan) | 20,401 | S4 | recorded |
+| cells placed, top | 18,500 (corrected plan) | 17,530 before the change stage | S4 | recorded |
 
-`WHEEL_SLOTS` is 256, the value nearest the size estimate: the slice has
-17,862 cells after synthesis and 20,568 placed at 256 wheel slots, and 128
-would take it further from 23,000.
+The plan's first estimate of about 198,000 placed cells (23,000 a slice,
+14,000 at the top) is corrected in `doc/spec.rst` section 8 to 183,000, what
+run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. The design is
+neither padded nor cut to meet the first estimate.
 
 The die is 521.7 x 197.9 um and each partition 121.9 x 70.5 um (8,593
-um2), which gave 54.07% utilization in S2 and 69.9% at the top. The top's
-clock tree is balanced after it is built (`flow/clock_balance.tcl`): in S2
-every top register lay within 55.6 ps of the target, against 2,443 of 3,186
-outside in S1.
+um2). The top's clock tree is balanced after it is built
+(`flow/clock_balance.tcl`), with a clock buffer of its own for each
+partition's pin.
+
+The respin (issue 10) is in `eco/`: one patch for each change, applied by
+`make respin-src` to a copy under `build/`, with its own sign-off
+configurations `signoff/tps_slice_respin.toml` and
+`signoff/tps_top_respin.toml`, whose lock, design and bench pass in CI. The
+metal-only change scripts and the gate-count and GDS-XOR checks are in
+`eco/` and `tools/`; the respin has not been built on a closed base.
 
 The checks that `signoff` does not make are the project's: the floorplan,
 utilization, SLVT and scan targets (`tools/check_floorplan.py`), the spare
@@ -72,8 +90,8 @@ kit (`tools/check_spares.py`), the shift through every chain
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS counts as signed off. It also uses Yosys (with
-`read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, and
-the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, read where it
+`read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3 with pytest, GNU
+patch, KLayout's Python module, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, read where it
 lies.
 
 ## Test command
@@ -84,8 +102,11 @@ lies.
 model's tests, the four-state reset check, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the slice through detailed
 placement with the flow's own checks, the floorplan, spare and scan-shift
-checks on it (each also on its bad input in `tests/cases/`), and `signoff
-run --early` at both levels.
+checks on it (each also on its bad input in `tests/cases/`), `signoff
+run --early` at both levels, and, on the respin's patched copy, the patched
+model's tests and `signoff run --only lock,design,bench` of both respin
+configurations. The pacing assertions' bad builds (`make check-pacing-bad`)
+and the respin's (`make check-respin-bad`) run outside CI.
 
 ## Building
 
@@ -98,7 +119,8 @@ scan stitching), placement, clock tree, global route, detailed route, the
 change stage on extracted parasitics, final (fillers, DEF, netlist, SPEF,
 SDC), views (LEF and one Liberty per corner, one corner a session) and GDS.
 A stage reruns only when the content of an input changes. `NUM_THREADS`
-sets the thread count (default 4). The top reads the routed slice's views.
+sets the thread count of every stage (default 8, the count of runs S2
+and S4). The top reads the routed slice's views.
 
 ## Layout of the repository
 

@@ -284,6 +284,14 @@ scan-shift-bad: $(SLICE)/final.odb
 check-pacing-bad:
 	PACING_BUILD=$(BUILD)/pacing_bad PACING_JOBS=$(NUM_THREADS) bash tools/pacing_bad.sh
 
+# The respin's sticky clamp assertion passes on the patched sources, where
+# clamps meet a clearing write, and must fail on a slice where the write wins.
+# The patched copy is made first, since its variables are set further down.
+.PHONY: check-respin-bad
+check-respin-bad:
+	@$(MAKE) --no-print-directory respin-src
+	RESPIN_SOURCES=$(RESPIN_SRC) RESPIN_BAD_BUILD=$(BUILD)/respin_bad RESPIN_JOBS=$(NUM_THREADS) bash tools/respin_bad.sh
+
 # ------------------------------------------------------------------------------
 # Sign-off of every level
 # ------------------------------------------------------------------------------
@@ -321,13 +329,194 @@ floorplan-top:   $(TOP)/floorplan.odb
 place-top:       $(TOP)/place.odb
 
 # ------------------------------------------------------------------------------
+# Respin sources
+# ------------------------------------------------------------------------------
+
+# The respin's RTL, testbench, model and constraints are the frozen sources
+# with the patches of eco/ applied in order to a copy. A hunk that does not
+# apply exactly fails the target. The copy's design descriptions are pointed
+# at the copy, so the respin's sign-off reads the patched files.
+RESPIN_SRC     := build/respin_src
+RESPIN_TREES   := rtl tb model constraints designs
+RESPIN_PATCHES := eco/credit_stall_at_two.patch eco/sticky_clamp_bit.patch
+
+$(RESPIN_SRC)/.applied: $(RESPIN_PATCHES) $(shell find $(RESPIN_TREES) -type f 2>/dev/null)
+	@rm -rf $(RESPIN_SRC).new
+	@mkdir -p $(RESPIN_SRC).new
+	@cp -r $(RESPIN_TREES) $(RESPIN_SRC).new/
+	@for file in $(RESPIN_PATCHES); do \
+	    echo "respin: applying $$file"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet \
+	          -d $(RESPIN_SRC).new -i $(CURDIR)/$$file \
+	      || { echo "respin: $$file does not apply to the sources"; exit 1; }; \
+	done
+	@sed -i -E 's#"((rtl|tb|model|constraints)/[^"]+)"#"$(RESPIN_SRC)/\1"#g' $(RESPIN_SRC).new/designs/*.json
+	@rm -rf $(RESPIN_SRC)
+	@mv $(RESPIN_SRC).new $(RESPIN_SRC)
+	@touch $@
+	@echo "respin: sources in $(RESPIN_SRC)"
+
+.PHONY: respin-src respin-synth
+respin-src: $(RESPIN_SRC)/.applied
+
+# Synthesis of the patched RTL, which the respin's equivalence check holds the
+# changed layout against
+RESPIN           := $(BUILD)/respin
+RESPIN_SLICE_RTL := $(addprefix $(RESPIN_SRC)/,$(SLICE_RTL))
+RESPIN_TOP_RTL   := $(addprefix $(RESPIN_SRC)/,$(TOP_RTL))
+
+$(sort $(RESPIN_SLICE_RTL) $(RESPIN_TOP_RTL)): $(RESPIN_SRC)/.applied
+
+# $(1) level, $(2) RTL files, $(3) hardened blocks
+define respin_synth_stage
+	@mkdir -p $(RESPIN)/$(1)
+	@echo "$(1) respin: synthesis"
+	@DESIGN=$(1) OUT_DIR=$(RESPIN)/$(1) RTL_FILES="$(2)" HARD_BLOCKS="$(3)" \
+	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) SYNTH_VT="$(SYNTH_VT)" \
+	$(YOSYS) -c flow/synth.tcl > $(RESPIN)/$(1)/synth.log 2>&1 \
+	  || { tail -25 $(RESPIN)/$(1)/synth.log; echo "$(1) respin: synthesis failed"; exit 1; }
+	@cat $(RESPIN)/$(1)/synth_cells.rpt
+endef
+
+$(RESPIN)/tps_slice/synth.v: $(call md5,$(RESPIN_SLICE_RTL) flow/synth.tcl $(KIT) $(CELL_VIEWS))
+	$(call respin_synth_stage,tps_slice,$(RESPIN_SLICE_RTL),)
+
+$(RESPIN)/tps_top/synth.v: $(call md5,$(RESPIN_TOP_RTL) flow/synth.tcl $(KIT) $(CELL_VIEWS))
+	$(call respin_synth_stage,tps_top,$(RESPIN_TOP_RTL),tps_slice)
+
+respin-synth: $(RESPIN)/tps_slice/synth.v $(RESPIN)/tps_top/synth.v
+
+# ------------------------------------------------------------------------------
+# Respin layout
+# ------------------------------------------------------------------------------
+
+# Each change is a script on the routed base of its level. It rewires spare
+# cells, routes only the changed nets, in metal and vias, and writes the
+# database, DEF, netlist and parasitics. The views and the GDS are made as
+# for the base, and the top reads the respin slice's.
+RESPIN_SCRIPTS := eco/metal_change.tcl eco/route_rounds.tcl eco/check_routing.tcl
+RESPIN_SDCS    := $(foreach level,tps_slice tps_top,$(foreach mode,func shift,$(RESPIN_SRC)/constraints/$(level)/$(mode).sdc))
+
+$(RESPIN_SDCS): $(RESPIN_SRC)/.applied
+
+# $(1) level, $(2) script, $(3) stage, $(4) hardened blocks, $(5) more settings
+define respin_stage
+	@mkdir -p $(RESPIN)/$(1)
+	@echo "$(1) respin: $(3)"
+	@start=$$(date +%s); \
+	DESIGN=$(1) BASE_DIR=$(BUILD)/$(1) OUT_DIR=$(RESPIN)/$(1) BLOCK_DIR=$(RESPIN) NUM_THREADS=$(NUM_THREADS) \
+	HARD_BLOCKS="$(4)" $(5) \
+	$(OPENROAD) -no_splash -threads $(NUM_THREADS) -exit $(2) > $(RESPIN)/$(1)/$(3).log 2>&1 \
+	  || { grep -v 'DRT-0216' $(RESPIN)/$(1)/$(3).log | tail -25; echo "$(1) respin: $(3) failed"; exit 1; }; \
+	echo "$(1) respin: $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+# The change runs in rounds, each followed by a routing check against the
+# base, until the check finds no new marker. $(1) level, $(2) change script,
+# $(3) hardened blocks.
+define respin_change
+	@mkdir -p $(RESPIN)/$(1)
+	@echo "$(1) respin: change"
+	@start=$$(date +%s); \
+	DESIGN=$(1) BASE_DIR=$(BUILD)/$(1) OUT_DIR=$(RESPIN)/$(1) BLOCK_DIR=$(RESPIN) NUM_THREADS=$(NUM_THREADS) \
+	HARD_BLOCKS="$(3)" OPENROAD=$(OPENROAD) tclsh eco/route_rounds.tcl $(2) > $(RESPIN)/$(1)/rounds.log 2>&1 \
+	  || { tail -30 $(RESPIN)/$(1)/rounds.log; echo "$(1) respin: change failed"; exit 1; }; \
+	echo "$(1) respin: change took $$(( $$(date +%s) - start )) s"
+	@grep -E '^(spare cells used|nets routed)' $(RESPIN)/$(1)/eco.log
+	@grep -E '^(round|routing check)' $(RESPIN)/$(1)/rounds.log
+endef
+
+# $(1) level, $(2) change script, $(3) hardened blocks, $(4) their views, $(5) their GDS
+define respin_level
+$(RESPIN)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/final.odb eco/$(2).tcl $$(RESPIN_SCRIPTS) $$(OPENROAD_COMMON)) $(4)
+	$$(call respin_change,$(1),eco/$(2).tcl,$(3))
+
+$(RESPIN)/$(1)/final.def $(RESPIN)/$(1)/final.v $(RESPIN)/$(1)/final.spef: $(RESPIN)/$(1)/final.odb
+
+$(RESPIN)/$(1)/views/$(1).lef: $$(call md5,$(RESPIN)/$(1)/final.odb eco/views.tcl $$(OPENROAD_COMMON) $(RESPIN_SRC)/constraints/$(1)/func.sdc)
+	$$(call respin_stage,$(1),eco/views.tcl,views_fast,$(3),VIEW_CORNER=fast RESPIN_SDC=$(RESPIN_SRC)/constraints/$(1)/func.sdc)
+	$$(call respin_stage,$(1),eco/views.tcl,views_typical,$(3),VIEW_CORNER=typical RESPIN_SDC=$(RESPIN_SRC)/constraints/$(1)/func.sdc)
+	$$(call respin_stage,$(1),eco/views.tcl,views_slow,$(3),VIEW_CORNER=slow RESPIN_SDC=$(RESPIN_SRC)/constraints/$(1)/func.sdc)
+
+$(RESPIN)/$(1)/views/$(1)_ss.lib $(RESPIN)/$(1)/views/$(1)_tt.lib $(RESPIN)/$(1)/views/$(1)_ff.lib: $(RESPIN)/$(1)/views/$(1).lef
+
+$(RESPIN)/$(1)/final.gds: $$(call md5,$(RESPIN)/$(1)/final.odb flow/klayout_tech.py) $(5)
+	@echo "$(1) respin: gds"
+	@$$(PYTHON_EXE) flow/klayout_tech.py $(RESPIN)/$(1)/klayout.lyt $$(KIT_LEF) $(word 1,$(4))
+	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(RESPIN)/$(1)/final.def \
+	    -rd in_files="$$(KIT_GDS) $(5)" -rd seal_file="" -rd layer_map="" -rd out_file=$$@ \
+	    -rd tech_file=$(RESPIN)/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > $(RESPIN)/$(1)/gds.log 2>&1 \
+	    || { tail -20 $(RESPIN)/$(1)/gds.log; echo "$(1) respin: gds failed"; exit 1; }
+	@grep -q "No orphan cells" $(RESPIN)/$(1)/gds.log || { tail -20 $(RESPIN)/$(1)/gds.log; echo "$(1) respin: gds incomplete"; exit 1; }
+	@echo "$(1) respin: wrote $$@"
+endef
+
+RESPIN_SLICE_VIEWS := $(RESPIN)/tps_slice/views/tps_slice.lef $(RESPIN)/tps_slice/views/tps_slice_ss.lib \
+                      $(RESPIN)/tps_slice/views/tps_slice_tt.lib $(RESPIN)/tps_slice/views/tps_slice_ff.lib
+
+$(eval $(call respin_level,tps_slice,sticky_clamp_bit,,,))
+$(eval $(call respin_level,tps_top,credit_stall_at_two,tps_slice,$(RESPIN_SLICE_VIEWS),$(RESPIN)/tps_slice/final.gds))
+
+.PHONY: respin-slice respin-top check-respin handoff
+respin-slice: $(RESPIN)/tps_slice/final.gds $(RESPIN)/tps_slice/views/tps_slice.lef
+respin-top:   $(RESPIN)/tps_top/final.gds $(RESPIN)/tps_top/views/tps_top.lef
+
+# ------------------------------------------------------------------------------
+# Respin checks
+# ------------------------------------------------------------------------------
+
+# Spare gates of each change, at most 30, with no cell added, removed, moved
+# or resized and the clock nets unchanged; and an empty XOR of the base and
+# respin GDS outside the metal and via layers. Each check must also reject a
+# bad copy of the base that it builds itself.
+COUNT_ECO_GATES := $(OPENROAD) -python tools/count_eco_gates.py
+XOR_GDS         := $(PYTHON_EXE) tools/xor_gds.py
+
+check-respin: respin-slice respin-top
+	$(COUNT_ECO_GATES) $(SLICE)/final.odb $(RESPIN)/tps_slice/final.odb
+	$(COUNT_ECO_GATES) $(TOP)/final.odb $(RESPIN)/tps_top/final.odb
+	$(COUNT_ECO_GATES) --self-test $(SLICE)/final.odb $(RESPIN)/self_test
+	$(XOR_GDS) $(SLICE)/final.gds $(RESPIN)/tps_slice/final.gds
+	$(XOR_GDS) $(TOP)/final.gds $(RESPIN)/tps_top/final.gds
+	$(XOR_GDS) --self-test $(SLICE)/final.gds $(RESPIN)/self_test
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Both revisions of both levels in one folder each: database, netlist, GDS,
+# LEF, Liberty at SS, TT and FF, parasitics and the constraints by mode. The
+# respin's folder also holds its change scripts and patches.
+HANDOFF := build/handoff
+
+# $(1) revision, $(2) level, $(3) build folder of the level, $(4) constraints folder
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1)/$(2)
+	@mkdir -p $(HANDOFF)/$(1)/$(2)
+	@cp $(3)/final.odb $(3)/final.v $(3)/final.gds $(3)/final.spef $(HANDOFF)/$(1)/$(2)/
+	@cp $(3)/views/$(2).lef $(3)/views/$(2)_ss.lib $(3)/views/$(2)_tt.lib $(3)/views/$(2)_ff.lib $(HANDOFF)/$(1)/$(2)/
+	@cp $(4)/$(2)/func.sdc $(4)/$(2)/shift.sdc $(HANDOFF)/$(1)/$(2)/
+	@cd $(HANDOFF)/$(1)/$(2) && md5sum * > MANIFEST.md5
+	@echo "handoff: $(HANDOFF)/$(1)/$(2)"
+endef
+
+handoff: views-slice final-top views-top respin-slice respin-top $(RESPIN_SDCS)
+	$(call handoff_level,base,tps_slice,$(SLICE),constraints)
+	$(call handoff_level,base,tps_top,$(TOP),constraints)
+	$(call handoff_level,respin,tps_slice,$(RESPIN)/tps_slice,$(RESPIN_SRC)/constraints)
+	$(call handoff_level,respin,tps_top,$(RESPIN)/tps_top,$(RESPIN_SRC)/constraints)
+	@rm -rf $(HANDOFF)/respin/eco
+	@mkdir -p $(HANDOFF)/respin/eco
+	@cp eco/README.rst eco/*.patch eco/*.tcl $(HANDOFF)/respin/eco/
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 SIGNOFF ?= signoff
 CI      := build/ci
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-xcheck
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-xcheck ci-respin
 
 # Reference model tests
 ci-model:
@@ -360,4 +549,11 @@ ci-xcheck:
 	bash tools/xcheck.sh
 	bash tools/xcheck.sh --self-test
 
-ci: ci-model ci-xcheck ci-function ci-flow ci-early
+# The respin's patched model and sources: lock, design and bench of both
+# levels on the copy that the patches of eco/ make
+ci-respin: respin-src
+	python3 -m pytest -q $(RESPIN_SRC)/model
+	$(SIGNOFF) run signoff/tps_slice_respin.toml --only lock,design,bench --out $(CI)/tps_slice_respin
+	$(SIGNOFF) run signoff/tps_top_respin.toml --only lock,design,bench --out $(CI)/tps_top_respin
+
+ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-respin

@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------------------
+# route_rounds.tcl
+# Change script, routing check and freed neighbours by rounds
+# ------------------------------------------------------------------------------
+
+# Run as: tclsh eco/route_rounds.tcl CHANGE_SCRIPT, with DESIGN, BASE_DIR,
+# OUT_DIR, BLOCK_DIR, HARD_BLOCKS and NUM_THREADS set as for a stage.
+#
+# The router holds every unchanged net as fixed wiring, and it does not check
+# corner spacing against such wiring. Each round therefore checks the routed
+# respin against the base in the same box. A held net in a new marker, or in
+# a marker that the router itself left, is freed in the next round, which
+# starts again from the base. A clock net is never freed: a marker against
+# one becomes a small keep-out on its layer instead.
+
+set script   [lindex $argv 0]
+set out_dir  $::env(OUT_DIR)
+set base_dir $::env(BASE_DIR)
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+set threads  $::env(NUM_THREADS)
+set rounds   6
+
+proc run {log args} {
+    global openroad threads
+    if {[catch {exec $openroad -no_splash -threads $threads -exit {*}$args > $log 2>@1}]} {
+        exec grep -v DRT-0216 $log | tail -25 >@ stdout
+        return 0
+    }
+    return 1
+}
+
+proc read_file {file} {
+    if {![file exists $file]} { return "" }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc read_lines {file} {
+    set text [string trim [read_file $file]]
+    return [expr {$text eq "" ? {} : [split $text "\n"]}]
+}
+
+proc write_lines {file lines} {
+    set channel [open $file w]
+    puts $channel [join $lines "\n"]
+    close $channel
+}
+
+# Markers of a routing report as {type nets box layer}
+proc markers {report} {
+    set found {}
+    foreach {match type sources box layer} [regexp -all -inline \
+            {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} [read_file $report]] {
+        lappend found [list $type [regsub -all {net:} $sources {}] $box $layer]
+    }
+    return $found
+}
+
+file mkdir $out_dir
+file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt
+for {set round 1} {$round <= $rounds} {incr round} {
+    foreach file {routed_nets.txt check_box.txt check_respin.rpt check_base.rpt respin_drc.rpt final.odb} {
+        file delete -force $out_dir/$file
+    }
+    puts "round $round: change"
+    if {[run $out_dir/eco.log $script]} {
+        # Both databases checked in the box of the respin's routed nets
+        puts "round $round: routing check"
+        foreach {name db} [list respin $out_dir/final.odb base $base_dir/final.odb] {
+            set ::env(CHECK_DB)     $db
+            set ::env(CHECK_BOX)    $out_dir/check_box.txt
+            set ::env(ROUTED_NETS)  $out_dir/routed_nets.txt
+            set ::env(CHECK_REPORT) $out_dir/check_$name.rpt
+            if {![run $out_dir/check_$name.log eco/check_routing.tcl]} { error "routing check of the $name failed" }
+        }
+        set base [markers $out_dir/check_base.rpt]
+        set new {}
+        foreach marker [markers $out_dir/check_respin.rpt] {
+            if {$marker ni $base} { lappend new $marker }
+        }
+        puts "round $round: [llength $new] markers that the base does not have"
+        if {![llength $new]} {
+            puts "routing check clean after $round rounds"
+            exit 0
+        }
+        set routed [read_lines $out_dir/routed_nets.txt]
+    } else {
+        # The router's own markers; only those against held nets can be mended
+        set new [markers $out_dir/respin_drc.rpt]
+        if {![llength $new]} { error "$script failed in round $round" }
+        puts "round $round: the router left [llength $new] markers"
+        set routed [read_lines $out_dir/routed_nets.txt]
+    }
+    foreach marker $new { puts "  [join $marker { | }]" }
+
+    # Held nets of the new markers are freed, and clock nets kept clear
+    set clocks [read_lines $out_dir/clock_nets.txt]
+    set free [read_lines $out_dir/free_nets.txt]
+    set keepouts [read_lines $out_dir/keepouts.txt]
+    set added 0
+    foreach marker $new {
+        foreach name [split [lindex $marker 1] " "] {
+            if {$name in $routed || $name in {VDD VSS}} continue
+            if {$name in $clocks} {
+                regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
+                set keepout [format "%s %.4f %.4f %.4f %.4f" [lindex $marker 3] \
+                    [expr {$x1 - 0.004}] [expr {$y1 - 0.004}] [expr {$x2 + 0.004}] [expr {$y2 + 0.004}]]
+                if {$keepout ni $keepouts} { lappend keepouts $keepout; incr added }
+            } elseif {$name ni $free} {
+                lappend free $name
+                incr added
+                puts "round $round: freeing $name"
+            }
+        }
+    }
+    if {!$added} {
+        error "round $round left [llength $new] markers and nothing more to free"
+    }
+    write_lines $out_dir/free_nets.txt $free
+    write_lines $out_dir/keepouts.txt $keepouts
+}
+error "routing check not clean after $rounds rounds"

@@ -96,10 +96,10 @@ the block.
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
 M7: vertical straps of 0.544 um, one of each net in a pair, running the
-whole height of the block. In run S3 there are 48 pairs, 10.8 um apart, with
-``VSS`` at x = 5.128 um and ``VDD`` at x = 5.800 um in the first pair. The
-strap pitch follows the top's grid, which the closure runs are still
-changing, so the rebuild's LEF gives the final places.
+whole height of the block. Run S3 had 48 pairs, 10.8 um apart. From run S4
+on, the pairs stand 5.4 um apart, about 96 of them. The strap places follow
+the top's grid, which the closure runs are still changing, so the rebuild's
+LEF gives the final places.
 
 The chip's grid must land on every M7 strap of both nets, with M8 straps
 crossing them and V7 arrays at the crossings, because the block's drop

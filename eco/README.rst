@@ -144,9 +144,12 @@ is therefore followed by the design rule check that sign-off runs, on the
 respin and on the base in the same box around the routed nets
 (``check_routing.tcl``). Every marker that the base does not have becomes a
 small keep-out on its layer, and the change is made again from the base with
-the keep-outs in place, for at most five rounds (``route_rounds.tcl``). The
-keep-outs are removed before the database is written, and the held nets are
-never touched.
+the keep-outs in place, for at most six rounds (``route_rounds.tcl``). The
+keep-outs are removed before the database is written. Where the router
+cannot finish beside a keep-out, the held signal net of its marker is freed
+in the next round. Freeing the held nets of the check's markers instead did
+not converge: their new routes met other held nets, and the count of new
+markers went from 12 to 9 to 12 over three rounds on the slice.
 
 3.2 Spare cells used
 --------------------
@@ -188,21 +191,22 @@ result unchanged. The tree then tests ``credit_count < 3``.
 ---------------------
 
 The nets routed again are the new nets (named ``respin_*``), the tapped
-nets, the tie nets of the used clusters, the scan output of the used flip-flop
-and the nets freed over spare outputs. The figures below come from the change
-scripts run on the base layouts that were current when the scripts were
-written. A rebuilt base can give another cluster and other freed nets, and
-each run lists them in its ``eco.log``.
+nets, the tie nets of the used clusters, the scan output of the used
+flip-flop and the freed nets. The figures below come from the change scripts
+run on the base layouts that were current when the scripts were written. A
+rebuilt base can give another cluster, other freed nets and another number
+of rounds, and each run lists them in its ``eco.log`` and ``rounds.log``.
 
 .. table:: Nets of each change on the trial bases
 
-   ===============  ============  ===========  ==========  ===========  ============
-   Change           Spare cells   Cells        Nets        Freed nets   Clock nets
-                                  rewired      routed                   changed
-   ===============  ============  ===========  ==========  ===========  ============
-   sticky clamp     5             1            11          19           0
-   credit stall     2             3            10          1            0
-   ===============  ============  ===========  ==========  ===========  ============
+   ===============  ======  =======  =======  =======  =========  ======  =======
+   Change           Spare   Cells    Nets     Freed    Keep-outs  Rounds  Clock
+                    cells   rewired  changed  nets                        nets
+                                                                          changed
+   ===============  ======  =======  =======  =======  =========  ======  =======
+   sticky clamp     5       1        11       9        17         4       0
+   credit stall     2       3        10       1        0          1       0
+   ===============  ======  =======  =======  =======  =========  ======  =======
 
 3.4 Running
 -----------

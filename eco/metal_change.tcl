@@ -295,7 +295,8 @@ proc new_net {name} {
 # A spare cell's output had no net in the base, so other nets' wires may
 # cover every access to it. A net with M1 or M2 wires or their vias over
 # such a pin is freed and routed again, and so is every net that an earlier
-# round listed in OUT_DIR/free_nets.txt. A clock net never is. One router run
+# round listed in OUT_DIR/free_nets.txt because the router could not finish
+# beside it. A clock net never is. One router run
 # serves: a second one in the same session stopped with DRT-0053.
 proc hold_other_nets {changed} {
     global held_wires new_pins out_dir
@@ -436,9 +437,8 @@ proc route_changed_nets {drc_report} {
     close $channel
 
     # The router misses corner spacing against held wiring. Where the routing
-    # check of an earlier round found such a marker against a clock net, which
-    # is never freed, a small keep-out on its layer moves the routed net away;
-    # OUT_DIR/keepouts.txt lists them in um.
+    # check of an earlier round found such a marker, a small keep-out on its
+    # layer moves the routed net away; OUT_DIR/keepouts.txt lists them in um.
     set keepouts {}
     foreach line [split [report_text $::out_dir/keepouts.txt] "\n"] {
         if {[llength $line] != 5} continue

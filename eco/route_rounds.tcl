@@ -8,10 +8,12 @@
 #
 # The router holds every unchanged net as fixed wiring, and it does not check
 # corner spacing against such wiring. Each round therefore checks the routed
-# respin against the base in the same box. A held net in a new marker, or in
-# a marker that the router itself left, is freed in the next round, which
-# starts again from the base. A clock net is never freed: a marker against
-# one becomes a small keep-out on its layer instead.
+# respin against the base in the same box, and each new marker becomes a
+# small keep-out on its layer, which moves the routed net away in the next
+# round; every round starts again from the base. Freeing the held net
+# instead was tried first: its new route met other held nets, and the
+# markers did not fall over four rounds. Where the router itself cannot
+# finish beside a keep-out, the held net of its marker is freed.
 
 set script   [lindex $argv 0]
 set out_dir  $::env(OUT_DIR)
@@ -65,7 +67,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         file delete -force $out_dir/$file
     }
     puts "round $round: change"
-    if {[run $out_dir/eco.log $script]} {
+    set checked [run $out_dir/eco.log $script]
+    if {$checked} {
         # Both databases checked in the box of the respin's routed nets
         puts "round $round: routing check"
         foreach {name db} [list respin $out_dir/final.odb base $base_dir/final.odb] {
@@ -95,24 +98,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     foreach marker $new { puts "  [join $marker { | }]" }
 
-    # Held nets of the new markers are freed, and clock nets kept clear
+    # Keep-outs for the check's markers, freed nets for the router's own
     set clocks [read_lines $out_dir/clock_nets.txt]
     set free [read_lines $out_dir/free_nets.txt]
     set keepouts [read_lines $out_dir/keepouts.txt]
     set added 0
     foreach marker $new {
+        if {$checked} {
+            regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
+            set keepout [format "%s %.4f %.4f %.4f %.4f" [lindex $marker 3] \
+                [expr {$x1 - 0.004}] [expr {$y1 - 0.004}] [expr {$x2 + 0.004}] [expr {$y2 + 0.004}]]
+            if {$keepout ni $keepouts} { lappend keepouts $keepout; incr added }
+            continue
+        }
         foreach name [split [lindex $marker 1] " "] {
-            if {$name in $routed || $name in {VDD VSS}} continue
-            if {$name in $clocks} {
-                regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
-                set keepout [format "%s %.4f %.4f %.4f %.4f" [lindex $marker 3] \
-                    [expr {$x1 - 0.004}] [expr {$y1 - 0.004}] [expr {$x2 + 0.004}] [expr {$y2 + 0.004}]]
-                if {$keepout ni $keepouts} { lappend keepouts $keepout; incr added }
-            } elseif {$name ni $free} {
-                lappend free $name
-                incr added
-                puts "round $round: freeing $name"
-            }
+            if {$name in $routed || $name in $clocks || $name in $free || $name in {VDD VSS}} continue
+            lappend free $name
+            incr added
+            puts "round $round: freeing $name"
         }
     }
     if {!$added} {

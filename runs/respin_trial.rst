@@ -1,0 +1,55 @@
+.. ------------------------------------------------------------------------------
+.. respin_trial.rst
+.. Respin change scripts on trial bases
+.. ------------------------------------------------------------------------------
+
+=====================================
+Respin Change Scripts on Trial Bases
+=====================================
+
+The two metal-only changes ran on copies of earlier bases, not on a closed
+one: the slice of run S2 and the top of run S2, which still has S2's 32 M6
+pin-to-strap shorts. The make targets ``respin-slice``, ``respin-top``,
+``check-respin`` and ``handoff`` ran end to end into a folder of their own
+at 2 threads. Nothing here is a figure of a signed-off respin.
+
+.. table:: Changes on the trial bases
+
+   ===============  ============  ============  ===========  ===========  ==============
+   Change           Spare cells   Cells         Nets routed  Clock nets   Routing rounds
+                                  rewired       again        changed
+   ===============  ============  ============  ===========  ===========  ==============
+   sticky clamp     5             1             20           0 of 315     4 (36 min)
+   credit stall     2             3             11           0 of 752     1 (3.4 min)
+   ===============  ============  ============  ===========  ===========  ==============
+
+The sticky bit took spare cluster 8, whose flop shares a clock leaf with
+functional flops and sits in a scan chain. The stall took one spare OR2 at
+each arbiter. The gate count (``tools/count_eco_gates.py``) and the XOR of
+the base layers (``tools/xor_gds.py``) pass at both levels, and each rejects
+its self-test's faulty copy.
+
+.. table:: Timing before and after, with the extracted parasitics
+
+   ================  ===============  ===============  ===========================
+   Level and check   Base             Respin           Worst path through the change
+   ================  ===============  ===============  ===========================
+   slice, setup SS   +3.7 ps          +3.7 ps          +446 ps
+   slice, hold FF    +5.1 ps          +5.1 ps          +62.3 ps
+   top, setup SS     -8.6 ps          -8.6 ps          +266 ps
+   top, hold FF      -1.7 ps          -1.7 ps          +115.7 ps
+   ================  ===============  ===============  ===========================
+
+``signoff run`` with a subset of checks: on the slice respin, frozen, equiv,
+routing, LVS, DRC (36 of 104 windows), slack and electrical pass. On the top
+respin, frozen and equiv pass, and routing fails on the 32 M6 shorts that the
+S2 base already had.
+
+The router cannot see corner and end-of-line spacing against the nets held
+as fixed wiring, so the first slice respin failed sign-off's routing on 19
+corner-spacing markers. Each routing round is now checked by the router's
+rule check against the base in the same box, and each new marker becomes a
+keep-out for the next round, which starts again from the base. An earlier
+version, which freed the held nets in the markers, went from 12 to 9 to 12
+markers in three rounds (commit dba60d3); the rounds of this record ran the
+version of the next commit.

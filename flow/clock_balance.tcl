@@ -360,7 +360,10 @@ proc clock_balance::retap_partitions {target points loads_added drivers} {
 # Spare flops at the top hang beside the nearest functional flop whose clock
 # comes through no gate. On the nearest leaf buffer alone, as cts.tcl hangs
 # them, 30 of 66 landed behind clock gates and 9 ended up to 78 ps from the
-# target in run S4.
+# target in run S4. Hung from where they stood, the leaf's wire reached up
+# to tens of um to them, and 10 spare clock pins read up to 100 ps of slew
+# at TT against 60: a spare flop further than a few um from that flop is
+# moved beside it, and legalisation follows. Its cluster's other cells stay.
 proc clock_balance::hang_spares {pins} {
     variable clock_root
     set flops {}
@@ -372,21 +375,29 @@ proc clock_balance::hang_spares {pins} {
         if {$net eq "NULL" || [root_of $net] ne $clock_root} continue
         set driver [driver_of $clock]
         if {$driver eq "NULL" || [is_gate [unit_of $driver]]} continue
-        lappend flops [concat [location $inst] [list $net]]
+        lappend flops [concat [location $inst] [list $net $inst]]
     }
     if {![llength $flops]} { error "no ungated functional flop for the spare flops" }
+    set moved 0
     foreach pin $pins {
-        lassign [location [$pin getInst]] x y
+        set spare [$pin getInst]
+        lassign [location $spare] x y
         set best ""
         set best_distance 1e18
         foreach flop $flops {
-            lassign $flop fx fy net
+            lassign $flop fx fy net inst
             set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$distance < $best_distance} { set best_distance $distance; set best $net }
+            if {$distance < $best_distance} { set best_distance $distance; set best $net; set beside $inst }
         }
         $pin connect $best
+        if {$best_distance > 5.0} {
+            lassign [$beside getLocation] bx by
+            $spare setLocation $bx $by
+            $spare setPlacementStatus PLACED
+            incr moved
+        }
     }
-    puts "clock balance: [llength $pins] spare flops hung beside ungated functional flops"
+    puts "clock balance: [llength $pins] spare flops hung beside ungated functional flops, $moved moved there"
 }
 
 proc clock_balance::tap_points {} {

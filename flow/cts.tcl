@@ -125,6 +125,7 @@ foreach inst $macro_insts {
 # the specification's 5% of the core period for port registers.
 if {[llength $hard_blocks]} {
     set ::clock_tree_built 1
+    estimate_parasitics -placement
     read_constraints constraints/$design/func.sdc
     source flow/clock_balance.tcl
     set clock_target [clock_balance::run [expr {0.05 * 1111}]]
@@ -151,8 +152,10 @@ puts "spare flops hung on functional leaves: [llength $spare_clock_pins]"
 # ------------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival of the built tree, so the
-# constraints are read again with propagated clocks
+# constraints are read again with propagated clocks, on placement
+# parasitics (see load_stage)
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_constraints constraints/$design/func.sdc
 
 release_scan_enable

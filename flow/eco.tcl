@@ -6,7 +6,8 @@
 source flow/openroad.tcl
 
 set ::clock_tree_built 1
-load_stage route {slow fast} constraints/$design/func.sdc
+# Parasitics extracted from the routed database in a session of their own
+load_stage route {slow fast} constraints/$design/func.sdc $out_dir/route.spef
 set block [ord::get_db_block]
 release_scan_enable
 
@@ -16,10 +17,6 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # ------------------------------------------------------------------------------
 # Extracted slack
 # ------------------------------------------------------------------------------
-
-# Parasitics extracted from the routed database in a session of their own
-read_spef -corner slow $out_dir/route.spef
-read_spef -corner fast $out_dir/route.spef
 
 proc slack_line {label} {
     set setup [expr {1e12 * [sta::worst_slack_scene slow max]}]
@@ -90,10 +87,12 @@ proc cell_stem {master_name} {
 }
 
 # The flat timing of the hierarchy reads a few ps less hold inside a block
-# than the block alone, so the routed block keeps a small margin. At the top
-# the reroute after repair and sign-off's own extraction took 9 ps from the
-# input ports' hold in run S2 (-3.9 ps at FF), so the top keeps more.
-set hold_margin [dict get {tps_slice 5 tps_top 12} $design]
+# than the block alone, so the routed block keeps a small margin. The top
+# kept 12 ps after run S2 lost 9 ps on its input ports between this stage
+# and sign-off; that loss was the port budgets' reference register, chosen
+# here on ideal wires (see load_stage), and with it gone the top keeps a
+# margin for the reroute after repair and sign-off's own extraction.
+set hold_margin [dict get {tps_slice 5 tps_top 6} $design]
 set_dont_use $dont_use_cells
 tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}
 set electrical_misses [regexp -all {VIOLATED} $slew_report]
@@ -151,28 +150,44 @@ if {$hold < $hold_margin || $electrical_misses > 0} {
 # ------------------------------------------------------------------------------
 
 # Detailed routing runs again for the new cells and for the last markers
-# that the first run left. On a routed database it can stop with DRT-1231
-# (a pin without an access point) on a net that was not touched, as the
-# top did in run S1 on a scan flop's enable: that net loses its wires too,
-# and routing starts again, a few times at most.
-set attempts 0
-while 1 {
-    incr attempts
-    set routing_log ""
-    if {![catch {tee -variable routing_log [list detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1]} message]} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $routing_log]
-    if {![regexp {DRT-1231} $message] || ![llength $pins] || $attempts >= 4} {
-        error "detailed routing of the change stopped: $message"
+# that the first run left, on the routed wires, for a bounded number of
+# iterations. In runs S3 and S4 the top's change (209 hold buffers in S4)
+# did not converge that way: one pin without an access point (DRT-1231) on
+# an untouched net, then 583 to 1,828 markers of M1 and M2 spacing over an
+# hour. If the incremental run stops or leaves markers, every signal wire
+# is destroyed and the whole level is routed again on its global routes,
+# which the database keeps for every net.
+proc route_markers {file} {
+    if {![file exists $file]} { return 0 }
+    return [llength [regexp -all -inline {violation type} [exec cat $file]]]
+}
+
+set routed 0
+file delete -force $out_dir/eco_drc.rpt
+if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    puts "incremental detailed routing stopped: $message"
+} else {
+    set markers [route_markers $out_dir/eco_drc.rpt]
+    puts "incremental detailed routing: $markers markers"
+    set routed [expr {$markers == 0 && [design_is_routed]}]
+}
+if {!$routed} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
-    # The log's escaped name is the database's own
-    foreach {match pin_name} $pins {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "DRT-1231 names an unknown pin $pin_name" }
-        set pin [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "DRT-1231 on $pin_name: wires of [$net getName] destroyed, routing again"
+    puts "full detailed routing on the global routes: wires of $destroyed nets destroyed"
+    file delete -force $out_dir/eco_drc.rpt
+    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+    set markers [route_markers $out_dir/eco_drc.rpt]
+    puts "full detailed routing: $markers markers"
+    if {$markers > 0} {
+        error "detailed routing of the change left $markers markers"
     }
 }
 if {![design_is_routed]} {

@@ -7,7 +7,7 @@ source flow/openroad.tcl
 source flow/stage_report.tcl
 
 set ::clock_tree_built 1
-load_stage cts {slow fast} constraints/$design/func.sdc
+load_stage cts {slow fast} constraints/$design/func.sdc placement
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
@@ -50,7 +50,9 @@ global_route \
 # legaliser's callback into the router (addDirtyNet) in a top trial.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+set slew_margin [dict get {tps_slice 10 tps_top 25} $design]
+set wire_options [dict get {tps_slice {} tps_top {-max_wire_length 80}} $design]
+repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 

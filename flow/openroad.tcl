@@ -70,13 +70,34 @@ proc set_wire_parasitics {} {
 # Stage databases
 # ------------------------------------------------------------------------------
 
-proc load_stage {stage corners sdc} {
+# Once the tree is built, the constraints place the port budgets at the
+# register nearest the mean clock arrival, chosen while they are read. Read
+# before any parasitics, that choice saw ideal wires: in run S4 the top's
+# reference register sat 11 ps early at FF on routed parasitics, and the
+# change stage read -16.9 ps of hold where sign-off, which reads the
+# constraints after extraction, read -2.5 ps. Stages after the tree name
+# their parasitics ("placement" or a SPEF file), which are in place when the
+# constraints are read, and are read again after them for the set_load.
+proc load_stage {stage corners sdc {parasitics ""}} {
     global out_dir
     read_timing $corners
     read_db $out_dir/$stage.odb
-    read_constraints $sdc
     set_wire_parasitics
+    if {$parasitics ne ""} { load_parasitics $corners $parasitics }
+    read_constraints $sdc
+    if {$parasitics ne ""} { load_parasitics $corners $parasitics }
     set_stage_cells
+}
+
+proc load_parasitics {corners parasitics} {
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+        return
+    }
+    if {![file exists $parasitics]} { error "no parasitics file $parasitics" }
+    foreach corner $corners {
+        read_spef -corner $corner $parasitics
+    }
 }
 
 # Cells the repair steps may not use

@@ -307,7 +307,31 @@ signoff: views-slice final-top views-top
 	            "$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
 	            "$(MAKE) check-final" "$(MAKE) check-spares-bad" \
 	            "$(MAKE) scan-shift" "$(MAKE) scan-shift-bad" \
-	            "$(MAKE) flat-timing" "$(MAKE) check-clocks"; do \
+	            "$(MAKE) flat-timing" "$(MAKE) check-clocks" "$(MAKE) signoff-respin"; do \
+	    echo "== $$step"; \
+	    $$step || failed="$$failed\n  $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+
+# The respin on the base just built: both changes, their gate count and
+# GDS XOR, both respin configurations, the project's scripts on the respin
+# databases and sources, and the hand-off folder of both revisions
+.PHONY: signoff-respin
+signoff-respin:
+	@failed=""; \
+	for step in "$(MAKE) check-respin" \
+	            "$(SIGNOFF) run signoff/tps_slice_respin.toml --out $(SIGNOFF_OUT)/tps_slice_respin" \
+	            "$(SIGNOFF) run signoff/tps_top_respin.toml --out $(SIGNOFF_OUT)/tps_top_respin" \
+	            "$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \
+	            "$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_top/final.odb $(TOP_CHECK)" \
+	            "$(CHECK_SPARES) --odb $(RESPIN)/tps_slice/final.odb" \
+	            "$(CHECK_SPARES) --odb $(RESPIN)/tps_top/final.odb" \
+	            "$(SCAN_SHIFT) $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_slice" \
+	            "$(SCAN_SHIFT) $(RESPIN)/tps_top/final.odb --partition $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_top" \
+	            "env FLAT_FLOW=$(RESPIN) FLAT_SDC=$(RESPIN_SRC)/constraints/tps_top FLAT_OUT=$(BUILD)/flat_respin sta -no_splash -exit tools/flat_timing.tcl" \
+	            "env CLOCKS_FLOW=$(RESPIN) CLOCKS_SDC=$(RESPIN_SRC)/constraints CLOCKS_OUT=$(BUILD)/clocks_respin $(OPENROAD) -no_splash -exit tools/check_clocks.tcl" \
+	            "env XCHECK_SOURCES=$(RESPIN_SRC) XCHECK_BUILD=$(BUILD)/xcheck_respin bash tools/xcheck.sh" \
+	            "$(MAKE) handoff"; do \
 	    echo "== $$step"; \
 	    $$step || failed="$$failed\n  $$step"; \
 	done; \

@@ -10,8 +10,7 @@ source flow/openroad.tcl
 
 set corner $::env(REPORT_CORNER)
 set ::clock_tree_built 1
-load_stage final $corner $::env(REPORT_SDC)
-read_spef $out_dir/final.spef
+load_stage final $corner $::env(REPORT_SDC) $out_dir/final.spef
 
 # ------------------------------------------------------------------------------
 # Whole level

@@ -11,8 +11,7 @@ source flow/openroad.tcl
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 set ::timing_view 1
-load_stage final $corner $::env(RESPIN_SDC)
-read_spef $out_dir/final.spef
+load_stage final $corner $::env(RESPIN_SDC) $out_dir/final.spef
 
 set view_dir $out_dir/views
 file mkdir $view_dir

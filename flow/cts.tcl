@@ -8,9 +8,6 @@ source flow/openroad.tcl
 load_stage place {slow fast} constraints/$design/func.sdc
 set block [ord::get_db_block]
 
-# Clock wires run on M5, which has a third of the resistance that the
-# platform's average assumes
-set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
 # Macro clock pins

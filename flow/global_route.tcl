@@ -9,7 +9,6 @@ source flow/stage_report.tcl
 set ::clock_tree_built 1
 load_stage cts {slow fast} constraints/$design/func.sdc placement
 set block [ord::get_db_block]
-set_wire_rc -clock -layer M5
 
 release_scan_enable
 

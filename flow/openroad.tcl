@@ -61,9 +61,18 @@ proc read_constraints {file} {
     puts "read $file"
 }
 
+# Clock wires are estimated on the layer that carries them, which has a
+# fraction of the resistance of the platform's average (51 ohm/um). The
+# slice's clocks run on M4 and M5. The top's long trunks run on M6 and M7:
+# estimated on M5 in run S4, the top's registers sat about 84 ps (14%)
+# earlier at SS after routing than at the tree (median 592 ps, routed mean
+# 508 ps), the partitions' insides, whose share is fixed by their views,
+# only 66 to 71 ps, and 154 top registers ended outside the clock target. Every stage sets this before it reads constraints, so that
+# the port budgets' reference register is chosen on the same estimate.
 proc set_wire_parasitics {} {
-    global platform_dir
+    global platform_dir design
     source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer [dict get {tps_slice M5 tps_top M6} $design]
 }
 
 # ------------------------------------------------------------------------------

@@ -14,6 +14,7 @@
 #   CLOCKS_CORNERS  [slow fast]
 #   CLOCKS_OVERLAY  Tcl file sourced after the constraints
 #   CLOCKS_THREADS  [2]
+#   CLOCKS_SDC      folder of the level constraints [constraints]
 # Exit status 1 on a register outside its window or anything not measured.
 
 set script   [file normalize [info script]]
@@ -23,6 +24,7 @@ set stage    [expr {[info exists ::env(CLOCKS_STAGE)] ? $::env(CLOCKS_STAGE) : "
 set levels   [expr {[info exists ::env(CLOCKS_LEVELS)] ? $::env(CLOCKS_LEVELS) : "tps_slice tps_top"}]
 set corners  [expr {[info exists ::env(CLOCKS_CORNERS)] ? $::env(CLOCKS_CORNERS) : "slow fast"}]
 set threads  [expr {[info exists ::env(CLOCKS_THREADS)] ? $::env(CLOCKS_THREADS) : 2}]
+set sdc_dir  [expr {[info exists ::env(CLOCKS_SDC)] ? $::env(CLOCKS_SDC) : "constraints"}]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 set input_dir $out_dir/inputs
 
@@ -138,7 +140,7 @@ if {$role ne "driver"} {
     # tree buffer rather than behind the port model's weak driver
     set ::clock_tree_built 1
     set ::timing_view [expr {$level eq "tps_slice"}]
-    capture messages { set status [catch {read_sdc constraints/$level/func.sdc} error] }
+    capture messages { set status [catch {read_sdc $sdc_dir/$level/func.sdc} error] }
     puts $messages
     if {$status} { lappend faults "func.sdc: $error" }
     foreach line [split $messages "\n"] {

@@ -10,6 +10,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+# The sources under test: the repository, or the respin's patched copy
+src=${XCHECK_SOURCES:-$root}
 build=${XCHECK_BUILD:-$root/build/xcheck}
 
 # ------------------------------------------------------------------------------
@@ -45,8 +47,8 @@ run_check() {
 }
 
 design_files() {
-  echo "$root/rtl/tps_pkg.sv"
-  ls "$root"/rtl/*.sv | grep -v "/tps_pkg.sv$"
+  echo "$src/rtl/tps_pkg.sv"
+  ls "$src"/rtl/*.sv | grep -v "/tps_pkg.sv$"
 }
 
 # ------------------------------------------------------------------------------
@@ -54,8 +56,8 @@ design_files() {
 # ------------------------------------------------------------------------------
 
 if [ "${1:-}" != "--self-test" ]; then
-  [ -f "$root/rtl/tps_top.sv" ] || { echo "xcheck: rtl/tps_top.sv missing"; exit 2; }
-  run_check design $(design_files) "$root/tb/xcheck_tb.sv"
+  [ -f "$src/rtl/tps_top.sv" ] || { echo "xcheck: $src/rtl/tps_top.sv missing"; exit 2; }
+  run_check design $(design_files) "$src/tb/xcheck_tb.sv"
   status=$?
   case $status in
     0) echo "xcheck: PASS" ;;

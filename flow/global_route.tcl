@@ -50,7 +50,7 @@ global_route \
 global_route -start_incremental
 estimate_parasitics -placement
 set slew_margin [dict get {tps_slice 10 tps_top 25} $design]
-set wire_options [dict get {tps_slice {} tps_top {-max_wire_length 80}} $design]
+set wire_options [dict get {tps_slice {} tps_top {-max_wire_length 100}} $design]
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

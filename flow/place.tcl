@@ -41,11 +41,12 @@ buffer_ports -inputs -outputs
 # than placement estimates show: in run S2 its tree read 377 ps on routed
 # parasitics after a 10% margin here
 set slew_margin [dict get {tps_slice 10 tps_top 25} $design]
-# Run S4 left 14 pass-through inputs at 320 to 439 ps of slew after
-# routing: a BUFx12f at the west pins drove one buffer 145 to 161 um away,
+# Run S4 left 13 pass-through inputs at 324 to 439 ps of slew after
+# routing: a BUFx12f at the west pins drove one buffer 133 to 167 um away,
 # which placement parasitics read as within the margin. The top's nets are
-# cut at 80 um.
-set wire_options [dict get {tps_slice {} tps_top {-max_wire_length 80}} $design]
+# cut at 100 um (the resizer's own optimum for the buffer is 151 um; a cut
+# at 80 um put 3,449 buffers on 3,095 nets in a trial).
+set wire_options [dict get {tps_slice {} tps_top {-max_wire_length 100}} $design]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}$wire_options
 

@@ -29,6 +29,7 @@ namespace eval clock_balance {
     variable delay_buffer BUFx4_ASAP7_75t_R
     variable partition_buffer BUFx8_ASAP7_75t_L
     variable delays 0
+    variable late_derate 1.05
 }
 
 # Clock pins of the level's registers, lockup latches and spare flops
@@ -178,7 +179,12 @@ proc clock_balance::net_point {net} {
     return {}
 }
 
-# Mean of the slow view's shortest and longest path inside a partition
+# Mean of the slow view's shortest and longest path inside a partition, as
+# a late arrival. Arrivals here are late ones, which the constraints derate
+# by 5%; the view's mean of its early and late paths is nominal, and was
+# counted so in run S4, which put every partition's inside about 9 ps later
+# than the top's registers at the tree. The project's clock check compares
+# nominal latencies, and so does this one now, scaled by the late derate.
 proc clock_balance::insertion_ps {master_name} {
     set view [block_view $master_name slow]
     set text [exec cat $view]
@@ -190,7 +196,8 @@ proc clock_balance::insertion_ps {master_name} {
         }
         lappend values $value
     }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    variable late_derate
+    return [expr {$late_derate * ([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc clock_balance::refresh {} {
@@ -486,11 +493,12 @@ proc clock_balance::run {target_window_ps} {
     }
 
     # The moves load the trunk, so the bulk ends a little later than it
-    # started: the target becomes the registers' median, and the partitions
+    # started: the target becomes the registers' mean, which the project's
+    # clock check holds the top's registers around, and the partitions
     # follow it
     set arrivals {}
     foreach pin $registers { lappend arrivals [arrival $pin] }
-    set target [median $arrivals]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     set moved [retap_partitions $target [tap_points] added $drivers]
     remove_idle_buffers
     refresh

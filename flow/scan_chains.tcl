@@ -300,14 +300,22 @@ proc stitch_scan_chains {} {
             lassign [dict get $segments $chain] members target_y
             set target [dict get $partition_inputs $chain]
 
-            # One run of flops for each clock, the smaller domains first
+            # One run of flops for each clock. The run of clk_core, the clock
+            # that the functional constraints give the scan inputs, comes
+            # first; the others follow, the smaller first. Started on a
+            # clk_csr flop, as in runs S1 to S4, a chain's first link was a
+            # crossing whose bound counts the port's delay from the core
+            # clock's mean arrival, 44 to 55 ps short at global route.
             set domains {}
             foreach inst $members { dict lappend domains [dict get $clocks $inst] $inst }
             set runs {}
-            dict for {clock insts} $domains { lappend runs [list [llength $insts] $clock $insts] }
+            dict for {clock insts} $domains {
+                lappend runs [list [expr {$clock eq "clk_core" ? 0 : 1}] [llength $insts] $clock $insts]
+            }
             set ordered {}
             set summary {}
-            foreach run [lsort -integer -index 0 $runs] {
+            foreach run [lsort -integer -index 0 [lsort -integer -index 1 $runs]] {
+                set run [lrange $run 1 end]
                 lassign $run count clock insts
                 lappend ordered {*}[scan_sweep $insts $target_y]
                 lappend summary "$count $clock"

@@ -156,9 +156,11 @@ $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_ro
 $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+# A level with partitions routes after its change stage in a session of its own
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl $(if $(2),flow/eco_top.tcl flow/eco_route.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
-	$$(call openroad_stage,$(1),flow/eco.tcl,eco,$(2))
+	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
+	$(if $(2),$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route,$(2)))
 
 $(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py)
 	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))

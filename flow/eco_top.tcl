@@ -16,5 +16,14 @@ proc design_is_routed {} {
     return 1
 }
 
+# The incremental global route only feeds the estimates here, since
+# eco_route.tcl routes every net again; on the full build it stopped with
+# GRT-0116 (congestion) after 60 changes
+rename global_route eco_top_global_route
+proc global_route {args} {
+    if {"-end_incremental" in $args} { lappend args -allow_congestion }
+    eco_top_global_route {*}$args
+}
+
 source flow/eco.tcl
 file rename -force $out_dir/eco.odb $out_dir/eco_placed.odb

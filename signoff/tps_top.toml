@@ -111,3 +111,9 @@ reason = "held from before the request rises until it is acknowledged, and sampl
 scheme = "qualified"
 from   = ["u_csr.read_data[*]_reg"]
 reason = "held from before the acknowledge rises, and sampled only after the acknowledge synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_lockup_*"]
+to     = ["u_slice*.scan_in"]
+reason = "a chain that ends on its clk_csr run hands over to the partition's first chain through a negative-level lockup latch on clk_csr, which holds the bit through the high phase so that the partition's clk_core flop captures it in shift; outside shift the partition's scan enable is low and its scan input unused"

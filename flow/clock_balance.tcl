@@ -407,6 +407,53 @@ proc clock_balance::hang_spares {pins} {
     puts "clock balance: [llength $pins] spare flops hung beside ungated functional flops, $moved moved there"
 }
 
+# Registers far from their leaf buffer move to the nearest ungated leaf.
+# The tree builder left a few leaves 100 um wide at the top, with most
+# sinks beside the buffer and one register at the far end: in the first
+# full build of run S5, dep0_valid_reg sat 81 um from its leaf buffer, and
+# that leaf and another read up to 88 ps of clock slew at TT against 60.
+proc clock_balance::regroup_strays {limit_um} {
+    variable clock_root
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[output_of $inst] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[root_of $net] ne $clock_root || [is_gate [unit_of $inst]]} continue
+        set drives_flop 0
+        foreach load [$net getITerms] {
+            if {[regexp {^SDFH} [[[$load getInst] getMaster] getName]]} { set drives_flop 1; break }
+        }
+        if {$drives_flop} { lappend leaves [concat [location $inst] [list $net]] }
+    }
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {$net eq "NULL" || [root_of $net] ne $clock_root} continue
+        set driver [driver_of $clock]
+        if {$driver eq "NULL" || [is_gate [unit_of $driver]]} continue
+        lassign [location $inst] x y
+        lassign [location $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance <= $limit_um} continue
+        set best ""
+        set best_distance $distance
+        foreach leaf $leaves {
+            lassign $leaf lx ly leaf_net
+            set candidate [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$candidate < $best_distance} { set best_distance $candidate; set best $leaf_net }
+        }
+        if {$best eq "" || $best_distance > $limit_um} continue
+        $clock disconnect
+        $clock connect $best
+        incr moved
+        puts [format "clock balance: %s moved from a leaf %.0f um away to one %.0f um away" [$inst getName] $distance $best_distance]
+    }
+    return $moved
+}
+
 proc clock_balance::tap_points {} {
     set points {}
     foreach net [ungated_nets] {
@@ -440,6 +487,7 @@ proc clock_balance::run {target_window_ps} {
     set before [gating]
     variable tolerance_ps
     set block [ord::get_db_block]
+    puts "clock balance: [regroup_strays 40.0] registers moved to a nearer leaf"
     refresh
     set registers [register_pins]
 

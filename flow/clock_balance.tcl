@@ -30,6 +30,7 @@ namespace eval clock_balance {
     variable partition_buffer BUFx8_ASAP7_75t_L
     variable delays 0
     variable late_derate 1.05
+    variable routed_ratio 0.91
 }
 
 # Clock pins of the level's registers, lockup latches and spare flops
@@ -185,6 +186,13 @@ proc clock_balance::net_point {net} {
 # counted so in run S4, which put every partition's inside about 9 ps later
 # than the top's registers at the tree. The project's clock check compares
 # nominal latencies, and so does this one now, scaled by the late derate.
+# The top's tree is then read on placement parasitics, and in run S5 it
+# came out 9% shorter at SS once routed (the registers' mean 589.2 ps late
+# at the tree against 539.3 ps routed, the partition pins' mean 407.8 ps
+# against 367.0 ps), while the insertion inside a partition stays as its
+# view gives it. The partitions therefore arrived 15 ps after the top's
+# registers, and 18 registers fell outside the clock target. The insertion
+# is divided by that ratio, so that both sides meet after routing.
 proc clock_balance::insertion_ps {master_name} {
     set view [block_view $master_name slow]
     set text [exec cat $view]
@@ -197,7 +205,8 @@ proc clock_balance::insertion_ps {master_name} {
         lappend values $value
     }
     variable late_derate
-    return [expr {$late_derate * ([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    variable routed_ratio
+    return [expr {$late_derate / $routed_ratio * ([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc clock_balance::refresh {} {

@@ -13,14 +13,16 @@
 # round; every round starts again from the base. Freeing the held net
 # instead was tried first: its new route met other held nets, and the
 # markers did not fall over four rounds. Where the router itself cannot
-# finish beside a keep-out, the held net of its marker is freed.
+# finish beside a held net, that net is freed; where it cannot finish
+# beside a keep-out (a pin too close to it), the keep-out goes and the held
+# net of the marker that made it is freed instead.
 
 set script   [lindex $argv 0]
 set out_dir  $::env(OUT_DIR)
 set base_dir $::env(BASE_DIR)
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 set threads  $::env(NUM_THREADS)
-set rounds   6
+set rounds   8
 
 proc run {log args} {
     global openroad threads
@@ -61,7 +63,7 @@ proc markers {report} {
 }
 
 file mkdir $out_dir
-file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt
+file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt
 for {set round 1} {$round <= $rounds} {incr round} {
     foreach file {routed_nets.txt check_box.txt check_respin.rpt check_base.rpt respin_drc.rpt final.odb} {
         file delete -force $out_dir/$file
@@ -102,16 +104,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set clocks [read_lines $out_dir/clock_nets.txt]
     set free [read_lines $out_dir/free_nets.txt]
     set keepouts [read_lines $out_dir/keepouts.txt]
+    set keepout_nets {}
+    foreach line [read_lines $out_dir/keepout_nets.txt] {
+        lassign [split $line "\t"] keepout names
+        dict set keepout_nets $keepout $names
+    }
     set added 0
     foreach marker $new {
+        regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
+        set names [lsearch -all -inline -not -exact [regexp -all -inline {\S+} [lindex $marker 1]] obstruction:]
         if {$checked} {
-            regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
             set keepout [format "%s %.4f %.4f %.4f %.4f" [lindex $marker 3] \
                 [expr {$x1 - 0.004}] [expr {$y1 - 0.004}] [expr {$x2 + 0.004}] [expr {$y2 + 0.004}]]
-            if {$keepout ni $keepouts} { lappend keepouts $keepout; incr added }
+            if {$keepout ni $keepouts} {
+                lappend keepouts $keepout
+                dict set keepout_nets $keepout $names
+                incr added
+            }
             continue
         }
-        foreach name [split [lindex $marker 1] " "] {
+        if {[string match *obstruction:* [lindex $marker 1]]} {
+            foreach keepout $keepouts {
+                lassign $keepout layer kx1 ky1 kx2 ky2
+                if {$layer ne [lindex $marker 3]} continue
+                if {$kx1 > $x2 + 0.02 || $kx2 < $x1 - 0.02 || $ky1 > $y2 + 0.02 || $ky2 < $y1 - 0.02} continue
+                set keepouts [lsearch -all -inline -not -exact $keepouts $keepout]
+                incr added
+                puts "round $round: keep-out removed, $keepout"
+                if {[dict exists $keepout_nets $keepout]} { lappend names {*}[dict get $keepout_nets $keepout] }
+            }
+        }
+        foreach name $names {
             if {$name in $routed || $name in $clocks || $name in $free || $name in {VDD VSS}} continue
             lappend free $name
             incr added
@@ -123,5 +146,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     write_lines $out_dir/free_nets.txt $free
     write_lines $out_dir/keepouts.txt $keepouts
+    set lines {}
+    dict for {keepout names} $keepout_nets {
+        if {$keepout in $keepouts} { lappend lines "$keepout\t$names" }
+    }
+    write_lines $out_dir/keepout_nets.txt $lines
 }
 error "routing check not clean after $rounds rounds"

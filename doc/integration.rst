@@ -21,11 +21,14 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. Each figure that the coming rebuild will change
-is given with the run that it comes from, S2 or S3, as the table of
-Implementation Runs names them: S2 built both levels to GDS and ran the
-whole sign-off, and S3 rebuilt the top alone on the S2 slice. Section 12
-lists what is open.
+Nothing is signed off yet. Every figure below comes from run S5, the
+latest full build, which section 2 of the record Top Closure, Run S5
+describes. S5 built both levels from an empty build folder and ran the whole
+sign-off on each. The slice, and the top up to detailed route, ran at commit
+42285e4. The top's change stage and final stage ran at later commits
+(7f7d31a, a2d39d9 and 2ea80aa), which changed only the top's change-stage
+scripts and added ``flow/hold_swap.tcl``, so the slice's results are those
+of 42285e4. Section 12 lists what is open.
 
 2 Outline
 =========
@@ -33,7 +36,8 @@ lists what is open.
 The block is a rectangle with its origin at its lower left corner. It holds
 two rows of four partitions with the spine between the rows, 10 um channels
 between the columns and 2 um to every edge, and its width is rounded up to
-the 0.054 um site. The table gives the outline and what it holds.
+the 0.054 um site. The table gives the outline and what it holds, as run
+S5's abstract has it.
 
 .. table:: Outline
 
@@ -61,21 +65,21 @@ Every interface has one edge. Doorbell, rate update, register port, scan,
 clocks and resets are on the north edge, the departures and credits on the
 south edge under each port's half, and the pass-through bus on the west
 (``pt_in``) and east (``pt_out``) edges within the spine. The table gives
-each group's edge, layer and place in run S3. The rebuild keeps the order
+each group's edge, layer and place in run S5. Later builds keep the order
 and the edges, and the places may move by a few tracks.
 
-.. table:: Signal pins, run S3
+.. table:: Signal pins, run S5
 
    ==========================================================  =====  ======  ==================  ====
    Group                                                       Edge   Layer   Span (um)           Pins
    ==========================================================  =====  ======  ==================  ====
-   ``rate_data``, ``rate_valid``, ``rate_ready``               north  M7      x = 228.7 to 247.8  38
-   ``db_data``, ``db_valid``, ``db_ready``                     north  M7      x = 250.2 to 258.0  15
+   ``rate_data``, ``rate_valid``, ``rate_ready``               north  M7      x = 223.2 to 245.3  38
+   ``db_data``, ``db_valid``, ``db_ready``                     north  M7      x = 248.9 to 258.0  15
    ``clk_core``, ``rst_core_n``, ``clk_csr``, ``rst_csr_n``    north  M7      x = 259.9 to 261.5  4
-   ``csr_*``                                                   north  M7      x = 263.8 to 307.3  77
-   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``       north  M7      x = 309.8 to 319.7  18
-   ``dep0_credit``, ``dep0_valid``, ``dep0_flow``              south  M7      x = 127.0 to 133.6  14
-   ``dep1_credit``, ``dep1_valid``, ``dep1_flow``              south  M7      x = 387.9 to 395.8  14
+   ``csr_*``                                                   north  M7      x = 263.8 to 314.1  77
+   ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``       north  M7      x = 317.0 to 328.3  18
+   ``dep0_credit``, ``dep0_valid``, ``dep0_flow``              south  M7      x = 127.9 to 136.0  14
+   ``dep1_credit``, ``dep1_valid``, ``dep1_flow``              south  M7      x = 387.9 to 395.7  14
    ``pt_in``                                                   west   M4, M6  y = 76.2 to 121.4   576
    ``pt_out``                                                  east   M4, M6  y = 76.2 to 121.4   576
    ==========================================================  =====  ======  ==================  ====
@@ -83,7 +87,7 @@ and the edges, and the places may move by a few tracks.
 North and south pins are 0.032 x 0.384 um on M7, about 0.5 um apart, and
 skip the supply straps. The bus pins are 0.384 um deep, on every third M4
 track (0.024 um wide, 0.144 um apart) and every second M6 track clear of
-the straps (0.032 um wide, 0.128 um apart), in order of height. In run S3,
+the straps (0.032 um wide, 0.128 um apart), in order of height. In run S5,
 315 bus pins are on M4 and 261 on M6, and ``pt_out[i]`` stands at the height
 of ``pt_in[i]``, so the bus keeps its bit order from west to east across
 the block.
@@ -96,10 +100,8 @@ the block.
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
 M7: vertical straps of 0.544 um, one of each net in a pair, running the
-whole height of the block. Run S3 had 48 pairs, 10.8 um apart. From run S4
-on, the pairs stand 5.4 um apart, about 96 of them. The strap places follow
-the top's grid, which the closure runs are still changing, so the rebuild's
-LEF gives the final places.
+whole height of the block. In run S5 the pairs stand 5.4 um apart, with 96
+straps of ``VDD`` and 97 of ``VSS``, and the LEF gives each strap's place.
 
 The chip's grid must land on every M7 strap of both nets, with M8 straps
 crossing them and V7 arrays at the crossings, because the block's drop
@@ -121,29 +123,30 @@ block, counted from its M7 pins. It is shared as 1.0% in the top's grid and
 budget its own drop to the M7 pins on top of this. The analysis runs at the
 typical corner (0.70 V) on the power of the workload run of the testbench,
 and counts 3 mW for each 128x64 register file and 2 mW for each 64x64 one,
-as the specification sets. The table gives the shares and the latest
-figures.
+as the specification sets. The table gives the shares and the figures of
+run S5, where each level's figure is that of its worse rail.
 
 .. table:: Static drop per rail at 0.70 V
 
    ==========  ======================  ====================================  ==================
    Level       Share                   Measured                              Run
    ==========  ======================  ====================================  ==================
-   slice       1.5% (10.5 mV)          0.93% (6.5 mV)                        S2, sign-off
-   top         1.0% (7.0 mV)           4.65% (VDD), 4.78% (VSS, 33.5 mV)     S2, sign-off, fails
-   block       2.5% (17.5 mV)          not yet met                           S3 not judged
+   slice       1.5% (10.5 mV)          0.93% (6.5 mV) on VDD                 S5, sign-off
+   top         1.0% (7.0 mV)           0.90% (6.3 mV) on VSS                 S5, sign-off
+   block       2.5% (17.5 mV)          1.83% (12.8 mV), sum of the levels    S5
    ==========  ======================  ====================================  ==================
 
-The S2 drop sat in the M6 to M7 vias above the north slices. S3 doubled the
-width and density of the M6 straps and the density of the M7 straps, and
-its drop has not been judged.
+The top's worst points lie over the east partitions, on ``VSS`` over
+``u_slice7`` and on ``VDD`` (0.83%, 5.8 mV) over ``u_slice6``. The slice's
+lie at its tail memory. The block's figure adds each level's worst point
+wherever it lies, so the drop at any one place is no higher.
 
 4.3 Power
 ---------
 
-In run S2 sign-off read 484.9 mW for the block at the typical corner in the
-testbench's workload, of which each slice took 58.6 mW (53.8 mW of it in its
-register files) and the top's own logic 15.8 mW. The figure rests on the
+In run S5 sign-off read 485.2 mW for the block at the typical corner in the
+testbench's workload, of which each slice took 58.5 mW (53.8 mW of it in its
+register files) and the top's own logic 17.2 mW. The figure rests on the
 register files' typical-only model (section 10) and is an estimate.
 
 5 Clocks
@@ -169,16 +172,21 @@ The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
 within 5% of the period (55.6 ps). The chip balances its own launching and
 capturing registers to the block's insertion delay, which the timing views
-carry. The table gives the mean arrival at the top's registers in run S2.
+carry. The table gives the mean arrival at the top's registers in run S5.
 
-.. table:: Mean clock arrival at the top's registers, run S2
+.. table:: Mean clock arrival at the top's registers, run S5
 
    =============  ==========  ==========  ==========
    Clock          SS          TT          FF
    =============  ==========  ==========  ==========
-   ``clk_core``   511.5 ps    376.3 ps    300.7 ps
-   ``clk_csr``    200.5 ps    142.1 ps    110.2 ps
+   ``clk_core``   513.7 ps    378.4 ps    302.7 ps
+   ``clk_csr``    205.9 ps    145.6 ps    112.7 ps
    =============  ==========  ==========  ==========
+
+In run S5 every partition's clock pin plus its insertion delay lies within
+17.5 ps of the target at SS, and every register facing a partition lies
+within the window at SS and FF. At SS, 18 of the top's 3,421 registers lie
+outside it (section 12).
 
 Clock gates are ICG cells, held open while ``scan_mode`` is 1.
 
@@ -271,22 +279,23 @@ register port's request and acknowledge synchronisers). Chain *k* enters at
 ``scan_in[k]``, runs through the top's segment in the column of slice *k*
 and then the four chains of slice *k*, and leaves at ``scan_out[k]``. A
 lockup latch stands at each hand-off from the top's segment to a slice and
-where a segment changes clock. The table gives the chains of run S2, which
-``tools/scan_shift.py`` traced and shifted in simulation.
+where a segment changes clock. A segment that holds ``clk_csr`` flip-flops
+runs through its ``clk_core`` flip-flops first, so its hand-off to the slice
+goes through a lockup latch on ``clk_csr``. The table gives the chains of
+run S5, which ``tools/scan_shift.py`` traced and shifted in simulation.
 
-.. table:: Scan chains, run S2
+.. table:: Scan chains, run S5
 
-   ===========  ==================  ==============  ========================
-   Chain        Flip-flops          Lockup latches  Clocks
-   ===========  ==================  ==============  ========================
-   0 to 3       2,546 to 2,547      1               ``clk_core``
-   4            2,546               2               ``clk_core``, ``clk_csr``
-   5 to 7       2,546 to 2,547      1               ``clk_core``
-   ===========  ==================  ==============  ========================
+   =============  ==================  ==============  ========================
+   Chain          Flip-flops          Lockup latches  Clocks
+   =============  ==================  ==============  ========================
+   0, 1, 3, 5, 7  2,546 to 2,547      1               ``clk_core``
+   2, 4, 6        2,546 to 2,547      2               ``clk_core``, ``clk_csr``
+   =============  ==================  ==============  ========================
 
-A full load therefore takes 2,547 shift cycles. Each slice contributes four
-chains of 525 to 528 flip-flops. No pattern set has been generated, and
-test coverage is not measured.
+The top's segments hold 437 to 438 flip-flops, and each slice contributes
+four chains of 525 to 528, so a full load takes 2,547 shift cycles. No
+pattern set has been generated, and test coverage is not measured.
 
 9 Timing Views and Corners
 ==========================
@@ -328,22 +337,27 @@ revision and level, which ``make`` builds into ``build/handoff/REVISION/LEVEL/``
    ``final.odb``                   OpenROAD database
    ==============================  =========================================================
 
-The latest timing is that of run S2, in the table below. The top's figures
+The latest timing is that of run S5, in the table below. The top's figures
 come from its timing with the slice's views, and flat timing reads both
 levels' netlists and parasitics together.
 
-.. table:: Slack, run S2
+.. table:: Slack, run S5
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
-   slice         +3.7 ps                 +5.1 ps                 met
-   top           +3.1 ps                 -3.9 ps                 open
-   flat, func    +0.5 ps                 -3.5 ps                 open
-   flat, shift   +870.6 ps               -3.5 ps                 open
+   slice, func   +13.5 ps                +5.1 ps                 met
+   slice, shift  +5,024.3 ps             +5.1 ps                 met
+   top, func     +1.1 ps                 +0.26 ps                met
+   top, shift    +798.6 ps               +0.26 ps                met
+   flat, func    +1.1 ps                 +0.3 ps                 met
+   flat, shift   +798.6 ps               +0.3 ps                 met
    ============  ======================  ======================  =======
 
-Both hold misses are on the rate update inputs (section 12).
+The top's worst setup path lies inside the port 0 arbiter, and its worst
+hold path starts at the register port's input ``csr_wdata[12]``. At both
+levels SS gives the least setup slack of the three corners and FF the least
+hold slack.
 
 10 Estimates
 ============
@@ -400,31 +414,45 @@ where a credit pulse meets a grant at the threshold.
 12 Open Items
 =============
 
-The block is not signed off. The table lists every open item at the time of
-writing, with the figure of the run it comes from. Every item but the last
-three is a row of ``signoff/pending``.
+The block is not signed off. In run S5 the slice's sign-off ends SIGNOFF
+OPEN, with 27 checks passing and only its mutants open. The top's ends
+SIGNOFF FAIL with 22 checks passing, among them LVS, routing and static
+drop. Its slack, DRC and electrical checks found no failing item and failed
+only on their pending rows. DRC ran on 212 of the top's 1,060 windows and
+36 of the slice's 104, and LVS traced metal and vias to the cells' pins,
+because the kit has no LVS deck. The table lists every item open at the
+time of writing, with the figure of the run it comes from. The first three
+items are the rows of ``signoff/pending``.
 
 .. table:: Open items
 
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   top routing, lvs, drc     32 supply shorts to ``pt_in`` pins on M6, 20 M4 spacing markers at   S2
-                             the east pins; S3 moves the bus pins into the spine
-   top static drop           4.65% on VDD and 4.78% on VSS against 1.0%                           S2
-   top electrical            5 clock-gate enables on ``scan_mode`` at 378 ps against 320 ps       S2
-   top hold                  -3.9 ps at FF and -3.4 ps at TT on the rate update inputs            S2
-   top clock slew            one boundary register's clock pin at 63.3 ps against 60 ps at TT     S2
-   flat timing               hold -3.5 ps at FF on the top's rate update inputs                   S2
-   top clock target          ``u_slice4``'s pin plus insertion 65.7 ps from the target at SS,     S2
-                             its facing registers up to 80.5 ps
-   spare flip-flops          11 of 20 slice and 4 of 66 top spare flip-flops alone on a clock     S2
-                             leaf
-   slice mutants             23 of 30 caught against at least 26                                  S2
-   S3 of the top             routed, its change stage running; not judged by sign-off             S3
-   respin                    not yet built on a closed base, nor signed off                       none
-   release                   no clean-checkout run of both revisions yet                          none
+   slice mutants             24 of 30 are caught against at least 26, and 18 of 20 in control     S5
+                             logic against at least 14. The top's check ``levels`` stays open
+                             with it.
+   top clock slew            5 of 3,514 clock pins reach 88.0 ps of slew at TT against 60 ps, on  S5
+                             two leaves about 100 um wide.
+   top clock target          18 of 3,421 top registers lie outside the 55.6 ps window at SS,      S5
+                             worst 60.4 ps. The partitions and their facing registers pass.
+   top crossings             The lockup latches that hand chains 2, 4 and 6 from ``clk_csr`` to   S5
+                             the partitions' scan inputs were not listed. They are listed now in
+                             the top's sign-off configuration, not yet judged by a run.
+   top pending rows          Sign-off failed on the rows of drc, slack and electrical, under      S5
+                             which nothing fails any more. The rows are removed.
+   top record                The check ``record`` found cell area (3,192.3 against 2,848.8 um2)   S5
+                             and excepted endpoints (3,763 against 3,828) off the figures
+                             recorded from S2, and no recorded aspect ratio.
+   respin                    The change scripts have not yet given a clean respin on the S5       S5 base
+                             base. The slice change's routing rounds stopped with 6 router
+                             markers against their own keep-outs, which is being fixed. The
+                             respin is not signed off.
+   release                   No ``make signoff`` of both revisions has run from a clean           none
+                             checkout yet.
    ========================  ===================================================================  =========
 
-Each figure in sections 4, 5, 8 and 9 that carries a run will be replaced
-by that of the clean rebuild from which the release is signed off.
+A rebuild of the top from its clock tree (run S6) is under way for the
+clock slew and the clock target. Each figure in sections 2 to 5, 8 and 9
+that carries a run will be replaced by that of the clean rebuild from which
+the release is signed off.

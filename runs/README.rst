@@ -42,9 +42,14 @@ lines and the diagnosis.
    S3   top    8d3257f    change stage   -13.8 (extracted)  n/a       -16.6  0 / 558   n/a        closure_s4.rst
    S4   slice  a10d1c1    sign-off       +1.4 (extracted)   0.0       +5.5   0 / 0     2,620      closure_s4.rst
    S4   top    2b73368    routed         -20.8 (sign-off)   -0.089    -2.5   0 / 0     2,797      closure_s4.rst
+   S5   slice  42285e4    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s5.rst
+   S5   top    2ea80aa    sign-off       +1.1 (sign-off)    0.0       +0.26  0 / 0     3,192      closure_s5.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
-S3 and S4 are in ``closure_s4.rst``. S3's DRC column counts the markers
+S5 is in ``closure_s5.rst``: an empty build folder, the slice and the top
+to detailed routing at 42285e4, and the top's change stage taken up again
+from its routed database at the commits up to 2ea80aa. S3 and S4 are in
+``closure_s4.rst``. S3's DRC column counts the markers
 that its change stage's second detailed route left when it stopped. S4 ran
 from an empty build folder; its top was rebuilt from the clock tree at
 2b73368 and judged by sign-off on its routed database before the change

@@ -7,7 +7,7 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 top (`tps_top`), which holds the doorbell and rate dispatch, one departure
 arbiter per port, the time base, the register port and a 576-bit pass-through.
 
-![Routed top of run S4: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
+![Routed top of run S5: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, what chip integration needs is in
@@ -16,19 +16,30 @@ and what covers each.
 
 ## Status
 
-Nothing is signed off. Run S4 built both levels from an empty build folder
-with `make views-slice views-top` at 8 threads: the slice at commit
-`a10d1c1`, finished and judged SIGNOFF OPEN (27 checks pass, only its
-mutants are open), and the top, rebuilt from its clock tree at `2b73368`,
-which routed to 0 markers but whose change stage did not converge in
-routing. The top was judged by `signoff run` on its routed database before
-the change stage: SIGNOFF FAIL, with DRC, slack, clocks and electrical open
-and the stale S2 rows of routing, LVS and IR failing because those checks
-now pass. Fixes found by that run (M6 straps at the rule's width) are
-committed and not yet built. Runs S3 and S4 and each class of fault are in
-`runs/closure_s4.rst`, the run table in `runs/README.rst`. The RTL is frozen
-at `3751566`; later RTL commits add simulation-only assertions, and the
-slice's and top's netlists are byte-identical to the freeze's.
+Nothing is signed off. Run S5 built both levels from an empty build folder
+at 8 threads (slice and top to detailed routing at `42285e4`; the top's
+change stage, whose routing had to move to a session of its own, taken up
+again from its routed database at `7f7d31a` to `2ea80aa`). Sign-off on S5:
+
+- `tps_slice`: SIGNOFF OPEN. 27 checks pass; only its mutants are open
+  (24 of 30 caught against 26, six survivors argued unreachable in
+  `runs/bench_and_mutants.rst`).
+- `tps_top`: SIGNOFF FAIL. 22 checks pass, DRC, LVS, routing, IR, slack and
+  electrical among them. It failed crossings on three scan lockup latches
+  into the partitions (listed since, in `cc093e7`, and passing in a rerun of
+  that check), the check `record` (S2's figures) and three pending rows under
+  which nothing failed any more (removed since). Clocks stay open on 5 clock
+  pins at up to 88 ps of slew, and levels while the slice is open.
+
+Flat timing passes in both modes, and the floorplan, utilization, SLVT,
+spare and scan-shift checks pass at both levels. The clock-target check
+fails at SS on 18 of 3,421 top registers (worst 60.4 ps against 55.6 ps).
+Run S6, the top rebuilt from its clock tree on S5's slice and placement
+with the fixes for the clock slew and the clock target, is under way. The
+causes and fixes of this round are in `runs/closure_s5.rst`, the run table
+in `runs/README.rst`. The RTL is frozen at `3751566`; later RTL commits add
+simulation-only assertions, and the netlists are byte-identical to the
+freeze's.
 
 The table gives the targets with the figures of the runs named.
 
@@ -36,34 +47,36 @@ The table gives the targets with the figures of the runs named.
 |---|---|---|---|---|
 | port departures per kcycle | at least 1000 | 1000 | bench `workload`, both levels | met |
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
-| bench runs | all pass | every run passes at both levels | `signoff run`, S4 | met |
-| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S4 | met |
-| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run`, S4 | met |
-| mutants, top | 26 of 30, 14 of 20 | 26, 17 | bench of `40e4369` | met |
-| mutants, slice | 26 of 30, 14 of 20 | 24, 18 | bench of `40e4369` | open, `signoff/pending` |
-| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S4 | open |
-| slice setup and hold | slack at least 0 | +1.4 ps at SS, +5.5 ps at FF | S4 sign-off | met |
-| slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S4 sign-off | met |
-| slice IR drop | at most 1.5% | 0.925% (VDD), 0.80% (VSS) | S4 sign-off | met |
-| partition utilization | 54% | 53.88% (121.9 x 70.5 um) | S4 sign-off | met |
-| top sign-off | SIGNOFF PASS | FAIL on the routed database before the change stage; the change stage did not converge | S4 | open, `signoff/pending` |
-| top setup and hold | slack at least 0 | setup -20.8 ps at SS, hold -2.5 ps at FF | S4 sign-off, routed, no change stage | open |
-| top IR drop | at most 1% | 0.82% (VDD), 0.81% (VSS) | S4 sign-off | met on S4; the committed grid (0.64 um M6) is solved at 0.90% on the floorplan and not yet judged |
-| top DRC | no class beyond a stock block's | 152 M6.W.2 markers | S4 sign-off | open, fix committed, not built |
-| top routing and LVS | no short or open | pass | S4 sign-off | met on S4 |
-| top slew and clock slew | Liberty's limits, 60 ps clock | 15 data pins up to 439 ps; 10 spare clock pins up to 100.5 ps | S4 sign-off | open |
-| flat timing, func and shift | slack at least 0 | setup +0.5 ps (func), hold -3.5 ps at FF | `make flat-timing`, S2 | open, not run since S2 |
-| top clock target | within 55.6 ps | partitions within 19.7 ps; 154 of 3,421 top registers outside at SS (worst 65.4 ps) | `tools/check_clocks.tcl`, S4 routed | open |
-| SLVT share | at most 25% | slice 5.8%, top 2.9% | `tools/check_floorplan.py`, S4 | met |
-| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.60%, 18.7 um, 20 of 20 on shared leaves; top 4.94%, 15.1 um, 66 of 66 | `tools/check_spares.py`, S4 | met |
-| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S2 | met on S2, not run on S4 |
+| bench runs | all pass | every run passes at both levels | `signoff run`, S5 | met |
+| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S5 | met |
+| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run`, S5 | met |
+| mutants, top | 26 of 30, 14 of 20 | pass | `signoff run`, S5 | met |
+| mutants, slice | 26 of 30, 14 of 20 | 24, 18 | `signoff run`, S5 | open, `signoff/pending` |
+| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S5 | open |
+| slice setup and hold | slack at least 0 | +13.5 ps at SS, +5.1 ps at FF | S5 sign-off | met |
+| slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S5 sign-off | met |
+| slice IR drop | at most 1.5% | 0.925% | S5 sign-off | met |
+| partition utilization | 54% | 53.9% (121.9 x 70.5 um) | S5 sign-off | met |
+| top sign-off | SIGNOFF PASS | FAIL: crossings (fixed since), record, stale pending rows; clocks and levels open | S5 | open |
+| top setup and hold | slack at least 0 | +1.1 ps at SS, +0.26 ps at FF | S5 sign-off | met |
+| top IR drop | at most 1% | 0.90% | S5 sign-off | met |
+| top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S5 sign-off | met |
+| top slew | Liberty's limits | pass | S5 sign-off | met |
+| top clock slew | 60 ps at TT | 5 pins up to 88.0 ps | S5 sign-off | open, fix in S6 |
+| flat timing, func and shift | slack at least 0 | setup +1.1 ps, hold +0.3 ps | `make flat-timing`, S5 | met |
+| top clock target | within 55.6 ps | partitions within 17.5 ps; 18 of 3,421 top registers outside at SS (worst 60.4 ps) | `tools/check_clocks.tcl`, S5 | open, fix in S6 |
+| SLVT share | at most 25% | slice 6.3%, top 2.7% | `tools/check_floorplan.py`, S5 | met |
+| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um, 20 of 20; top 4.34%, 16.9 um, 66 of 66 | `tools/check_spares.py`, S5 | met |
+| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S5 | met |
 | pacing bounds, cycle-exact | 9 cycles to re-insertion, 38 to departure | simulation-only assertions pass; each fails on its bad build | `make check-pacing-bad` | met |
-| cells placed, slice | 20,600 (corrected plan) | 20,401 | S4 | recorded |
-| cells placed, top | 18,500 (corrected plan) | 17,530 before the change stage | S4 | recorded |
+| cells placed, slice | 20,600 (corrected plan) | 20,435 | S5 | recorded |
+| cells placed, top | 18,500 (corrected plan) | 20,153 | S5 | recorded |
 
 The plan's first estimate of about 198,000 placed cells (23,000 a slice,
 14,000 at the top) is corrected in `doc/spec.rst` section 8 to 183,000, what
-run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. The design is
+run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. S5 placed
+8 x 20,435 + 20,153 = 183,633; the top's share grew by about 2,400 repeaters
+on nets over 100 um, which run S4 showed to need them. The design is
 neither padded nor cut to meet the first estimate.
 
 The die is 521.7 x 197.9 um and each partition 121.9 x 70.5 um (8,593
@@ -76,7 +89,10 @@ The respin (issue 10) is in `eco/`: one patch for each change, applied by
 configurations `signoff/tps_slice_respin.toml` and
 `signoff/tps_top_respin.toml`, whose lock, design and bench pass in CI. The
 metal-only change scripts and the gate-count and GDS-XOR checks are in
-`eco/` and `tools/`; the respin has not been built on a closed base.
+`eco/` and `tools/`. On the S5 slice the sticky-bit change's routing rounds
+stopped with 6 router markers against their own keep-outs; the rounds now
+remove such a keep-out and free the held net instead, and the respin is
+being built again. No respin has been signed off.
 
 The checks that `signoff` does not make are the project's: the floorplan,
 utilization, SLVT and scan targets (`tools/check_floorplan.py`), the spare
@@ -111,16 +127,17 @@ and the respin's (`make check-respin-bad`) run outside CI.
 ## Building
 
     make views-slice views-top      # both levels to GDS and hand-off views (LEF, Liberty at SS, TT and FF)
-    make signoff                    # the above, then sign-off and the project's checks
+    make signoff                    # the above, then sign-off and the project's checks, then the respin (make signoff-respin)
 
 Each stage reads the previous stage's database and writes its own under
 `build/flow/LEVEL/`: synthesis, floorplan, global placement (with spares and
 scan stitching), placement, clock tree, global route, detailed route, the
-change stage on extracted parasitics, final (fillers, DEF, netlist, SPEF,
-SDC), views (LEF and one Liberty per corner, one corner a session) and GDS.
+change stage on extracted parasitics (at the top, its routing in a session
+of its own), final (fillers, DEF, netlist, SPEF, SDC; at the top, RVT swaps
+for the last hold misses), views (LEF and one Liberty per corner, one corner a session) and GDS.
 A stage reruns only when the content of an input changes. `NUM_THREADS`
-sets the thread count of every stage (default 8, the count of runs S2
-and S4). The top reads the routed slice's views.
+sets the thread count of every stage (default 8, the count of runs S2,
+S4 and S5). The top reads the routed slice's views.
 
 ## Layout of the repository
 

@@ -53,3 +53,33 @@ keep-out for the next round, which starts again from the base. An earlier
 version, which freed the held nets in the markers, went from 12 to 9 to 12
 markers in three rounds (commit dba60d3); the rounds of this record ran the
 version of the next commit.
+
+On the S5 base
+==============
+
+``make respin-slice`` ran on the slice of run S5 at 8 threads. The change
+took spare cluster 8 again (5 spare cells, 25 nets routed, 14 of them held
+nets freed along the way) and did not reach a clean routing check:
+
+.. table:: Routing rounds of the sticky bit on the S5 slice
+
+   =====  ==============================================  =========
+   Round  Outcome                                         Markers
+   =====  ==============================================  =========
+   1      routing check, corner spacing on M2 to M4       13
+   2      router against two keep-outs near pins          6
+   3      routing check                                   5
+   4, 5   router against one held net each                1
+   6      routing check                                   7
+   7      router against a keep-out                       1
+   8      routing check                                   12
+   =====  ==============================================  =========
+
+The first version of the rounds read the word ``obstruction:`` in the
+router's markers as a net and repeated the same 6 markers for six rounds;
+the fixed version (commit 5009022) removes such a keep-out and frees the
+held net that made it, which produced the rounds above. Each freed net is
+routed again beside other held wiring and brings corner-spacing markers of
+its own (``_06998_`` against ``_07013_`` on M3 in round 8), so the count
+does not fall. The credit-stall change at the top needs the respin slice's
+views and did not run. No respin database of S5 exists.

@@ -286,10 +286,9 @@ proc new_net {name} {
 # Routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# Every other signal and clock net is held: its wires are copied into special
-# wires and the net is made special for the router, which then treats them
-# as fixed shapes and routes only the changed nets. The router otherwise
-# rips up neighbours and clock wires around each change. A held net's wires
+# Every clock net is held: its wires are copied into special wires and the
+# net is made special for the router, which then treats them as fixed
+# shapes. The router otherwise rips up clock wires around each change. A held net's wires
 # are detached while the router runs, since it deletes a special net's wires.
 #
 # A spare cell's output had no net in the base, so other nets' wires may
@@ -298,6 +297,12 @@ proc new_net {name} {
 # round listed in OUT_DIR/free_nets.txt because the router could not finish
 # beside it. A clock net never is. One router run
 # serves: a second one in the same session stopped with DRT-0053.
+# Only the clock nets are held. Holding every other net too left the router
+# blind to corner spacing against them: on the S5 slice eight rounds of
+# keep-outs and freed nets never reached a clean check, where with the
+# clock nets alone held the router moved a few neighbours, checked them in
+# full, and the check was clean in the second round.
+set hold_clocks_only 1
 proc hold_other_nets {changed} {
     global held_wires new_pins out_dir
     set block [ord::get_db_block]
@@ -317,6 +322,7 @@ proc hold_other_nets {changed} {
     foreach net [$block getNets] {
         if {[$net isSpecial] || [lsearch -exact $changed $net] >= 0} continue
         set wire [$net getWire]
+        if {$::hold_clocks_only && ![dict exists $clocks [$net getName]]} continue
         if {$wire ne "NULL" && ![dict exists $clocks [$net getName]] &&
             ([$net getName] in $listed || [covers_windows $net $windows])} {
             odb::dbWire_destroy $wire

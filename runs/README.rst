@@ -44,9 +44,11 @@ lines and the diagnosis.
    S4   top    2b73368    routed         -20.8 (sign-off)   -0.089    -2.5   0 / 0     2,797      closure_s4.rst
    S5   slice  42285e4    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s5.rst
    S5   top    2ea80aa    sign-off       +1.1 (sign-off)    0.0       +0.26  0 / 0     3,192      closure_s5.rst
+   S6   top    61bdeff    sign-off       +5.2 (sign-off)    0.0       +0.02  0 / 0     3,190      closure_s5.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
-S5 is in ``closure_s5.rst``: an empty build folder, the slice and the top
+S5 and S6 are in ``closure_s5.rst``. S6 rebuilt the top from its clock tree
+on S5's slice and placement. S5: an empty build folder, the slice and the top
 to detailed routing at 42285e4, and the top's change stage taken up again
 from its routed database at the commits up to 2ea80aa. S3 and S4 are in
 ``closure_s4.rst``. S3's DRC column counts the markers

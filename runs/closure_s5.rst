@@ -1,14 +1,14 @@
 .. ------------------------------------------------------------------------------
 .. closure_s5.rst
-.. Top closure, run S5
+.. Top closure, runs S5 and S6
 .. ------------------------------------------------------------------------------
 
-=======================
-Top Closure, Run S5
-=======================
+=============================
+Top Closure, Runs S5 and S6
+=============================
 
-1 Causes Found in the S4 Databases
-==================================
+1 Causes and Fixes
+==================
 
 1.1 The flow's hold against sign-off's
 --------------------------------------
@@ -186,3 +186,45 @@ open while the slice is. The project's floorplan, utilization (slice
 pass at both levels. The clock-target check passes at FF and at SS for the
 partitions and the registers facing them, but puts 18 of 3,421 top
 registers outside the 55.6 ps window at SS, worst 60.4 ps (section 1.10).
+
+3 Run S6
+========
+
+S6 rebuilt the top from its clock tree on S5's slice and placement, in a
+clone at commit 61bdeff with S5's build folder copied in, at 8 threads, with
+the two fixes of sections 1.9 and 1.10. Make reran the tree stage and
+everything after it; nothing before it changed.
+
+.. table:: Run S6
+
+   ==============================  ==============  ===============  =================================================
+   Stage                           Setup (ps)      Hold (ps)        Note
+   ==============================  ==============  ===============  =================================================
+   tree                            +1.8            +13.8            6 registers moved to a nearer leaf
+   global route                    +5.1            -6.4             no overflow
+   detailed route                  n/a             n/a              0 markers, 36 min
+   change stage                    -7.3, +6.7      -8.3             68 cells, full route 0 markers, 34 min
+   threshold swaps                 +5.2            -2.0, -0.2       16 cells to RVT
+   sign-off                        +5.2 (SS)       +0.02 (FF)       26 checks pass, levels open
+   flat timing                     -0.4 (SS)       -4.2 (FF)        FLAT TIMING FAIL
+   ==============================  ==============  ===============  =================================================
+
+Top sign-off on S6 (``--record``) passed 26 checks, clocks and the clock
+slew among them, and DRC on 212 of 1,060 windows. Its one failure was the
+pending row of clocks, under which nothing failed any more; the row is
+removed, which leaves the top OPEN on levels while the slice is open. The
+project's clock-target check passes at SS and FF: the partitions' insides
+lie within 12.3 ps of the target at SS (514.0 ps), no top register lies
+outside the window (worst 40.5 ps), and the registers facing each
+partition lie within 40.1 ps of its target. The floorplan, SLVT (2.6%),
+spare and scan-shift checks pass.
+
+Flat timing fails by small margins that S5 did not show. Setup at SS reads
+-0.4 ps on a half-cycle path from the falling edge of the lockup latch
+``scan_lockup_1_0`` into ``u_slice1/spare_12_0/SI``. Hold at FF reads -4.2
+ps on the doorbell and rate-update input registers, in both modes. In the
+flat view the input budgets count from the mean arrival over every register
+of the hierarchy, where sign-off counts from the top's own registers and
+reads +0.02 ps on the same database. Moving the partitions 15 ps earlier
+closed the clock target and cost these margins; a run that holds both was
+not made in this session.

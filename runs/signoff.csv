@@ -15,16 +15,17 @@ tps_slice,timed_endpoints,12493
 tps_slice,wire_length_um,176162
 tps_top,bench_port_departures_per_kcycle,1000
 tps_top,bench_slice_departures_per_kcycle,500
-tps_top,cell_area_um2,2848.82
+tps_top,cell_area_um2,3190.22
 tps_top,core_area_um2,102555
 tps_top,die_area_um2,103233
-tps_top,excepted_endpoints,3828
+tps_top,die_aspect_ratio,2.63696
+tps_top,excepted_endpoints,3763
 tps_top,exceptions,16
-tps_top,hold_slack_ns,-0.003902
+tps_top,hold_slack_ns,2.2e-05
 tps_top,max_delays_ns,1.111
 tps_top,period_ns,1.111
-tps_top,power_mw,484.864
-tps_top,setup_slack_ns,0.003053
+tps_top,power_mw,485.175
+tps_top,setup_slack_ns,0.005184
 tps_top,synth_cells,8870
-tps_top,timed_endpoints,20417
-tps_top,wire_length_um,517624
+tps_top,timed_endpoints,20421
+tps_top,wire_length_um,513020

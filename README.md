@@ -7,7 +7,7 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 top (`tps_top`), which holds the doorbell and rate dispatch, one departure
 arbiter per port, the time base, the register port and a 576-bit pass-through.
 
-![Routed top of run S5: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
+![Routed top of run S6: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, what chip integration needs is in
@@ -19,27 +19,27 @@ and what covers each.
 Nothing is signed off. Run S5 built both levels from an empty build folder
 at 8 threads (slice and top to detailed routing at `42285e4`; the top's
 change stage, whose routing had to move to a session of its own, taken up
-again from its routed database at `7f7d31a` to `2ea80aa`). Sign-off on S5:
+again from its routed database at `7f7d31a` to `2ea80aa`). Run S6 rebuilt
+the top from its clock tree on S5's slice and placement at `61bdeff`, with
+fixes for the clock slew and the clock target. Sign-off:
 
-- `tps_slice`: SIGNOFF OPEN. 27 checks pass; only its mutants are open
+- `tps_slice` (S5): SIGNOFF OPEN. 27 checks pass; only its mutants are open
   (24 of 30 caught against 26, six survivors argued unreachable in
   `runs/bench_and_mutants.rst`).
-- `tps_top`: SIGNOFF FAIL. 22 checks pass, DRC, LVS, routing, IR, slack and
-  electrical among them. It failed crossings on three scan lockup latches
-  into the partitions (listed since, in `cc093e7`, and passing in a rerun of
-  that check), the check `record` (S2's figures) and three pending rows under
-  which nothing failed any more (removed since). Clocks stay open on 5 clock
-  pins at up to 88 ps of slew, and levels while the slice is open.
+- `tps_top` (S6): 26 checks pass, DRC, LVS, routing, IR, slack, electrical,
+  clocks and crossings among them. The run failed only on the pending row
+  of clocks, under which nothing failed any more and which is removed, so
+  the top is OPEN on levels alone, while the slice is open.
 
-Flat timing passes in both modes, and the floorplan, utilization, SLVT,
-spare and scan-shift checks pass at both levels. The clock-target check
-fails at SS on 18 of 3,421 top registers (worst 60.4 ps against 55.6 ps).
-Run S6, the top rebuilt from its clock tree on S5's slice and placement
-with the fixes for the clock slew and the clock target, is under way. The
-causes and fixes of this round are in `runs/closure_s5.rst`, the run table
-in `runs/README.rst`. The RTL is frozen at `3751566`; later RTL commits add
-simulation-only assertions, and the netlists are byte-identical to the
-freeze's.
+On S6 the clock-target, floorplan, utilization, SLVT, spare and scan-shift
+checks pass at both levels. Flat timing fails by -0.4 ps of setup and -4.2
+ps of hold (it passed on S5, whose clocks failed). The respin's slice change
+routes clean on this base since `8e50441`; its sign-off and the top's
+change are running as this is written and are not part of these figures.
+The causes and fixes of this round are in `runs/closure_s5.rst`, the run
+table in `runs/README.rst`. The RTL is frozen at `3751566`; later RTL
+commits add simulation-only assertions, and the netlists are
+byte-identical to the freeze's.
 
 The table gives the targets with the figures of the runs named.
 
@@ -57,25 +57,25 @@ The table gives the targets with the figures of the runs named.
 | slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S5 sign-off | met |
 | slice IR drop | at most 1.5% | 0.925% | S5 sign-off | met |
 | partition utilization | 54% | 53.9% (121.9 x 70.5 um) | S5 sign-off | met |
-| top sign-off | SIGNOFF PASS | FAIL: crossings (fixed since), record, stale pending rows; clocks and levels open | S5 | open |
-| top setup and hold | slack at least 0 | +1.1 ps at SS, +0.26 ps at FF | S5 sign-off | met |
-| top IR drop | at most 1% | 0.90% | S5 sign-off | met |
-| top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S5 sign-off | met |
-| top slew | Liberty's limits | pass | S5 sign-off | met |
-| top clock slew | 60 ps at TT | 5 pins up to 88.0 ps | S5 sign-off | open, fix in S6 |
-| flat timing, func and shift | slack at least 0 | setup +1.1 ps, hold +0.3 ps | `make flat-timing`, S5 | met |
-| top clock target | within 55.6 ps | partitions within 17.5 ps; 18 of 3,421 top registers outside at SS (worst 60.4 ps) | `tools/check_clocks.tcl`, S5 | open, fix in S6 |
-| SLVT share | at most 25% | slice 6.3%, top 2.7% | `tools/check_floorplan.py`, S5 | met |
-| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um, 20 of 20; top 4.34%, 16.9 um, 66 of 66 | `tools/check_spares.py`, S5 | met |
-| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S5 | met |
+| top sign-off | SIGNOFF PASS | OPEN on levels (the slice is open); 26 checks pass | S6 | open |
+| top setup and hold | slack at least 0 | +5.2 ps at SS, +0.02 ps at FF | S6 sign-off | met |
+| top IR drop | at most 1% | 0.90% | S6 sign-off | met |
+| top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S6 sign-off | met |
+| top slew | Liberty's limits | pass | S6 sign-off | met |
+| top clock slew | 60 ps at TT | pass | S6 sign-off | met |
+| flat timing, func and shift | slack at least 0 | setup -0.4 ps, hold -4.2 ps (S5: +1.1, +0.3) | `make flat-timing`, S6 | open, `signoff/pending` |
+| top clock target | within 55.6 ps | partitions within 12.3 ps, top registers within 40.5 ps, facing registers within 40.1 ps | `tools/check_clocks.tcl`, S6 | met |
+| SLVT share | at most 25% | slice 6.3%, top 2.6% | `tools/check_floorplan.py`, S5 and S6 | met |
+| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um, 20 of 20; top 4.34%, 16.9 um, 66 of 66 | `tools/check_spares.py`, S5 and S6 | met |
+| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S5 and S6 | met |
 | pacing bounds, cycle-exact | 9 cycles to re-insertion, 38 to departure | simulation-only assertions pass; each fails on its bad build | `make check-pacing-bad` | met |
 | cells placed, slice | 20,600 (corrected plan) | 20,435 | S5 | recorded |
-| cells placed, top | 18,500 (corrected plan) | 20,153 | S5 | recorded |
+| cells placed, top | 18,500 (corrected plan) | 20,129 | S6 | recorded |
 
 The plan's first estimate of about 198,000 placed cells (23,000 a slice,
 14,000 at the top) is corrected in `doc/spec.rst` section 8 to 183,000, what
-run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. S5 placed
-8 x 20,435 + 20,153 = 183,633; the top's share grew by about 2,400 repeaters
+run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. S6 placed
+8 x 20,435 + 20,129 = 183,609; the top's share grew by about 2,400 repeaters
 on nets over 100 um, which run S4 showed to need them. The design is
 neither padded nor cut to meet the first estimate.
 

@@ -323,7 +323,7 @@ signoff: views-slice final-top views-top
 .PHONY: signoff-respin
 signoff-respin:
 	@failed=""; \
-	for step in "$(MAKE) check-respin" \
+	for step in "$(MAKE) check-respin" "$(MAKE) respin-synth" \
 	            "$(SIGNOFF) run signoff/tps_slice_respin.toml --out $(SIGNOFF_OUT)/tps_slice_respin" \
 	            "$(SIGNOFF) run signoff/tps_top_respin.toml --out $(SIGNOFF_OUT)/tps_top_respin" \
 	            "$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \

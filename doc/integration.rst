@@ -414,15 +414,18 @@ where a credit pulse meets a grant at the threshold.
 12 Open Items
 =============
 
-The block is not signed off. In run S5 the slice's sign-off ends SIGNOFF
-OPEN, with 27 checks passing and only its mutants open. The top's ends
-SIGNOFF FAIL with 22 checks passing, among them LVS, routing and static
-drop. Its slack, DRC and electrical checks found no failing item and failed
-only on their pending rows. DRC ran on 212 of the top's 1,060 windows and
-36 of the slice's 104, and LVS traced metal and vias to the cells' pins,
-because the kit has no LVS deck. The table lists every item open at the
-time of writing, with the figure of the run it comes from. The first three
-items are the rows of ``signoff/pending``.
+The block is not signed off. The slice's sign-off (run S5) ends SIGNOFF
+OPEN, with 27 checks passing and only its mutants open. Run S6 rebuilt the
+top from its clock tree on S5's slice and placement. Its sign-off passes 26
+checks, among them slack (+5.2 ps of setup at SS, +0.02 ps of hold at FF),
+clocks, crossings, LVS, routing, DRC and static drop, and stays open on
+``levels`` while the slice is. DRC ran on 212 of the top's 1,060 windows
+and 36 of the slice's 104, and LVS traced metal and vias to the cells'
+pins, because the kit has no LVS deck. The figures of sections 2 to 9 are
+those of S5; S6 changes the top's clock tree, routing and slack only. The
+table lists every item open at the time of writing, with the figure of the
+run it comes from. The first three items are the rows of
+``signoff/pending``.
 
 .. table:: Open items
 
@@ -432,27 +435,12 @@ items are the rows of ``signoff/pending``.
    slice mutants             24 of 30 are caught against at least 26, and 18 of 20 in control     S5
                              logic against at least 14. The top's check ``levels`` stays open
                              with it.
-   top clock slew            5 of 3,514 clock pins reach 88.0 ps of slew at TT against 60 ps, on  S5
-                             two leaves about 100 um wide.
-   top clock target          18 of 3,421 top registers lie outside the 55.6 ps window at SS,      S5
-                             worst 60.4 ps. The partitions and their facing registers pass.
-   top crossings             The lockup latches that hand chains 2, 4 and 6 from ``clk_csr`` to   S5
-                             the partitions' scan inputs were not listed. They are listed now in
-                             the top's sign-off configuration, not yet judged by a run.
-   top pending rows          Sign-off failed on the rows of drc, slack and electrical, under      S5
-                             which nothing fails any more. The rows are removed.
-   top record                The check ``record`` found cell area (3,192.3 against 2,848.8 um2)   S5
-                             and excepted endpoints (3,763 against 3,828) off the figures
-                             recorded from S2, and no recorded aspect ratio.
-   respin                    The change scripts have not yet given a clean respin on the S5       S5 base
-                             base. The slice change's routing rounds stopped with 6 router
-                             markers against their own keep-outs, which is being fixed. The
-                             respin is not signed off.
+   flat timing               Setup -0.4 ps at SS on a half-cycle path from a lockup latch into    S6
+                             a partition's first scan flop, and hold -4.2 ps at FF on the
+                             doorbell and rate-update input registers. The top alone reads
+                             +0.02 ps. S5 passed flat timing and failed the clock target.
+   respin                    The slice change routes clean on the S6 slice. Its sign-off and the  S6 base
+                             top's change were running at the time of writing.
    release                   No ``make signoff`` of both revisions has run from a clean           none
-                             checkout yet.
+                             checkout, and ``signoff run --release`` has not been run.
    ========================  ===================================================================  =========
-
-A rebuild of the top from its clock tree (run S6) is under way for the
-clock slew and the clock target. Each figure in sections 2 to 5, 8 and 9
-that carries a run will be replaced by that of the clean rebuild from which
-the release is signed off.

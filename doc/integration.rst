@@ -439,8 +439,9 @@ run it comes from. The first three items are the rows of
                              a partition's first scan flop, and hold -4.2 ps at FF on the
                              doorbell and rate-update input registers. The top alone reads
                              +0.02 ps. S5 passed flat timing and failed the clock target.
-   respin                    The slice change routes clean on the S6 slice. Its sign-off and the  S6 base
-                             top's change were running at the time of writing.
+   respin                    The slice change routes with 0 router markers, but its sign-off      S5 slice,
+                             found 9 corner-spacing markers to held clock wires on M3 elsewhere   S6 top
+                             in the slice. The top's change was stopped in its first round.
    release                   No ``make signoff`` of both revisions has run from a clean           none
                              checkout, and ``signoff run --release`` has not been run.
    ========================  ===================================================================  =========

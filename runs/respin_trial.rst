@@ -81,5 +81,21 @@ the fixed version (commit 5009022) removes such a keep-out and frees the
 held net that made it, which produced the rounds above. Each freed net is
 routed again beside other held wiring and brings corner-spacing markers of
 its own (``_06998_`` against ``_07013_`` on M3 in round 8), so the count
-does not fall. The credit-stall change at the top needs the respin slice's
-views and did not run. No respin database of S5 exists.
+does not fall.
+
+With only the clock nets held (commit 8e50441) the same change on the same
+slice routed with 0 router markers, and the check in the box of the changed
+nets was clean in the second round (11 markers in the first, all
+keep-outs). Sign-off of that respin slice (``signoff/tps_slice_respin.toml``,
+the run in which the patched synthesis was still missing) then found what
+the box did not hold: the router had moved signal nets elsewhere in the
+slice, and 9 of them stand at corner spacing to held clock wires on M3
+(routing), 7 of them M3.S.6 in the DRC deck. Frozen, LVS, slack and
+electrical passed; equivalence and size could not run without the patched
+synthesis, which ``make signoff-respin`` now builds first; mutants are the
+base's 24 of 30. The next step is a routing check over the whole die
+rather than the changed nets' box.
+
+The credit-stall change at the top, on the S6 top, ran its first round for
+about 20 minutes (70 router markers falling to 50) and was stopped at the
+end of the session. No respin is signed off, and release 1.0 was not made.

@@ -33,9 +33,8 @@ fixes for the clock slew and the clock target. Sign-off:
 
 On S6 the clock-target, floorplan, utilization, SLVT, spare and scan-shift
 checks pass at both levels. Flat timing fails by -0.4 ps of setup and -4.2
-ps of hold (it passed on S5, whose clocks failed). The respin's slice change
-routes clean on this base since `8e50441`; its sign-off and the top's
-change are running as this is written and are not part of these figures.
+ps of hold (it passed on S5, whose clocks failed). The respin is not
+signed off (see below).
 The causes and fixes of this round are in `runs/closure_s5.rst`, the run
 table in `runs/README.rst`. The RTL is frozen at `3751566`; later RTL
 commits add simulation-only assertions, and the netlists are
@@ -89,10 +88,12 @@ The respin (issue 10) is in `eco/`: one patch for each change, applied by
 configurations `signoff/tps_slice_respin.toml` and
 `signoff/tps_top_respin.toml`, whose lock, design and bench pass in CI. The
 metal-only change scripts and the gate-count and GDS-XOR checks are in
-`eco/` and `tools/`. On the S5 slice the sticky-bit change's routing rounds
-stopped with 6 router markers against their own keep-outs; the rounds now
-remove such a keep-out and free the held net instead, and the respin is
-being built again. No respin has been signed off.
+`eco/` and `tools/`. On the S5 slice the sticky-bit change routes with 0
+router markers once only the clock nets are held, but sign-off of that
+respin slice found 9 corner-spacing markers where the router moved other
+nets beside held clock wires, and the top's change was stopped in its first
+round. No respin has been signed off and release 1.0 has not been made
+(`runs/respin_trial.rst`).
 
 The checks that `signoff` does not make are the project's: the floorplan,
 utilization, SLVT and scan targets (`tools/check_floorplan.py`), the spare

@@ -15,9 +15,18 @@ foreach net [$block getNets] {
     $net clearGuides
 }
 
-# The box: every wire of the routed nets, and a micron around them
+# The box: the whole die where CHECK_SCOPE is die (the router may have moved
+# any unheld net), else every wire of the routed nets and a micron around them
 set box_file $::env(CHECK_BOX)
-if {![file exists $box_file]} {
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "nets"}]
+if {$scope eq "die"} {
+    set die [$block getDieArea]
+    set channel [open $box_file w]
+    puts $channel [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    close $channel
+} elseif {$scope ne "nets"} {
+    error "unknown check scope '$scope'"
+} elseif {![file exists $box_file]} {
     set channel [open $::env(ROUTED_NETS)]
     set names [split [string trim [read $channel]]]
     close $channel

@@ -302,9 +302,17 @@ proc new_net {name} {
 # keep-outs and freed nets never reached a clean check, where with the
 # clock nets alone held the router moved a few neighbours, checked them in
 # full, and the check was clean in the second round.
+#
+# With only the clock nets held, the router may move any other net anywhere
+# in the die, so the routing check of each round (eco/route_rounds.tcl) then
+# covers the whole die; with every net held, only the routed nets move and
+# their box serves. OUT_DIR/check_scope.txt tells the rounds which.
 set hold_clocks_only 1
 proc hold_other_nets {changed} {
     global held_wires new_pins out_dir
+    set channel [open $out_dir/check_scope.txt w]
+    puts $channel [expr {$::hold_clocks_only ? "die" : "nets"}]
+    close $channel
     set block [ord::get_db_block]
     set listed [split [string trim [report_text $out_dir/free_nets.txt]] "\n"]
     set windows {}

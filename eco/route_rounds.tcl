@@ -6,9 +6,11 @@
 # Run as: tclsh eco/route_rounds.tcl CHANGE_SCRIPT, with DESIGN, BASE_DIR,
 # OUT_DIR, BLOCK_DIR, HARD_BLOCKS and NUM_THREADS set as for a stage.
 #
-# The router holds every unchanged net as fixed wiring, and it does not check
-# corner spacing against such wiring. Each round therefore checks the routed
-# respin against the base in the same box, and each new marker becomes a
+# The router holds unchanged nets as fixed wiring (the clock nets, or every
+# net), and it does not check corner spacing against such wiring. Each round
+# therefore checks the routed respin against the base in the same box (the
+# whole die when only the clock nets were held, since the router may then
+# move any other net), and each new marker becomes a
 # small keep-out on its layer, which moves the routed net away in the next
 # round; every round starts again from the base. Freeing the held net
 # instead was tried first: its new route met other held nets, and the
@@ -65,14 +67,18 @@ proc markers {report} {
 file mkdir $out_dir
 file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt
 for {set round 1} {$round <= $rounds} {incr round} {
-    foreach file {routed_nets.txt check_box.txt check_respin.rpt check_base.rpt respin_drc.rpt final.odb} {
+    foreach file {routed_nets.txt check_scope.txt check_box.txt check_respin.rpt check_base.rpt respin_drc.rpt final.odb} {
         file delete -force $out_dir/$file
     }
     puts "round $round: change"
     set checked [run $out_dir/eco.log $script]
     if {$checked} {
-        # Both databases checked in the box of the respin's routed nets
-        puts "round $round: routing check"
+        # Both databases checked in the same box: the whole die where only the
+        # clock nets were held, else the box of the respin's routed nets
+        set scope [string trim [read_file $out_dir/check_scope.txt]]
+        if {$scope ni {die nets}} { error "round $round wrote no check scope" }
+        set ::env(CHECK_SCOPE) $scope
+        puts "round $round: routing check ($scope)"
         foreach {name db} [list respin $out_dir/final.odb base $base_dir/final.odb] {
             set ::env(CHECK_DB)     $db
             set ::env(CHECK_BOX)    $out_dir/check_box.txt

@@ -59,6 +59,34 @@ proc read_constraints {file} {
         }
     }
     puts "read $file"
+    if {$::design eq "tps_top"} { port_hold_margin }
+}
+
+# Flat timing counts the top's input budgets from the mean arrival over the
+# registers of the whole hierarchy, which at FF lies before the top's own:
+# on run S6 its hold at the input registers read -4.2 ps where sign-off of
+# the top read +0.02 ps. The flow alone therefore repairs hold at every
+# register that an input port feeds with 8 ps more uncertainty. Sign-off
+# reads the constraints as written.
+set port_hold_extra 8
+proc port_hold_margin {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {rst_core_n rst_csr_n scan_mode scan_en}} { lappend inputs $port }
+    }
+    set register_clocks {}
+    foreach pin [all_registers -clock_pins] {
+        dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set clock_pins {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $register_clocks $cell]} { lappend clock_pins [dict get $register_clocks $cell] }
+    }
+    set clock_pins [lsort -unique $clock_pins]
+    if {![llength $clock_pins]} { error "port hold margin: no register behind the input ports" }
+    set_clock_uncertainty -hold [expr {8 + $::port_hold_extra}] $clock_pins
+    puts "port hold margin: [llength $clock_pins] input registers at [expr {8 + $::port_hold_extra}] ps"
 }
 
 # Clock wires are estimated on the layer that carries them, which has a

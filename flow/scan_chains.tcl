@@ -60,18 +60,53 @@ proc scan_clock_root {pin} {
 # shifted bit through the high phase, so the next stage may be clocked up to
 # half a period late.
 proc scan_lockup {block name data launch} {
-    global scan_lockup_cell scan_lockups
-    set master [[ord::get_db] findMaster $scan_lockup_cell]
-    set latch  [odb::dbInst_create $block $master $name]
+    set latch [scan_latch $block $name $data [[$launch findITerm CLK] getNet]]
     lassign [$launch getLocation] x y
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
-    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    return [[$latch findITerm Q] getNet]
+}
+
+proc scan_latch {block name data clock_net} {
+    global scan_lockup_cell scan_lockups
+    set master [[ord::get_db] findMaster $scan_lockup_cell]
+    set latch  [odb::dbInst_create $block $master $name]
+    [$latch findITerm CLK] connect $clock_net
     [$latch findITerm D] connect $data
     set output [odb::dbNet_create $block ${name}_q]
     [$latch findITerm Q] connect $output
-    lappend scan_lockups "$name [scan_clock_root [$launch findITerm CLK]]"
-    return $output
+    lappend scan_lockups "$name [scan_clock_root [$latch findITerm CLK]]"
+    return $latch
+}
+
+# Lockup ahead of a partition's scan input. The half-period path runs from
+# the latch, so the latch stands just outside the partition's pin and takes
+# the partition's own clock net. The full-period path from the segment's
+# last flop, wherever the sweep ends, runs into the latch. In run S6 the
+# latch sat beside that flop, 200 um from the pin, and flat timing missed
+# setup by 0.4 ps on the half period.
+proc scan_partition_lockup {block name data target} {
+    set partition [$target getInst]
+    set clock_net [[$partition findITerm clk_core] getNet]
+    if {$clock_net eq "NULL"} { error "scan: [$partition getName]/clk_core has no net" }
+    set latch [scan_latch $block $name $data $clock_net]
+
+    lassign [$target getAvgXY] found x y
+    set box    [$partition getBBox]
+    set offset 1000
+    set edges [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $offset - 2000}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $offset}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $offset - 1000}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $offset}]]]
+    set nearest ""
+    foreach {distance point} $edges {
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $point] }
+    }
+    lassign [lindex $nearest 1] latch_x latch_y
+    $latch setLocation [expr {int($latch_x)}] [expr {int($latch_y)}]
+    $latch setPlacementStatus PLACED
+    return [[$latch findITerm Q] getNet]
 }
 
 # Connects the flops in order behind net head, with a lockup latch where the
@@ -327,7 +362,7 @@ proc stitch_scan_chains {} {
             # The partition has its own clock tree, matched to the top's only
             # at the latency target, so the hand-off always takes a latch
             if {$last ne ""} {
-                set previous [scan_lockup $block scan_lockup_${chain}_$latches $previous $last]
+                set previous [scan_partition_lockup $block scan_lockup_${chain}_$latches $previous $target]
                 incr latches
             }
             set old_net [$target getNet]

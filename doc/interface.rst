@@ -31,14 +31,14 @@ domain.
 
 .. table:: Clocks and resets
 
-   =============  ============  ====================================================
-   Port           Value         Description
-   =============  ============  ====================================================
-   ``clk_core``   1.111 ns      core clock of every unit except the register port
-   ``clk_csr``    10 ns         register port clock, asynchronous to ``clk_core``
-   ``rst_core_n`` active low    asynchronous assertion, synchronised inside
-   ``rst_csr_n``  active low    asynchronous assertion, synchronised inside
-   =============  ============  ====================================================
+   =========================  ===========================================  ====================================================
+   Port                       Value                                        Description
+   =========================  ===========================================  ====================================================
+   ``clk_core``               1.111 ns                                     core clock of every unit except the register port
+   ``clk_csr``                10 ns                                        register port clock, asynchronous to ``clk_core``
+   ``rst_core_n`` active low  asynchronous assertion, synchronised inside
+   ``rst_csr_n``              active low                                   asynchronous assertion, synchronised inside
+   =========================  ===========================================  ====================================================
 
 2.1 Minimum reset length
 ------------------------
@@ -161,6 +161,46 @@ selection from the flow's next insertion into a list.
 
 After a core reset every flow is disarmed with an eligible time of 0, an interval
 of 0 and the work-conserving bit clear.
+
+5.1 Timing of an update
+-----------------------
+
+A slice applies a rate update with one maintenance operation on the flow. A
+slice selects flows in every other cycle and starts maintenance operations in
+the cycles between, so a maintenance cycle lies an odd number of cycles from
+every selection of its slice. An operation writes the flow's state in its
+seventh cycle. A rate update transferred in cycle *t* reaches its slice's queue
+in cycle *t* + 4, and it starts in the first maintenance cycle *m* that meets
+both of these conditions:
+
+* *m* >= *t* + 4;
+* *m* >= *s* + 7, where *s* is the flow's last selection before cycle *t* + 4,
+  so that the departure has written the flow's state before the update starts.
+
+Requests that wait ahead of the update in the slice's queues can take that cycle
+first, and so can the slice's own operations: a prefetch or the pointer's
+advance (once per wheel slot), and a spill or scrub step, which takes turns
+with requests. For a flow alone in its slice with no other request waiting,
+the update is therefore held back by at most two maintenance cycles.
+
+The flow is not selected while its update is first in the queue or in progress,
+until cycle *m* + 7. A flow that is due is selected in cycle *m* + 7, and that
+selection uses the new interval. With credit on its port and no other offer
+waiting, a departure appears at the port 7 cycles after its selection, so each
+of these cycles can be read at the ports.
+
+The table gives examples for a flow that is always due and alone on its port,
+with the update transferred in cycle 100.
+
+.. table:: Start of a rate update transferred in cycle 100
+
+   ===============  =========  ===============  =========================
+   Last selection   Start      Next selection   Next departure at the port
+   ===============  =========  ===============  =========================
+   96               105        112              119
+   98               105        112              119
+   102              109        116              123
+   ===============  =========  ===============  =========================
 
 6 Departure Interface
 =====================
@@ -286,16 +326,16 @@ The top's registers lie at 0x000 to 0x003 and slice *k* has 16 words at
 
 .. table:: Register map
 
-   ==============  ================  ======  ================================================
-   Address         Name              Access  Description
-   ==============  ================  ======  ================================================
-   0x000           ``TIME``          RW      time base
-   0x001           ``CREDIT0``       RW      credit counter of port 0
-   0x002           ``CREDIT1``       RW      credit counter of port 1
-   0x003           ``STATUS``        RW1C    credit events
-   0x100 + 16 k    ``SLICEk_STATUS`` RW1C    status of slice *k*
-   0x101 + 16 k    ``SLICEk_SCRUB``  RW      scrub interval of slice *k*
-   ==============  ================  ======  ================================================
+   ==============  ======================  ===================  ================================================
+   Address         Name                    Access               Description
+   ==============  ======================  ===================  ================================================
+   0x000           ``TIME``                RW                   time base
+   0x001           ``CREDIT0``             RW                   credit counter of port 0
+   0x002           ``CREDIT1``             RW                   credit counter of port 1
+   0x003           ``STATUS``              RW1C                 credit events
+   0x100 + 16 k    ``SLICEk_STATUS`` RW1C  status of slice *k*
+   0x101 + 16 k    ``SLICEk_SCRUB``        RW                   scrub interval of slice *k*
+   ==============  ======================  ===================  ================================================
 
 10.2 TIME
 ---------
@@ -312,12 +352,12 @@ and before the first doorbell.
 
 .. table:: CREDITP fields
 
-   ======  ==========  ======  ========================================================
-   Bits    Field       Access  Description
-   ======  ==========  ======  ========================================================
-   7:0     ``COUNT``   RW      credits held; a write loads the counter
-   8       ``ENABLED`` RO      set by a write, cleared by a core reset
-   ======  ==========  ======  ========================================================
+   ======  ==============  =======================================  ========================================================
+   Bits    Field           Access                                   Description
+   ======  ==============  =======================================  ========================================================
+   7:0     ``COUNT``       RW                                       credits held; a write loads the counter
+   8       ``ENABLED`` RO  set by a write, cleared by a core reset
+   ======  ==============  =======================================  ========================================================
 
 10.4 STATUS
 -----------
@@ -380,7 +420,7 @@ or counter.
    ==========================================================  ==================================================================
    doorbell and rate update for one flow in one cycle          both take effect; the insertion does not depend on the interval, and the new interval applies from the next selection after the update is applied
    departure selected and doorbell for the same flow            operations on one flow are applied in the order in which the slice issues them; a disarm applied after the selection takes effect at the flow's next selection, and an arm applied after a drop re-inserts the flow
-   departure selected and rate update for the same flow         a departure selected before the update is applied uses the old interval
+   departure selected and rate update for the same flow         a departure selected before the update is applied uses the old interval; the update waits for that departure's state write, and section 5.1 gives the cycles
    two doorbells for one flow                                   applied in transfer order
    write of 1 to a status bit in the cycle that sets it          the bit stays set
    credit pulse and token grant in one cycle                     both counted: the counter moves by the pulse less the grant

@@ -400,18 +400,18 @@ odd ones, so the column shows that no two operations use one port in a cycle.
 
 .. table:: Port use by cycle parity
 
-   ==============  ====================================  ====================================
-   Port            Even cycles                           Odd cycles
-   ==============  ====================================  ====================================
-   state read      D stage 0                             M stage 0 (doorbell, scrub, spill step)
-   state write     D stage 6                             M stage 6
-   next read       D stage 0                             M stage 0 (spill step)
-   next write      D stage 6 (link)                      M stage 6 (link or splice)
-   head read       M stage 5 (prefetch, spill start, advance)   unused
-   head write      D stage 6 (new list)                  M stage 6 (new list), or an early head write
-   tail read       M stage 5                             D stage 5
-   tail write      D stage 6                             M stage 6
-   ==============  ====================================  ====================================
+   ==============  ==========================================  ============================================
+   Port            Even cycles                                 Odd cycles
+   ==============  ==========================================  ============================================
+   state read      D stage 0                                   M stage 0 (doorbell, scrub, spill step)
+   state write     D stage 6                                   M stage 6
+   next read       D stage 0                                   M stage 0 (spill step)
+   next write      D stage 6 (link)                            M stage 6 (link or splice)
+   head read       M stage 5 (prefetch, spill start, advance)  unused
+   head write      D stage 6 (new list)                        M stage 6 (new list), or an early head write
+   tail read       M stage 5                                   D stage 5
+   tail write      D stage 6                                   M stage 6
+   ==============  ==========================================  ============================================
 
 The head write of a departure from a slot other than the pointer's is made
 in its stage 7, an odd cycle. The M operation that would commit in that cycle

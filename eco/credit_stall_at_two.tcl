@@ -137,5 +137,10 @@ puts "spare cells used: [llength $used] ([join [lmap gate $used {$gate getName}]
 # Routing and outputs
 # ------------------------------------------------------------------------------
 
+# Every unchanged net is held at the top. With only the clock nets held, the
+# router on the S6 top went from 70 to 50 markers in 20 minutes of its
+# first round, while with every net held the S2 top routed this change in
+# one round of 3.4 minutes.
+set hold_clocks_only 0
 route_changed_nets $out_dir/respin_drc.rpt
 write_respin

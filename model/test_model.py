@@ -45,6 +45,18 @@ def test_due_slot_and_clamp():
     assert m.coarse_horizon(256) == 135_168
 
 
+def test_update_waits_for_the_selection_in_flight():
+    # arrival 104, 2 cycles after the selection: the state write comes first
+    assert m.update_start(100, 102) == (109, 116)
+    # arrival in the maintenance cycle after the state write
+    assert m.update_start(100, 98) == (105, 112)
+    # arrival in the cycle of the next selection, which is held
+    assert m.update_start(100, 96) == (105, 112)
+    # arrival long after the selection
+    assert m.update_start(100, 40) == (105, 112)
+    assert m.update_start(101, 40) == (105, 112)
+
+
 # ------------------------------------------------------------------------------
 # Rates and spacing
 # ------------------------------------------------------------------------------

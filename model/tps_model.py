@@ -22,6 +22,8 @@ CREDIT_MAX         = 255
 SCRUB_FLOWS        = 512
 RESET_INIT_CYCLES  = 160         # flow state sweep after the core reset
 CSR_LATENCY_MAX    = 6           # clk_csr cycles, request to acknowledge
+UPDATE_ARRIVAL     = 4           # rate update transfer to its slice's queue
+OPERATION_CYCLES   = 7           # an operation's start to the cycle after its state write
 
 TIME_MOD  = 1 << TIME_BITS
 UNITS_MOD = 1 << (TIME_BITS + FRACTION_BITS)
@@ -180,6 +182,23 @@ def scrub_pass_cycles(interval):
     step = max(1, interval) + 1
     step = -(-step // FRAME_CYCLES) * FRAME_CYCLES
     return SCRUB_FLOWS * step
+
+
+def update_start(transfer, last_selection):
+    """Start of a rate update in its slice, and the flow's next selection.
+
+    last_selection is the flow's last selection before the update reaches the
+    slice. The update starts in a maintenance cycle, at odd distance from every
+    selection, once it has arrived and once that selection has written the
+    flow's state. The flow is held from the arrival until the update has
+    written its own, and is selected again at once if it is due. The pointer's
+    advance or a spill start can take the cycle first and delay both by a
+    frame each.
+    """
+    start = max(transfer + UPDATE_ARRIVAL, last_selection + OPERATION_CYCLES)
+    if (start - last_selection) % FRAME_CYCLES == 0:
+        start += 1
+    return start, start + OPERATION_CYCLES
 
 
 def credit_count_after(loaded, pulses, departures):

@@ -29,7 +29,7 @@ gives what each run covers and its length in the top-level run of
                                                                                          (us)       (s)
    ========  ==========================================================================  =========  ========
    workload  both ports saturated by 24 flows per slice, one slice alone, mixed traffic  18         0.52
-   pacing    single flows at 4, 8 and 10 cycles, a mix of rates on both ports            21         0.55
+   pacing    single flows at 4, 8 and 10 cycles, rate updates beside selections, a mix   21         0.55
    hazards   the collisions of the hazard table, in-flight requests, early pops          22         0.63
    early     work-conserving flows beside due backlogs, one credit on a port             11         0.32
    credit    one-credit loops, a stall of 5,000 cycles, pulses against grants and loads  41         1.28
@@ -157,6 +157,8 @@ checks of section 2.
    tps_slice  with the checks of section 2            23           18           2 and 1         ``build/bench2/mut_slice``
    tps_slice  bench of 40e4369, RTL of a4b6f8e        24           18           2 and 1         ``build/bench_h/mut``
    tps_top    bench of 40e4369, RTL of a4b6f8e        26           17           0 and 1         ``build/bench_h/mut_top``
+   tps_slice  with the rate-update check of 3.1       25           18           2 and 1         ``/var/cache/mut/slice``
+   tps_top    with the rate-update check of 3.1       26           17           0 and 1         ``/var/cache/mut/top``
    =========  ======================================  ===========  ===========  ==============  ==========================
 
 The top passes both bars. The slice passes the control bar and misses the
@@ -173,6 +175,10 @@ frame (64 one-frame gaps to 26 longer ones on the design, 6 to 54 on the
 mutant). The slice then misses the bar by two. The run took 551 s at three
 threads for the mutants step.
 
+The rate-update check of section 3.1 catches survivor 19, and the slice misses
+the bar by one. The five survivors left have no effect in any state that the
+specification allows, as the table below gives.
+
 Each slice survivor is listed below with the reason it has no visible effect
 at the ports. Bit numbers refer to the packed pipeline registers as Yosys
 reads them (291 bits for an M stage, 275 for a D stage, 9 for a flow). The
@@ -183,28 +189,28 @@ command's own proof left each of them undecided within its time.
    ====  ==========================================  ================================================================================================
    No.   Place and change                            Why nothing changes at the ports
    ====  ==========================================  ================================================================================================
-   7     ``tps_find_first.sv:68``, one group         The search then counts that group as lying after the start while the start is in it or in the
-         index reads two higher in the compare       group above. It acts only when that group holds flows almost a turn ahead of the front and a
-         against the start group                     later group holds flows too. The prefetch then loads the far slot as the second, and the
-                                                     pointer's advance loads the nearer slot into the front when it becomes due, so due departures
-                                                     keep their slots. An early departure could then come from the far slot, but no run builds
-                                                     flows a turn apart beside a work-conserving head.
+   7     ``tps_find_first.sv:68``, group 5 reads     The search then counts group 5 (slots 80 to 95) as lying after the start when the start is in
+         as group 7 in the compare against the       group 5 or 6, which changes its result only if group 5 holds a list below the start. Every list
+         start group                                 lies between the pointer and the end of the next half-turn, so with the pointer in the lower
+                                                     half no list lies below it, and with the pointer in the upper half the front is the first
+                                                     nonempty slot after the wrap. Either way group 5 holds no list below a start in group 5 or 6.
+                                                     A probe in a scratch copy of the RTL found that state in none of the twelve runs.
    11    ``tps_slice_core.sv:370``, bit 3 of the     M operations issue in odd cycles, so M stage 3 holds an operation only in even cycles, when
          flow of M stage 3 inverted in the M         the M issue is idle. The compare is never qualified by a valid stage.
          issue's hazard test
-   19    ``tps_slice_core.sv:370``, bit 6 of the     A rate update may then issue beside a departure of its flow, or wait one frame for another
-         flow of D stage 3 inverted in the rate      flow. It reads no flow state and writes only the interval and work-conserving bits under a
-         update's hazard test                        mask, and the departure has read its state already, so it uses the old interval, as the
-                                                     collision rules allow.
    23    ``tps_slice_core.sv:370``, bit 4 of the     As for survivor 11: M stage 5 holds an operation only in even cycles.
          flow of M stage 5 stuck at 0 in the M
          issue's hazard test
    25    ``tps_slice_core.sv:1383``, the valid bit   A valid M append placed at the pointer then goes to the slot of its own eligible time. Only a
          of M stage 5 inverted where it qualifies    doorbell is placed there, with its eligible time in now's slot, and an advance commits at
          the pointer-slot override of the commit     least seven cycles after now leaves that slot, so the pointer has not moved by the commit and
-                                                     both slots are the same. An idle stage with the override set appends nothing.
+                                                     both slots are the same. An idle stage with the override set appends nothing. Only a TIME
+                                                     write with a doorbell in flight moves the pointer first, and the interface forbids it. A
+                                                     probe counted 1,750 such appends in the twelve runs, each with both slots the same.
    27    ``tps_slice_core.sv:1437``, reset of the    The front register is reset, and an empty front takes the second and clears its valid bit,
-         second register removed                     so the second is empty from the third cycle of a reset, long before the slice leaves it.
+         second register removed                     so the second is empty from the third cycle of a reset, long before the slice leaves it. Its
+                                                     other fields are read only while it is valid. The resets run applies core resets of the
+                                                     minimum 16 cycles in traffic and with lists built, and the mutant survives them.
    92    ``tps_slice_core.sv:660``, every M          Prefetch, advance, spill start and rate update then read flow state too. The M operations
          operation reads flow state                  use the state port in odd cycles, which D never uses, and these kinds ignore the word read.
    100   ``tps_slice_core.sv:804``, the              A re-insertion then always goes to the slot of its new eligible time and reads that slot's
@@ -212,6 +218,59 @@ command's own proof left each of them undecided within its time.
                                                      for survivor 25 both slots are the same at the commit, and the front register, which holds
                                                      that slot, supplies the tail ahead of the memory.
    ====  ==========================================  ================================================================================================
+
+3.1 Rate update beside a departure
+----------------------------------
+
+Survivor 19 breaks the hazard test of the rate update against D stage 3. The
+update then starts while a departure of its flow is in flight, 4 cycles earlier
+than in the design, and the flow is selected again 10 cycles after its last
+selection instead of 14. It uses the right interval either way, and the
+interface left the cycle in which an update takes effect open, so no check
+could see the difference.
+
+The interface specification now settles it in section 5.1, from the frozen RTL.
+An update starts in the first maintenance cycle at least 4 cycles after its
+transfer and 7 cycles after its flow's last selection, the flow is held until
+the update has written its state 7 cycles later, and a due flow is then
+selected at once. The reference model gives this as ``update_start``, with its
+own test. In ``pacing`` the flow alone at 4 cycles takes 16 rate updates,
+between 4 and 5 cycles, each sent one cycle later after a departure than the
+one before, which covers the eight offsets from its selections twice. The bench reads each
+selection as the departure less 7 cycles and requires the first selection
+after each update in the predicted cycle or up to two frames later, for the
+pointer's advance or a spill start. On the design 15 come in the predicted
+cycle and 1 a frame later. The mutant fails at the first update that lands
+while its flow is in D stage 3:
+
+.. code-block:: text
+
+   BENCH FAIL: flow 00a: rate update transferred at 3112, last selection 3115, next 3125, expected 3129 to 3133 (cycle 3149, 3502000)
+
+The check also passed with 13 other seeds on the design and failed with 6 seeds
+on the mutant. The commands were
+``signoff run signoff/tps_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out /var/cache/mut/slice``
+and the same for ``signoff/tps_top.toml`` into ``/var/cache/mut/top``. The
+table gives the results before and after.
+
+.. table:: Rate-update check
+
+   =========================  ==============  ==============  ===============  ===============
+   Item                       Slice before    Slice after     Top before       Top after
+   =========================  ==============  ==============  ===============  ===============
+   mutants, all (of 30)       24              25              26               26
+   mutants, control (of 20)   18              18              17               17
+   lines                      98.71%          98.72%          98.99%           99.01%
+   branches                   97.42%          97.42%          98.01%           98.01%
+   ``rtl_simulation_s``       25.6            26.0            18.3             19.4
+   ``pacing`` simulated       21 us           22 us           21 us            22 us
+   =========================  ==============  ==============  ===============  ===============
+
+Both patches of ``eco/`` still apply without fuzz (``make respin-src``), and
+the patched ``pacing`` run passed on the patched RTL. The gate-level runs, the
+respin's sign-off and the four-state simulation were not rerun for this
+record. The slice still misses the mutant bar by one, and no test within the
+specification reaches the five survivors left.
 
 4 Coverage
 ==========

@@ -301,45 +301,49 @@ check-respin-bad:
 # ------------------------------------------------------------------------------
 
 # Every level is built to GDS from the committed files, then judged whole.
-# Every step runs, and the target fails at the end if any of them failed.
+# The respin slice is built beside the top. The sign-off steps run side by
+# side, each with its log in build/signoff_steps, and every step runs: the
+# target fails at the end if any of them failed.
 SIGNOFF_OUT := build/signoff
+STEPS       := bash tools/steps.sh
+SUBMAKE     := $(MAKE) --no-print-directory
 
 .PHONY: signoff
-signoff: views-slice final-top views-top
-	@failed=""; \
-	for step in "$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
-	            "$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
-	            "$(MAKE) check-final" "$(MAKE) check-spares-bad" \
-	            "$(MAKE) scan-shift" "$(MAKE) scan-shift-bad" \
-	            "$(MAKE) flat-timing" "$(MAKE) check-clocks" "$(MAKE) signoff-respin"; do \
-	    echo "== $$step"; \
-	    $$step || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+signoff: views-slice final-top views-top respin-slice
+	@$(STEPS) $(BUILD)/signoff_steps \
+	    "tps_slice|$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
+	    "tps_top|$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
+	    "check_final|$(SUBMAKE) check-final" \
+	    "check_spares_bad|$(SUBMAKE) check-spares-bad" \
+	    "scan_shift|$(SUBMAKE) scan-shift" \
+	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad" \
+	    "flat_timing|$(SUBMAKE) flat-timing" \
+	    "check_clocks|$(SUBMAKE) check-clocks" \
+	    "respin|$(SUBMAKE) signoff-respin"
 
 # The respin on the base just built: both changes, their gate count and
 # GDS XOR, both respin configurations, the project's scripts on the respin
-# databases and sources, and the hand-off folder of both revisions
+# databases and sources, and the hand-off folder of both revisions. A
+# configuration's first run records its row of runs/signoff.csv
+# (RESPIN_RECORD=--record), which later runs are held to.
+RESPIN_RECORD ?=
+
 .PHONY: signoff-respin
-signoff-respin:
-	@failed=""; \
-	for step in "$(MAKE) check-respin" "$(MAKE) respin-synth" \
-	            "$(SIGNOFF) run signoff/tps_slice_respin.toml --out $(SIGNOFF_OUT)/tps_slice_respin" \
-	            "$(SIGNOFF) run signoff/tps_top_respin.toml --out $(SIGNOFF_OUT)/tps_top_respin" \
-	            "$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \
-	            "$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_top/final.odb $(TOP_CHECK)" \
-	            "$(CHECK_SPARES) --odb $(RESPIN)/tps_slice/final.odb" \
-	            "$(CHECK_SPARES) --odb $(RESPIN)/tps_top/final.odb" \
-	            "$(SCAN_SHIFT) $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_slice" \
-	            "$(SCAN_SHIFT) $(RESPIN)/tps_top/final.odb --partition $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_top" \
-	            "env FLAT_FLOW=$(RESPIN) FLAT_SDC=$(RESPIN_SRC)/constraints/tps_top FLAT_OUT=$(BUILD)/flat_respin sta -no_splash -exit tools/flat_timing.tcl" \
-	            "env CLOCKS_FLOW=$(RESPIN) CLOCKS_SDC=$(RESPIN_SRC)/constraints CLOCKS_OUT=$(BUILD)/clocks_respin $(OPENROAD) -no_splash -exit tools/check_clocks.tcl" \
-	            "env XCHECK_SOURCES=$(RESPIN_SRC) XCHECK_BUILD=$(BUILD)/xcheck_respin bash tools/xcheck.sh" \
-	            "$(MAKE) handoff"; do \
-	    echo "== $$step"; \
-	    $$step || failed="$$failed\n  $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+signoff-respin: respin-slice respin-top respin-synth
+	@$(STEPS) $(BUILD)/signoff_steps/respin \
+	    "check_respin|$(SUBMAKE) check-respin" \
+	    "tps_slice_respin|$(SIGNOFF) run signoff/tps_slice_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_slice_respin" \
+	    "tps_top_respin|$(SIGNOFF) run signoff/tps_top_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_top_respin" \
+	    "floorplan_slice|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \
+	    "floorplan_top|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_top/final.odb $(TOP_CHECK)" \
+	    "spares_slice|$(CHECK_SPARES) --odb $(RESPIN)/tps_slice/final.odb" \
+	    "spares_top|$(CHECK_SPARES) --odb $(RESPIN)/tps_top/final.odb" \
+	    "scan_shift_slice|$(SCAN_SHIFT) $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_slice" \
+	    "scan_shift_top|$(SCAN_SHIFT) $(RESPIN)/tps_top/final.odb --partition $(RESPIN)/tps_slice/final.odb --out $(BUILD)/scan_shift/respin_tps_top" \
+	    "flat_timing|env FLAT_FLOW=$(RESPIN) FLAT_SDC=$(RESPIN_SRC)/constraints/tps_top FLAT_OUT=$(BUILD)/flat_respin sta -no_splash -exit tools/flat_timing.tcl" \
+	    "check_clocks|env CLOCKS_FLOW=$(RESPIN) CLOCKS_SDC=$(RESPIN_SRC)/constraints CLOCKS_OUT=$(BUILD)/clocks_respin $(OPENROAD) -no_splash -exit tools/check_clocks.tcl" \
+	    "xcheck|env XCHECK_SOURCES=$(RESPIN_SRC) XCHECK_BUILD=$(BUILD)/xcheck_respin bash tools/xcheck.sh" \
+	    "handoff|$(SUBMAKE) handoff"
 
 # ------------------------------------------------------------------------------
 # Targets

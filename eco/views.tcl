@@ -11,6 +11,10 @@ source flow/openroad.tcl
 set corner $::env(VIEW_CORNER)
 set ::clock_tree_built 1
 set ::timing_view 1
+
+# The views carry the constraints as sign-off reads them, without the
+# flow's extra hold margin at the top's input registers
+set port_hold_extra 0
 load_stage final $corner $::env(RESPIN_SDC) $out_dir/final.spef
 
 set view_dir $out_dir/views

@@ -67,25 +67,43 @@ proc read_constraints {file} {
 # on run S6 its hold at the input registers read -4.2 ps where sign-off of
 # the top read +0.02 ps. The flow alone therefore repairs hold at every
 # register that an input port feeds with 8 ps more uncertainty. Sign-off
-# reads the constraints as written.
+# reads the constraints as written. The registers are found in the
+# database: a search of the timing graph here, ahead of the tie repair of
+# placement, left the new tie cells' loads unconstrained.
 set port_hold_extra 8
 proc port_hold_margin {} {
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        if {[get_full_name $port] ni {rst_core_n rst_csr_n scan_mode scan_en}} { lappend inputs $port }
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+        if {[string match clk_* $name] || $name in {rst_core_n rst_csr_n scan_mode scan_en}} continue
+        lappend queue [$port getNet]
     }
-    set register_clocks {}
-    foreach pin [all_registers -clock_pins] {
-        dict set register_clocks [get_full_name [get_cells -of_objects $pin]] $pin
-    }
+    set seen {}
     set clock_pins {}
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        if {[dict exists $register_clocks $cell]} { lappend clock_pins [dict get $register_clocks $cell] }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            set inst [$pin getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+                lappend clock_pins "[$inst getName]/CLK"
+                continue
+            }
+            if {[string match ICG* [$master getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+            }
+        }
     }
     set clock_pins [lsort -unique $clock_pins]
     if {![llength $clock_pins]} { error "port hold margin: no register behind the input ports" }
-    set_clock_uncertainty -hold [expr {8 + $::port_hold_extra}] $clock_pins
+    set_clock_uncertainty -hold [expr {8 + $::port_hold_extra}] [get_pins $clock_pins]
     puts "port hold margin: [llength $clock_pins] input registers at [expr {8 + $::port_hold_extra}] ps"
 }
 

@@ -128,7 +128,16 @@ and the respin's (`make check-respin-bad`) run outside CI.
 ## Building
 
     make views-slice views-top      # both levels to GDS and hand-off views (LEF, Liberty at SS, TT and FF)
-    make signoff                    # the above, then sign-off and the project's checks, then the respin (make signoff-respin)
+    make -j2 signoff                # the above and the respin, then sign-off and the project's checks of both revisions
+    make handoff                    # both revisions of both levels in build/handoff
+
+`make signoff` builds the respin slice beside the top, then runs every
+sign-off step side by side (`tools/steps.sh`, logs in
+`build/flow/signoff_steps`): both levels' configurations, the project's
+checks, and `make signoff-respin`, which builds the respin top and runs both
+respin configurations, the gate count, the GDS XOR and the project's checks
+on the respin. A respin configuration's first run records its row of
+`runs/signoff.csv` (`RESPIN_RECORD=--record`).
 
 Each stage reads the previous stage's database and writes its own under
 `build/flow/LEVEL/`: synthesis, floorplan, global placement (with spares and

@@ -79,12 +79,13 @@ proc scan_latch {block name data clock_net} {
     return $latch
 }
 
-# Lockup ahead of a partition's scan input. The half-period path runs from
-# the latch, so the latch stands just outside the partition's pin and takes
-# the partition's own clock net. The full-period path from the segment's
-# last flop, wherever the sweep ends, runs into the latch. In run S6 the
-# latch sat beside that flop, 200 um from the pin, and flat timing missed
-# setup by 0.4 ps on the half period.
+# Lockup ahead of a partition's scan input, after a segment on the
+# partition's own clock. The half-period path runs from the latch, so the
+# latch stands just outside the partition's pin and takes the partition's
+# clock net. The full-period path from the segment's last flop, wherever the
+# sweep ends, runs into the latch. In run S6 the latch sat beside that flop,
+# 200 um from the pin, and flat timing missed setup by 0.4 ps on the half
+# period.
 proc scan_partition_lockup {block name data target} {
     set partition [$target getInst]
     set clock_net [[$partition findITerm clk_core] getNet]
@@ -360,9 +361,17 @@ proc stitch_scan_chains {} {
             lassign [scan_link $block $chain $head $ordered $clocks] previous last latches
 
             # The partition has its own clock tree, matched to the top's only
-            # at the latency target, so the hand-off always takes a latch
+            # at the latency target, so the hand-off always takes a latch.
+            # From a clk_csr flop the latch must stay on the launching clock,
+            # which closes it before the new bit leaves; only a clk_core
+            # segment may hand off through a latch on the partition's net.
             if {$last ne ""} {
-                set previous [scan_partition_lockup $block scan_lockup_${chain}_$latches $previous $target]
+                set partition_clock [scan_clock_root [[$target getInst] findITerm clk_core]]
+                if {[dict get $clocks $last] eq $partition_clock} {
+                    set previous [scan_partition_lockup $block scan_lockup_${chain}_$latches $previous $target]
+                } else {
+                    set previous [scan_lockup $block scan_lockup_${chain}_$latches $previous $last]
+                }
                 incr latches
             }
             set old_net [$target getNet]

@@ -281,7 +281,10 @@ and then the four chains of slice *k*, and leaves at ``scan_out[k]``. A
 lockup latch stands at each hand-off from the top's segment to a slice and
 where a segment changes clock. A segment that holds ``clk_csr`` flip-flops
 runs through its ``clk_core`` flip-flops first, so its hand-off to the slice
-goes through a lockup latch on ``clk_csr``. The table gives the chains of
+goes through a lockup latch on ``clk_csr`` beside its last flip-flop. After
+a segment of ``clk_core`` flip-flops alone, the latch stands 1 um outside
+the slice's edge at its scan input, on the slice's clock net, so the
+half-period path from the latch into the slice is short. The table gives the chains of
 run S5, which ``tools/scan_shift.py`` traced and shifted in simulation.
 
 .. table:: Scan chains, run S5

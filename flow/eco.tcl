@@ -47,10 +47,11 @@ proc drives_clock {inst} {
     return 0
 }
 
-proc swap_to_slvt {} {
+proc swap_to_slvt {margin} {
+    global design
     set swapped 0
     set seen {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
@@ -61,6 +62,9 @@ proc swap_to_slvt {} {
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
             if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+            # A trial swap of a flop to SDFHx1_SL on S7's top read -693 ps
+            # of setup, so the top swaps only combinational cells
+            if {$design eq "tps_top" && [regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} continue
             replace_cell $cell ${stem}SL
             incr swapped
         }
@@ -68,8 +72,12 @@ proc swap_to_slvt {} {
     return $swapped
 }
 
-for {set round 1} {$round <= 12 && $setup < 0} {incr round} {
-    set swapped [swap_to_slvt]
+# The top routes every net again after this stage, which moved setup by
+# -5.9 ps on run S7 (+3.8 ps here, -2.1 ps at sign-off), so it swaps up to
+# a margin
+set setup_margin [dict get {tps_slice 0 tps_top 8} $design]
+for {set round 1} {$round <= 12 && $setup < $setup_margin} {incr round} {
+    set swapped [swap_to_slvt $setup_margin]
     lassign [slack_line "swap $round"] setup hold
     puts "round $round: $swapped cells swapped to SLVT"
     if {$swapped == 0} break
@@ -92,7 +100,12 @@ proc cell_stem {master_name} {
 # and sign-off; that loss was the port budgets' reference register, chosen
 # here on ideal wires (see load_stage), and with it gone the top keeps a
 # margin for the reroute after repair and sign-off's own extraction.
-set hold_margin [dict get {tps_slice 5 tps_top 6} $design]
+#
+# On run S7 this stage repaired the top at a margin of 6 ps (16 ps at the
+# input registers) and inserted 3 hold buffers for 133 endpoints, and after
+# the full route sign-off read -2.5 ps at the rate-update inputs. The top
+# now repairs every path to 14 ps.
+set hold_margin [dict get {tps_slice 5 tps_top 14} $design]
 set_dont_use $dont_use_cells
 tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}
 set electrical_misses [regexp -all {VIOLATED} $slew_report]

@@ -48,7 +48,6 @@ proc drives_clock {inst} {
 }
 
 proc swap_to_slvt {margin} {
-    global design
     set swapped 0
     set seen {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
@@ -62,9 +61,6 @@ proc swap_to_slvt {margin} {
             set master [get_property $cell ref_name]
             if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
             if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
-            # A trial swap of a flop to SDFHx1_SL on S7's top read -693 ps
-            # of setup, so the top swaps only combinational cells
-            if {$design eq "tps_top" && [regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} continue
             replace_cell $cell ${stem}SL
             incr swapped
         }

@@ -162,9 +162,10 @@ $(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route,$(2)))
 
-# A level with partitions mends its last hold misses by threshold swaps
-$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py $(if $(2),flow/hold_swap.tcl))
+# A level with partitions mends its last setup and hold misses by threshold swaps
+$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py $(if $(2),flow/setup_swap.tcl flow/hold_swap.tcl))
 	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))
+	$(if $(2),$$(call openroad_stage,$(1),flow/setup_swap.tcl,setup_swap,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/hold_swap.tcl,hold_swap,$(2)))
 	@$$(OPENROAD) -python flow/layout_image.py $$@ $(BUILD)/$(1)/final.png $$(IMAGE_WIDTH) \
 	    > $(BUILD)/$(1)/final_image.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_image.log; exit 1; }

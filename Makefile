@@ -303,8 +303,9 @@ check-respin-bad:
 
 # Every level is built to GDS from the committed files, then judged whole.
 # The respin slice is built beside the top. The sign-off steps run side by
-# side, each with its log in build/signoff_steps, and every step runs: the
-# target fails at the end if any of them failed.
+# side, at most STEPS_JOBS at a time and the heaviest first, each with its
+# log in build/signoff_steps, and every step runs: the target fails at the
+# end if any of them failed.
 SIGNOFF_OUT := build/signoff
 STEPS       := bash tools/steps.sh
 SUBMAKE     := $(MAKE) --no-print-directory
@@ -312,15 +313,15 @@ SUBMAKE     := $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff: views-slice final-top views-top respin-slice
 	@$(STEPS) $(BUILD)/signoff_steps \
-	    "tps_slice|$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
 	    "tps_top|$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
+	    "respin|$(SUBMAKE) signoff-respin" \
+	    "tps_slice|$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
+	    "flat_timing|$(SUBMAKE) flat-timing" \
+	    "check_clocks|$(SUBMAKE) check-clocks" \
 	    "check_final|$(SUBMAKE) check-final" \
 	    "check_spares_bad|$(SUBMAKE) check-spares-bad" \
 	    "scan_shift|$(SUBMAKE) scan-shift" \
-	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad" \
-	    "flat_timing|$(SUBMAKE) flat-timing" \
-	    "check_clocks|$(SUBMAKE) check-clocks" \
-	    "respin|$(SUBMAKE) signoff-respin"
+	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad"
 
 # The respin on the base just built: both changes, their gate count and
 # GDS XOR, both respin configurations, the project's scripts on the respin
@@ -332,9 +333,9 @@ RESPIN_RECORD ?=
 .PHONY: signoff-respin
 signoff-respin: respin-slice respin-top respin-synth
 	@$(STEPS) $(BUILD)/signoff_steps/respin \
-	    "check_respin|$(SUBMAKE) check-respin" \
-	    "tps_slice_respin|$(SIGNOFF) run signoff/tps_slice_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_slice_respin" \
 	    "tps_top_respin|$(SIGNOFF) run signoff/tps_top_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_top_respin" \
+	    "tps_slice_respin|$(SIGNOFF) run signoff/tps_slice_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_slice_respin" \
+	    "check_respin|$(SUBMAKE) check-respin" \
 	    "floorplan_slice|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \
 	    "floorplan_top|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_top/final.odb $(TOP_CHECK)" \
 	    "spares_slice|$(CHECK_SPARES) --odb $(RESPIN)/tps_slice/final.odb" \

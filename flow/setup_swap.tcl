@@ -37,27 +37,31 @@ proc drives_clock {inst} {
 puts [format "before   setup slow %7.1f ps  hold fast %7.1f ps" \
     [expr {1e12 * [sta::worst_slack_scene slow max]}] [expr {1e12 * [sta::worst_slack_scene fast min]}]]
 
-# Candidates first
-set swaps {}
+# Candidates first, by name: a slack query between the paths' reads
+# rebuilds the search under them
+set names {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]] {
     foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
         set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-        if {$inst_name eq "" || [dict exists $swaps $inst_name]} continue
-        set cell [get_cells $inst_name]
-        set inst [sta::sta_to_db_inst $cell]
-        if {[[$inst getMaster] isBlock] || [drives_clock $inst]} continue
-        set master [get_property $cell ref_name]
-        if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} continue
-        if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
-        if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
-        set output ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal]} { set output $inst_name/[[$iterm getMTerm] getName] }
-        }
-        if {$output eq "" || [slack_ps [get_pins $output] slack_min] < $hold_guard} continue
-        dict set swaps $inst_name ${stem}SL
+        if {$inst_name ne "" && $inst_name ni $names} { lappend names $inst_name }
     }
+}
+set swaps {}
+foreach inst_name $names {
+    set cell [get_cells $inst_name]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [drives_clock $inst]} continue
+    set master [get_property $cell ref_name]
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master]} continue
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem]} continue
+    if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $inst_name/[[$iterm getMTerm] getName] }
+    }
+    if {$output eq "" || [slack_ps [get_pins $output] slack_min] < $hold_guard} continue
+    dict set swaps $inst_name ${stem}SL
 }
 
 # Then the swaps

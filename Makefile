@@ -305,7 +305,9 @@ check-respin-bad:
 # The respin slice is built beside the top. The sign-off steps run side by
 # side, at most STEPS_JOBS at a time and the heaviest first, each with its
 # log in build/signoff_steps, and every step runs: the target fails at the
-# end if any of them failed.
+# end if any of them failed. The top's configuration reads the slice's
+# report, so the slice is judged first, in the same step; in run S7 the
+# respin top, started beside its slice, found no report to read.
 SIGNOFF_OUT := build/signoff
 STEPS       := bash tools/steps.sh
 SUBMAKE     := $(MAKE) --no-print-directory
@@ -313,9 +315,8 @@ SUBMAKE     := $(MAKE) --no-print-directory
 .PHONY: signoff
 signoff: views-slice final-top views-top respin-slice
 	@$(STEPS) $(BUILD)/signoff_steps \
-	    "tps_top|$(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top" \
+	    "levels|failed=0; $(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice || failed=1; $(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top || failed=1; exit \$$failed" \
 	    "respin|$(SUBMAKE) signoff-respin" \
-	    "tps_slice|$(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice" \
 	    "flat_timing|$(SUBMAKE) flat-timing" \
 	    "check_clocks|$(SUBMAKE) check-clocks" \
 	    "check_final|$(SUBMAKE) check-final" \
@@ -333,8 +334,7 @@ RESPIN_RECORD ?=
 .PHONY: signoff-respin
 signoff-respin: respin-slice respin-top respin-synth
 	@$(STEPS) $(BUILD)/signoff_steps/respin \
-	    "tps_top_respin|$(SIGNOFF) run signoff/tps_top_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_top_respin" \
-	    "tps_slice_respin|$(SIGNOFF) run signoff/tps_slice_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_slice_respin" \
+	    "levels|failed=0; $(SIGNOFF) run signoff/tps_slice_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_slice_respin || failed=1; $(SIGNOFF) run signoff/tps_top_respin.toml $(RESPIN_RECORD) --out $(SIGNOFF_OUT)/tps_top_respin || failed=1; exit \$$failed" \
 	    "check_respin|$(SUBMAKE) check-respin" \
 	    "floorplan_slice|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_slice/final.odb $(SLICE_FINAL_CHECK)" \
 	    "floorplan_top|$(CHECK_FLOORPLAN) --odb $(RESPIN)/tps_top/final.odb $(TOP_CHECK)" \

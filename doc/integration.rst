@@ -417,34 +417,36 @@ where a credit pulse meets a grant at the threshold.
 12 Open Items
 =============
 
-The block is not signed off. The slice's sign-off (run S5) ends SIGNOFF
-OPEN, with 27 checks passing and only its mutants open. Run S6 rebuilt the
-top from its clock tree on S5's slice and placement. Its sign-off passes 26
-checks, among them slack (+5.2 ps of setup at SS, +0.02 ps of hold at FF),
-clocks, crossings, LVS, routing, DRC and static drop, and stays open on
-``levels`` while the slice is. DRC ran on 212 of the top's 1,060 windows
-and 36 of the slice's 104, and LVS traced metal and vias to the cells'
-pins, because the kit has no LVS deck. The figures of sections 2 to 9 are
-those of S5; S6 changes the top's clock tree, routing and slack only. The
-table lists every item open at the time of writing, with the figure of the
-run it comes from. The first three items are the rows of
-``signoff/pending``.
+The block is not signed off. Run S7 rebuilt the slice, which came out
+byte-identical to run S5's, and built the top again; ``make -j2 signoff``
+then ran every sign-off step on that build. The slice's sign-off ends
+SIGNOFF OPEN, with 27 checks passing and only its mutants open. The top's
+sign-off misses hold by 7 fs on one register-port input and passes setup
+at +0.17 ps at SS. DRC ran on a drawn subset of windows at each level, and
+LVS traced metal and vias to the cells' pins, because the kit has no LVS
+deck. The figures of sections 2 to 9 are those of S5 where S7 did not
+change them: S7 changes the top's scan hand-offs, clock routing, hold
+buffers and slack. The table lists every item open at the time of writing,
+with the figure of the run it comes from. The first five items are the
+rows of ``signoff/pending``.
 
 .. table:: Open items
 
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             24 of 30 are caught against at least 26, and 18 of 20 in control     S5
-                             logic against at least 14. The top's check ``levels`` stays open
-                             with it.
-   flat timing               Setup -0.4 ps at SS on a half-cycle path from a lockup latch into    S6
-                             a partition's first scan flop, and hold -4.2 ps at FF on the
-                             doorbell and rate-update input registers. The top alone reads
-                             +0.02 ps. S5 passed flat timing and failed the clock target.
-   respin                    The slice change routes with 0 router markers, but its sign-off      S5 slice,
-                             found 9 corner-spacing markers to held clock wires on M3 elsewhere   S6 top
-                             in the slice. The top's change was stopped in its first round.
-   release                   No ``make signoff`` of both revisions has run from a clean           none
-                             checkout, and ``signoff run --release`` has not been run.
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S7
+                             logic against at least 14; the five survivors are argued
+                             unreachable. The respin slice shares them, and the top's check
+                             ``levels`` stays open with them.
+   top hold                  -0.007 ps at FF on ``csr_addr[2]`` into                              S7
+                             ``u_csr.request_address[2]_reg``, whose path holds only its port
+                             buffer. The respin top reads the same.
+   flat timing               Setup +0.2 ps, hold -0.01 ps on the same path as the top's hold      S7
+                             miss; the rate-update and doorbell inputs and the lockup
+                             hand-offs, which missed on S6, pass.
+   respin                    Both changes are made, routed and checked (gate count, XOR); their   S7
+                             sign-offs carry the base's open items.
+   release                   ``signoff run --release`` has not been run, and release 1.0 has not  none
+                             been made.
    ========================  ===================================================================  =========

@@ -45,9 +45,18 @@ lines and the diagnosis.
    S5   slice  42285e4    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s5.rst
    S5   top    2ea80aa    sign-off       +1.1 (sign-off)    0.0       +0.26  0 / 0     3,192      closure_s5.rst
    S6   top    61bdeff    sign-off       +5.2 (sign-off)    0.0       +0.02  0 / 0     3,190      closure_s5.rst
+   S7   slice  48d0fc5    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s7.rst
+   S7a  top    48d0fc5    sign-off       -2.1 (sign-off)    -0.002    -2.45  0 / 0     n/a        closure_s7.rst
+   S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,288      closure_s7.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
-S5 and S6 are in ``closure_s5.rst``. S6 rebuilt the top from its clock tree
+S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out
+byte-identical to S5's. S7a is its first top, built at 48d0fc5, whose
+sign-off was killed for want of memory during DRC after slack had failed.
+S7's top was built again from the change stage (5d1050a) and the final
+stage (172aa97) in a second folder on a copy of the slice and moved into
+the build folder, where ``make -j2 signoff`` at 172aa97 found every stage
+up to date and ran the sign-off steps. S5 and S6 are in ``closure_s5.rst``. S6 rebuilt the top from its clock tree
 on S5's slice and placement. S5: an empty build folder, the slice and the top
 to detailed routing at 42285e4, and the top's change stage taken up again
 from its routed database at the commits up to 2ea80aa. S3 and S4 are in

@@ -83,7 +83,8 @@ same commit in a second folder on a copy of those slice outputs, while the
 slice was rebuilt, and was moved into the build folder once the two
 slices' checksums were shown equal; ``make`` then found every stage up to
 date. That top, called S7a below, missed sign-off's slack, and the top was
-rebuilt again from its change stage at 5d1050a (1.5).
+rebuilt from its change stage at 5d1050a and its final stage at 172aa97
+(1.5 and 1.6), in the second folder again, and moved in the same way.
 
 1.5 Slack of the first top
 --------------------------
@@ -109,6 +110,20 @@ The change stage of the top now swaps to SLVT up to 8 ps of setup and
 repairs hold to 14 ps on every path. In S7 the swaps stopped at +3.8 ps,
 with every cell on the paths under the margin already SLVT, and the hold
 repair inserted 55 buffers for 401 endpoints and reached +14.0 ps in its
-own view. A post-route setup swap was tried in the swap stage on S7a's
-top and left: after six combinational cells on the failing path became
-SLVT, the two-corner session read -693 ps at SS, which was not traced.
+own view. After the full route S7's top read -5.9 ps of setup at SS (the same two
+arbiter paths, ``u_arbiter0.outstanding[12]`` and ``[5]``) and +3.3 ps of
+hold at FF, both in a single-corner session of the flow's scripts, which
+gives sign-off's figures.
+
+1.6 Setup after the full route
+------------------------------
+
+A new stage, ``flow/setup_swap.tcl``, runs ahead of the hold swaps in the
+top's final stage. It reads every setup path under 3 ps at SS, and swaps
+each combinational cell on them to its SLVT twin where the cell's output
+keeps 8 ps of hold, without routing. The paths and slacks are read once,
+before any swap: in a first trial on S7a's top, the two-corner session's
+own update read -693 ps at SS after six swaps, where a new session on the
+saved database read +0.6 ps, and a hold query between the reads of the
+paths stopped the session. On S7's top it swapped 11 cells, and a new
+session read +0.17 ps of setup and +3.3 ps of hold.

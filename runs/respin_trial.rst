@@ -99,3 +99,34 @@ rather than the changed nets' box.
 The credit-stall change at the top, on the S6 top, ran its first round for
 about 20 minutes (70 router markers falling to 50) and was stopped at the
 end of the session. No respin is signed off, and release 1.0 was not made.
+
+Run S7
+======
+
+``make -j2 signoff`` of run S7 made both changes on S7's base: the slice
+(byte-identical to S5's) and S7's top. The slice change held only the
+clock nets, and its routing check covered the whole die; the top change
+held every unchanged net and was checked in the changed nets' box. The
+table gives the changes.
+
+.. table:: Changes on the S7 base
+
+   ===============  ======================================  ==============  ===========  ===============  ======================================
+   Change           Spare cells                             Functional      Nets routed  Clock nets       Routing rounds (new markers)
+                                                            cells rewired                changed
+   ===============  ======================================  ==============  ===========  ===============  ======================================
+   sticky clamp     5 (SDFHx1, AO22x1, two NOR2x1, INVx2)   1               11           0 of 293         4 (20, 8, 1, 0)
+   credit stall     2 (OR2x2, one at each arbiter)          3               11           0 of 793         1 (0)
+   ===============  ======================================  ==============  ===========  ===============  ======================================
+
+Sign-off's ``frozen`` check counts 145 nets rerouted in the respin slice,
+the router having moved unheld nets near the change, and passes: no cell is
+added, removed, moved or resized. The gate count (``tools/count_eco_gates.py``)
+and the XOR of every layer but metal and via (``tools/xor_gds.py``) pass at
+both levels, and each rejects its self-test's faulty copy (31 gates and two
+changed clock nets; a cell moved by 0.054 um).
+
+The respin slice's sign-off ends SIGNOFF OPEN: 27 checks pass, DRC,
+routing, LVS, equivalence against the patched RTL's synthesis and slack
+(+13.5 ps at SS, +5.1 ps at FF, as the base) among them, and only the
+mutants, which the base shares, are open.

@@ -47,7 +47,7 @@ lines and the diagnosis.
    S6   top    61bdeff    sign-off       +5.2 (sign-off)    0.0       +0.02  0 / 0     3,190      closure_s5.rst
    S7   slice  48d0fc5    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s7.rst
    S7a  top    48d0fc5    sign-off       -2.1 (sign-off)    -0.002    -2.45  0 / 0     n/a        closure_s7.rst
-   S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,288      closure_s7.rst
+   S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,222      closure_s7.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
 S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out

@@ -127,3 +127,40 @@ own update read -693 ps at SS after six swaps, where a new session on the
 saved database read +0.6 ps, and a hold query between the reads of the
 paths stopped the session. On S7's top it swapped 11 cells, and a new
 session read +0.17 ps of setup and +3.3 ps of hold.
+
+2 Results
+=========
+
+``make -j2 signoff`` ran at 172aa97 on S7's build. It ran the steps side
+by side, and the top's sign-off was killed for want of memory during DRC,
+as S7a's had been; the respin top's sign-off, started beside its slice's,
+found no slice report for its power, IR and levels checks. Both top
+sign-offs were run again alone, with the same commands, and the Makefile
+now judges each slice before its top in one step (8f129cf). The table
+gives S7 against S6.
+
+.. table:: Run S7 against S6
+
+   ==============================  ========================  ==========================
+   Check                           S6                        S7
+   ==============================  ========================  ==========================
+   slice sign-off                  OPEN, mutants (S5)        OPEN, mutants, 27 pass
+   top setup at SS (sign-off)      +5.2 ps                   +0.17 ps
+   top hold at FF (sign-off)       +0.02 ps                  -0.007 ps
+   flat setup at SS                -0.4 ps                   +0.2 ps
+   flat hold at FF                 -4.2 ps                   -0.01 ps (one path)
+   clock target, top registers     within 40.5 ps            within 51.7 ps
+   clock target, partitions        within 12.3 ps            within 11.1 ps
+   top cells                       20,129                    20,576
+   top SLVT share                  2.6%                      3.3%
+   spare, scan-shift, floorplan    pass                      pass
+   ==============================  ========================  ==========================
+
+The one path that fails both the top's hold and flat timing is the
+register-port input ``csr_addr[2]`` into ``u_csr.request_address[2]_reg``
+on ``clk_csr``. It holds only its RVT port buffer: the change stage's hold
+repair at 14 ps did not buffer it, and the swap stage has no slower flavour
+to give it. Why the two-corner repair passed it by was not traced; it is
+the pending row ``tps_top:slack``. S7a's clock-target check failed on 9
+registers behind one arbiter clock gate (58.6 ps against 55.6 ps); S7's
+passes, on the same tree, after the change stage's full route.

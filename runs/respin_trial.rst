@@ -130,3 +130,14 @@ The respin slice's sign-off ends SIGNOFF OPEN: 27 checks pass, DRC,
 routing, LVS, equivalence against the patched RTL's synthesis and slack
 (+13.5 ps at SS, +5.1 ps at FF, as the base) among them, and only the
 mutants, which the base shares, are open.
+
+The respin top's sign-off, run alone after its slice's, ends SIGNOFF FAIL
+with 27 checks passing, among them frozen, equivalence, routing, DRC and
+LVS, and ``levels`` open. Slack fails on the base's hold miss of -0.007 ps
+on ``csr_addr[2]``, whose wiring the change leaves alone, and on setup of
+-0.18 ps at SS from ``u_arbiter1.read_pointer[4]`` into
+``credit_count1[0]_reg``, which the base passes at +0.17 ps. That path holds
+none of the change's cells; the 0.35 ps it lost was not traced further.
+Both misses are rows of ``signoff/pending``. The rows of both respin
+configurations in ``runs/signoff.csv`` were recorded by these runs
+(``--record``).

@@ -11,7 +11,7 @@ source flow/openroad.tcl
 set corner $::env(REPORT_CORNER)
 
 # Slack as sign-off reads the constraints, without the flow's hold margin
-set port_hold_extra 0
+set port_hold_extra {}
 set ::clock_tree_built 1
 load_stage final $corner $::env(REPORT_SDC) $out_dir/final.spef
 

@@ -97,10 +97,12 @@ proc cell_stem {master_name} {
 # here on ideal wires (see load_stage), and with it gone the top keeps a
 # margin for the reroute after repair and sign-off's own extraction.
 #
-# On run S7 this stage repaired the top at a margin of 6 ps (16 ps at the
-# input registers) and inserted 3 hold buffers for 133 endpoints, and after
-# the full route sign-off read -2.5 ps at the rate-update inputs. The top
-# now repairs every path to 14 ps.
+# On run S7a this stage repaired the top at a margin of 6 ps and inserted 3
+# hold buffers for 133 endpoints, and after the full route sign-off read
+# -2.5 ps at the rate-update inputs. The top now repairs every path to
+# 14 ps, and the registers behind its input ports to 14 ps over the flow's
+# larger uncertainty there (port_hold_margin: 8 ps more for clk_core,
+# 16 ps for clk_csr), which up to run S7 reached only 8 of them.
 set hold_margin [dict get {tps_slice 5 tps_top 14} $design]
 set_dont_use $dont_use_cells
 tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}

@@ -66,45 +66,65 @@ proc read_constraints {file} {
 # registers of the whole hierarchy, which at FF lies before the top's own:
 # on run S6 its hold at the input registers read -4.2 ps where sign-off of
 # the top read +0.02 ps. The flow alone therefore repairs hold at every
-# register that an input port feeds with 8 ps more uncertainty. Sign-off
+# register that an input port feeds with more uncertainty: 8 ps behind the
+# clk_core ports. The register-port inputs of clk_csr take 16 ps, since
+# that clock reaches its registers through two gated branches that stood
+# 18.6 ps apart at FF in run S7 (response 105.0 ps, request 123.6 ps), and
+# the budgets' reference register, the one nearest the mean arrival, lay
+# on the late branch at the change stage and on the early one after the
+# last route: csr_addr[2] then missed hold by 7 fs at sign-off. Sign-off
 # reads the constraints as written. The registers are found in the
 # database: a search of the timing graph here, ahead of the tie repair of
-# placement, left the new tie cells' loads unconstrained.
-set port_hold_extra 8
+# placement, left the new tie cells' loads unconstrained. Each clock pin is
+# looked up by its own name: up to run S7 the pins went to get_pins as one
+# list, whose quoting hid every name with a bus index, and the margin
+# reached 8 of the 680 registers.
+set port_hold_extra {clk_core 8 clk_csr 16}
 proc port_hold_margin {} {
+    if {![llength $::port_hold_extra]} return
     set block [ord::get_db_block]
-    set queue {}
+    set registers {}
     foreach port [$block getBTerms] {
         set name [$port getName]
         if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
         if {[string match clk_* $name] || $name in {rst_core_n rst_csr_n scan_mode scan_en}} continue
-        lappend queue [$port getNet]
-    }
-    set seen {}
-    set clock_pins {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach pin [$net getITerms] {
-            if {![$pin isInputSignal]} continue
-            set inst [$pin getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock]} continue
-            if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-                lappend clock_pins "[$inst getName]/CLK"
-                continue
-            }
-            if {[string match ICG* [$master getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        set clock [expr {[string match csr_* $name] ? "clk_csr" : "clk_core"}]
+        set queue [list [$port getNet]]
+        set seen {}
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach pin [$net getITerms] {
+                if {![$pin isInputSignal]} continue
+                set inst [$pin getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+                    dict set registers $clock [$inst getName] 1
+                    continue
+                }
+                if {[string match ICG* [$master getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
             }
         }
     }
-    set clock_pins [lsort -unique $clock_pins]
-    if {![llength $clock_pins]} { error "port hold margin: no register behind the input ports" }
-    set_clock_uncertainty -hold [expr {8 + $::port_hold_extra}] [get_pins $clock_pins]
-    puts "port hold margin: [llength $clock_pins] input registers at [expr {8 + $::port_hold_extra}] ps"
+    if {![dict size $registers]} { error "port hold margin: no register behind the input ports" }
+    set report {}
+    dict for {clock names} $registers {
+        set pins {}
+        foreach name [dict keys $names] {
+            set pin [sta::find_pin $name/CLK]
+            if {$pin eq "NULL" || $pin eq ""} { error "port hold margin: no pin $name/CLK" }
+            lappend pins $pin
+        }
+        set uncertainty [expr {8 + [dict get $::port_hold_extra $clock]}]
+        set_clock_uncertainty -hold $uncertainty $pins
+        lappend report "[llength $pins] $clock registers at $uncertainty ps"
+    }
+    puts "port hold margin: [join $report {, }]"
 }
 
 # Clock wires are estimated on the layer that carries them, which has a

@@ -15,8 +15,11 @@ release_scan_enable
 # paths and the hold slack at each cell's output are read once, before any
 # swap: on S7's first top the session's own update after six swaps read
 # -693 ps at SS, where a new session on the saved database read +0.6 ps.
-# The swap stage that follows reads the result afresh.
-set setup_margin 3.0
+# The swap stage that follows reads the result afresh. At a margin of 3 ps
+# run S7's top ended at +0.17 ps, and its respin, whose new wires pass
+# beside that path, lost 0.35 ps and missed: the base keeps 6 ps where
+# swaps can give it.
+set setup_margin 6.0
 set hold_guard   8.0
 
 proc slack_ps {pin kind} {

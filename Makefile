@@ -322,7 +322,8 @@ signoff: views-slice final-top views-top respin-slice
 	    "check_final|$(SUBMAKE) check-final" \
 	    "check_spares_bad|$(SUBMAKE) check-spares-bad" \
 	    "scan_shift|$(SUBMAKE) scan-shift" \
-	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad"
+	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad" \
+	    "xcheck|bash tools/xcheck.sh"
 
 # The respin on the base just built: both changes, their gate count and
 # GDS XOR, both respin configurations, the project's scripts on the respin

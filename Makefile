@@ -6,6 +6,11 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# A stage that fails leaves no target behind: run S8's respin slice wrote
+# its database in a routing round whose check was then killed for want of
+# memory, and the next make took that database as done
+.DELETE_ON_ERROR:
+
 NUM_THREADS   ?= 8
 FLOW_HOME     ?= /opt/orfs/flow
 YOSYS         ?= yosys

@@ -29,7 +29,7 @@ tps_slice_respin,timed_endpoints,12497
 tps_slice_respin,wire_length_um,175913
 tps_top,bench_port_departures_per_kcycle,1000
 tps_top,bench_slice_departures_per_kcycle,500
-tps_top,cell_area_um2,3190.22
+tps_top,cell_area_um2,3258.83
 tps_top,core_area_um2,102555
 tps_top,die_area_um2,103233
 tps_top,die_aspect_ratio,2.63696

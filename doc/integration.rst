@@ -21,14 +21,18 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. Every figure below comes from run S5, the
-latest full build, which section 2 of the record Top Closure, Run S5
-describes. S5 built both levels from an empty build folder and ran the whole
-sign-off on each. The slice, and the top up to detailed route, ran at commit
-42285e4. The top's change stage and final stage ran at later commits
-(7f7d31a, a2d39d9 and 2ea80aa), which changed only the top's change-stage
-scripts and added ``flow/hold_swap.tcl``, so the slice's results are those
-of 42285e4. Section 12 lists what is open.
+Nothing is signed off yet. Every figure below comes from run S8, the
+latest full build, which section 1.3 of the record The Register Port's Hold
+Miss and Run S8 describes. S8 is one ``make -j2 signoff`` in a new clone
+with an empty build folder. It built both levels of both revisions to GDS
+and ran the whole sign-off and the project's own checks on each. It started
+at commit a6b481f, and the commits that followed during the run changed
+only the handling of a failed make step, the base's four-state check and
+``signoff/pending``, so the results are those of a6b481f. The slice's
+netlist and timing views are byte-identical to those of runs S5 and S7
+(equal checksums), so its figures have not changed since S5. The top was
+built again, with new hold buffers, slack and clock arrival. Section 12
+lists what is open.
 
 2 Outline
 =========
@@ -37,7 +41,7 @@ The block is a rectangle with its origin at its lower left corner. It holds
 two rows of four partitions with the spine between the rows, 10 um channels
 between the columns and 2 um to every edge, and its width is rounded up to
 the 0.054 um site. The table gives the outline and what it holds, as run
-S5's abstract has it.
+S8's abstract has it.
 
 .. table:: Outline
 
@@ -65,10 +69,11 @@ Every interface has one edge. Doorbell, rate update, register port, scan,
 clocks and resets are on the north edge, the departures and credits on the
 south edge under each port's half, and the pass-through bus on the west
 (``pt_in``) and east (``pt_out``) edges within the spine. The table gives
-each group's edge, layer and place in run S5. Later builds keep the order
-and the edges, and the places may move by a few tracks.
+each group's edge, layer and place in run S8, which are those of S5. Later
+builds keep the order and the edges, and the places may move by a few
+tracks.
 
-.. table:: Signal pins, run S5
+.. table:: Signal pins, run S8
 
    ==========================================================  =====  ======  ==================  ====
    Group                                                       Edge   Layer   Span (um)           Pins
@@ -87,7 +92,7 @@ and the edges, and the places may move by a few tracks.
 North and south pins are 0.032 x 0.384 um on M7, about 0.5 um apart, and
 skip the supply straps. The bus pins are 0.384 um deep, on every third M4
 track (0.024 um wide, 0.144 um apart) and every second M6 track clear of
-the straps (0.032 um wide, 0.128 um apart), in order of height. In run S5,
+the straps (0.032 um wide, 0.128 um apart), in order of height. In run S8,
 315 bus pins are on M4 and 261 on M6, and ``pt_out[i]`` stands at the height
 of ``pt_in[i]``, so the bus keeps its bit order from west to east across
 the block.
@@ -100,7 +105,7 @@ the block.
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are pins on
 M7: vertical straps of 0.544 um, one of each net in a pair, running the
-whole height of the block. In run S5 the pairs stand 5.4 um apart, with 96
+whole height of the block. In run S8 the pairs stand 5.4 um apart, with 96
 straps of ``VDD`` and 97 of ``VSS``, and the LEF gives each strap's place.
 
 The chip's grid must land on every M7 strap of both nets, with M8 straps
@@ -124,16 +129,16 @@ budget its own drop to the M7 pins on top of this. The analysis runs at the
 typical corner (0.70 V) on the power of the workload run of the testbench,
 and counts 3 mW for each 128x64 register file and 2 mW for each 64x64 one,
 as the specification sets. The table gives the shares and the figures of
-run S5, where each level's figure is that of its worse rail.
+run S8, where each level's figure is that of its worse rail.
 
 .. table:: Static drop per rail at 0.70 V
 
    ==========  ======================  ====================================  ==================
    Level       Share                   Measured                              Run
    ==========  ======================  ====================================  ==================
-   slice       1.5% (10.5 mV)          0.93% (6.5 mV) on VDD                 S5, sign-off
-   top         1.0% (7.0 mV)           0.90% (6.3 mV) on VSS                 S5, sign-off
-   block       2.5% (17.5 mV)          1.83% (12.8 mV), sum of the levels    S5
+   slice       1.5% (10.5 mV)          0.93% (6.5 mV) on VDD                 S8, sign-off
+   top         1.0% (7.0 mV)           0.90% (6.3 mV) on VSS                 S8, sign-off
+   block       2.5% (17.5 mV)          1.83% (12.8 mV), sum of the levels    S8
    ==========  ======================  ====================================  ==================
 
 The top's worst points lie over the east partitions, on ``VSS`` over
@@ -144,9 +149,9 @@ wherever it lies, so the drop at any one place is no higher.
 4.3 Power
 ---------
 
-In run S5 sign-off read 485.2 mW for the block at the typical corner in the
+In run S8 sign-off read 485.3 mW for the block at the typical corner in the
 testbench's workload, of which each slice took 58.5 mW (53.8 mW of it in its
-register files) and the top's own logic 17.2 mW. The figure rests on the
+register files) and the top's own logic 17.3 mW. The figure rests on the
 register files' typical-only model (section 10) and is an estimate.
 
 5 Clocks
@@ -172,21 +177,23 @@ The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
 within 5% of the period (55.6 ps). The chip balances its own launching and
 capturing registers to the block's insertion delay, which the timing views
-carry. The table gives the mean arrival at the top's registers in run S5.
+carry. The table gives the mean arrival at the top's registers in run S8,
+as sign-off measured it.
 
-.. table:: Mean clock arrival at the top's registers, run S5
+.. table:: Mean clock arrival at the top's registers, run S8
 
    =============  ==========  ==========  ==========
    Clock          SS          TT          FF
    =============  ==========  ==========  ==========
-   ``clk_core``   513.7 ps    378.4 ps    302.7 ps
-   ``clk_csr``    205.9 ps    145.6 ps    112.7 ps
+   ``clk_core``   514.6 ps    378.4 ps    302.3 ps
+   ``clk_csr``    206.8 ps    146.3 ps    113.2 ps
    =============  ==========  ==========  ==========
 
-In run S5 every partition's clock pin plus its insertion delay lies within
-17.5 ps of the target at SS, and every register facing a partition lies
-within the window at SS and FF. At SS, 18 of the top's 3,421 registers lie
-outside it (section 12).
+In run S8 every partition's clock pin plus its insertion delay lies within
+8.9 ps of the target at SS and 11.1 ps at FF, and all 3,421 of the top's
+registers lie within the window at both corners. The farthest is a
+pass-through register at the west end of the spine, 50.7 ps from the target
+at SS.
 
 Clock gates are ICG cells, held open while ``scan_mode`` is 1.
 
@@ -284,10 +291,11 @@ runs through its ``clk_core`` flip-flops first, so its hand-off to the slice
 goes through a lockup latch on ``clk_csr`` beside its last flip-flop. After
 a segment of ``clk_core`` flip-flops alone, the latch stands 1 um outside
 the slice's edge at its scan input, on the slice's clock net, so the
-half-period path from the latch into the slice is short. The table gives the chains of
-run S5, which ``tools/scan_shift.py`` traced and shifted in simulation.
+half-period path from the latch into the slice is short. The table gives
+the chains of run S8, which ``tools/scan_shift.py`` traced and shifted in
+simulation.
 
-.. table:: Scan chains, run S5
+.. table:: Scan chains, run S8
 
    =============  ==================  ==============  ========================
    Chain          Flip-flops          Lockup latches  Clocks
@@ -340,27 +348,31 @@ revision and level, which ``make`` builds into ``build/handoff/REVISION/LEVEL/``
    ``final.odb``                   OpenROAD database
    ==============================  =========================================================
 
-The latest timing is that of run S5, in the table below. The top's figures
+The latest timing is that of run S8, in the table below. The top's figures
 come from its timing with the slice's views, and flat timing reads both
 levels' netlists and parasitics together.
 
-.. table:: Slack, run S5
+.. table:: Slack, run S8
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
    slice, func   +13.5 ps                +5.1 ps                 met
    slice, shift  +5,024.3 ps             +5.1 ps                 met
-   top, func     +1.1 ps                 +0.26 ps                met
-   top, shift    +798.6 ps               +0.26 ps                met
-   flat, func    +1.1 ps                 +0.3 ps                 met
-   flat, shift   +798.6 ps               +0.3 ps                 met
+   top, func     +0.35 ps                +7.3 ps                 met
+   top, shift    +809.6 ps               +7.3 ps                 met
+   flat, func    +0.4 ps                 +5.1 ps                 met
+   flat, shift   +808.2 ps               +5.1 ps                 met
    ============  ======================  ======================  =======
 
-The top's worst setup path lies inside the port 0 arbiter, and its worst
-hold path starts at the register port's input ``csr_wdata[12]``. At both
-levels SS gives the least setup slack of the three corners and FF the least
-hold slack.
+The top's worst setup path lies inside the port 0 arbiter, from
+``u_arbiter0.read_pointer[5]_reg`` to ``u_arbiter0.outstanding[14]_reg``.
+Its worst hold path runs from the arbiter's offer queue into the scan input
+of the departure register ``dep0_flow[8]_reg``. Flat timing finds the same
+setup path, and its worst hold paths lie inside the slices, at the slice's
+own figure. At both levels SS gives the least setup slack of the three
+corners and FF the least hold slack. The respin's figures differ from these
+by at most 0.2 ps.
 
 10 Estimates
 ============
@@ -417,36 +429,60 @@ where a credit pulse meets a grant at the threshold.
 12 Open Items
 =============
 
-The block is not signed off. Run S7 rebuilt the slice, which came out
-byte-identical to run S5's, and built the top again; ``make -j2 signoff``
-then ran every sign-off step on that build. The slice's sign-off ends
-SIGNOFF OPEN, with 27 checks passing and only its mutants open. The top's
-sign-off misses hold by 7 fs on one register-port input and passes setup
-at +0.17 ps at SS. DRC ran on a drawn subset of windows at each level, and
-LVS traced metal and vias to the cells' pins, because the kit has no LVS
-deck. The figures of sections 2 to 9 are those of S5 where S7 did not
-change them: S7 changes the top's scan hand-offs, clock routing, hold
-buffers and slack. The table lists every item open at the time of writing,
-with the figure of the run it comes from. The first five items are the
-rows of ``signoff/pending``.
+The block is not signed off. Run S8 ran sign-off on each level of both
+revisions, and no configuration ended SIGNOFF PASS. The table gives each
+verdict and the checks that kept it from passing.
+
+.. table:: Sign-off verdicts, run S8
+
+   ======================  ==============  =============  ==============================
+   Configuration           Verdict         Checks passed  Failed or open
+   ======================  ==============  =============  ==============================
+   ``tps_slice``           SIGNOFF OPEN    28             mutants (open)
+   ``tps_slice_respin``    SIGNOFF OPEN    29             mutants (open)
+   ``tps_top``             SIGNOFF FAIL    28             record (failed), levels (open)
+   ``tps_top_respin``      SIGNOFF FAIL    29             slack (failed), levels (open)
+   ======================  ==============  =============  ==============================
+
+Every other check passed or had nothing to judge (antenna, rebuilt, faults,
+levels at the slices and frozen in the base). The check ``levels`` of each
+top stays open because its slice's report says OPEN. The base top's check
+``record`` failed on the cell area, 3,258.8 um2 against the 3,190.2 um2
+recorded in ``runs/signoff.csv`` before S8, where 2% is allowed. The area
+grew because the hold repair now reaches every register behind an input
+port, and ``runs/signoff.csv`` now holds S8's figure. The respin top's check
+``slack`` failed on its row in ``signoff/pending`` alone, because sign-off
+fails a row under which nothing fails. Every slack item of the respin top
+passed, at +0.35 ps of setup at SS and +7.3 ps of hold at FF, and the row is
+no longer in ``signoff/pending``.
+
+The project's own checks passed on S8 for both revisions: flat timing, the
+clock target check, the scan shift simulation, the four-state simulation
+after reset, the floorplan and spare checks, and for the respin the gate
+count and the GDS XOR. DRC ran on a drawn subset of windows (36 of 104 in
+the slice, 212 of 1,060 at the top), and LVS traced metal and vias to the
+cells' pins, because the kit has no LVS deck.
+
+The table lists every item open at the time of writing, with the run that
+its figure comes from. The first two items are the rows of
+``signoff/pending``, where the mutants have a row for each revision of the
+slice.
 
 .. table:: Open items
 
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S7
-                             logic against at least 14; the five survivors are argued
-                             unreachable. The respin slice shares them, and the top's check
-                             ``levels`` stays open with them.
-   top hold                  -0.007 ps at FF on ``csr_addr[2]`` into                              S7
-                             ``u_csr.request_address[2]_reg``, whose path holds only its port
-                             buffer. The respin top reads the same.
-   flat timing               Setup +0.2 ps, hold -0.01 ps on the same path as the top's hold      S7
-                             miss; the rate-update and doorbell inputs and the lockup
-                             hand-offs, which missed on S6, pass.
-   respin                    Both changes are made, routed and checked (gate count, XOR); their   S7
-                             sign-offs carry the base's open items.
-   release                   ``signoff run --release`` has not been run, and release 1.0 has not  none
-                             been made.
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S8
+                             logic against at least 14. The five survivors (7, 11, 23, 25 and
+                             27) are argued unreachable. The respin slice draws the same
+                             survivors, and both tops' check ``levels`` stays open with them.
+   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S8
+                             rounds in the slice and 2 spare cells and 1 round at the top. The
+                             gate count and the GDS XOR pass at both levels, and the sign-offs
+                             carry the base's open items.
+   release                   Release 1.0 is named at 40303ee on S8's databases without sign-off.  S8
+                             ``signoff run --release`` fails the slices on their mutants and
+                             the tops on ``levels`` alone; the base top's ``record`` and the
+                             respin top's ``slack`` pass there.
    ========================  ===================================================================  =========

@@ -48,9 +48,14 @@ lines and the diagnosis.
    S7   slice  48d0fc5    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s7.rst
    S7a  top    48d0fc5    sign-off       -2.1 (sign-off)    -0.002    -2.45  0 / 0     n/a        closure_s7.rst
    S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,222      closure_s7.rst
+   S8   slice  a6b481f    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s8.rst
+   S8   top    a6b481f    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s8.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
-S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out
+S8 is in ``closure_s8.rst``: one ``make -j2 signoff`` in a new clone with
+an empty build folder, from a6b481f, resumed twice in the same folder (at
+b68eed4 and f59f4e0, which changed no stage's input; 991f44e, a pending
+row, came in during the sign-off steps). S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out
 byte-identical to S5's. S7a is its first top, built at 48d0fc5, whose
 sign-off was killed for want of memory during DRC after slack had failed.
 S7's top was built again from the change stage (5d1050a) and the final

@@ -141,3 +141,32 @@ none of the change's cells; the 0.35 ps it lost was not traced further.
 Both misses are rows of ``signoff/pending``. The rows of both respin
 configurations in ``runs/signoff.csv`` were recorded by these runs
 (``--record``).
+
+Run S8
+======
+
+``make -j2 signoff`` of run S8 made both changes again, on S8's base: the
+slice, whose netlist and views equal S7's, and S8's top. The changes took
+the same spare cells, and the slice's rounds found the same new markers
+(20, 8, 1, 0). The table gives what the checks counted.
+
+.. table:: Changes on the S8 base
+
+   ===============  =====================================  ==============  ===============  =======================================
+   Change           Spare cells                            Nets rerouted   Clock nets       Timing, base and respin (setup, hold)
+                                                           (frozen count)  changed
+   ===============  =====================================  ==============  ===============  =======================================
+   sticky clamp     5 (SDFHx1, AO22x1, two NOR2x1, INVx2)  149             0 of 293         +13.52, +5.06 ps; +13.54, +5.07 ps
+   credit stall     2 (OR2x2, one at each arbiter)         12              0 of 793         +0.351, +7.314 ps; +0.350, +7.314 ps
+   ===============  =====================================  ==============  ===============  =======================================
+
+Gate count and XOR pass at both levels, and each rejects its self-test's
+faulty copy. The respin slice's sign-off ends SIGNOFF OPEN, 29 checks
+passing (frozen among them) and only the mutants open. The respin top's
+ends SIGNOFF FAIL in make's run on ``slack`` alone: every path passes, and
+the command failed the pending row of S7's misses, which nothing fell
+under any more. The row was removed (991f44e) after that run had read the
+file. ``levels`` stays open with the slice. Flat timing of the respin passes
+(+0.4 ps, +5.1 ps), as do its clock target, floorplan, spare, scan-shift
+and four-state checks, and the hand-off folder of both revisions was
+built.

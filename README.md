@@ -7,7 +7,7 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 top (`tps_top`), which holds the doorbell and rate dispatch, one departure
 arbiter per port, the time base, the register port and a 576-bit pass-through.
 
-![Routed top of run S7: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
+![Routed top of run S8: eight partitions with their register files (orange) and logic, the spine, the supply straps and the pins](runs/tps_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, what chip integration needs is in
@@ -16,37 +16,43 @@ and what covers each.
 
 ## Status
 
-Nothing is signed off. Run S7 is the latest build of both levels, at 8
-threads, from one `make -j2 signoff` in a build folder whose slice was
-rebuilt at `48d0fc5` and came out byte-identical to run S5's; its top was
-built at `5d1050a` and `172aa97` in a second folder on a copy of that
-slice and moved in, after which make found every stage up to date (the
-way is set out in `runs/closure_s7.rst`). Its sign-off steps ran at
-`172aa97`. Sign-off:
+Nothing is signed off. Run S8 is the latest build of both levels and both
+revisions: one `make -j2 signoff` at 8 threads in a new clone with an
+empty build folder, started at `a6b481f`. It was stopped twice and resumed
+in the same folder: once when the respin slice's routing check was killed
+for want of memory beside a second build, and once to add
+`.DELETE_ON_ERROR` (`f59f4e0`), because make had taken that round's
+unchecked database as done. Later commits changed only the Makefile's
+failure handling, the base's four-state step and `signoff/pending`, and
+the run ended at `991f44e`. The slice's netlist and timing views are
+byte-identical to S5's and S7's. The causes, fixes and results are in
+`runs/closure_s8.rst`. Sign-off on S8:
 
-- `tps_slice`: SIGNOFF OPEN. 27 checks pass; only its mutants are open (25
+- `tps_slice`: SIGNOFF OPEN. 28 checks pass; only its mutants are open (25
   of 30 caught against 26; the five survivors are argued unreachable in
   `runs/bench_and_mutants.rst`).
-- `tps_top`: SIGNOFF FAIL, 27 checks passing, `levels` open with the
-  slice, and `slack` failed on one hold path of 7 fs at FF (`csr_addr[2]`
-  to `u_csr.request_address[2]_reg`, which has no hold buffer); setup
-  passes at +0.17 ps. That miss is now a row of `signoff/pending`, which
-  was committed after the run. The sign-off ran alone after `make signoff`,
-  whose own run of it was killed for want of memory during DRC.
-- The respin (issue 10): the slice's change (5 spare cells) routes clean
-  over the whole die in four rounds, and its sign-off is OPEN on the
-  mutants it shares with the base, 27 checks passing. The top's change (2
-  spare cells) routes in one round; its sign-off carries the base's hold
-  miss and misses setup by 0.18 ps on a credit-counter path beside the
-  change. Gate count and GDS XOR pass at both levels. The figures are in
-  `runs/respin_trial.rst`.
+- `tps_top`: SIGNOFF FAIL in make's run, on `record` alone: the cell area
+  (3,258.8 um2, about 500 more hold buffers at the input registers) lay
+  2.1% over the recorded row, which was then recorded again from the
+  placement check (`40303ee`). Slack passes (+0.35 ps of setup at SS, +7.3
+  ps of hold at FF); `levels` stays open with the slice.
+- `tps_slice_respin`: SIGNOFF OPEN, 29 checks pass, mutants open as in the
+  base.
+- `tps_top_respin`: SIGNOFF FAIL in make's run, on `slack` alone: every
+  path passed (+0.35 ps, +7.3 ps), and the pending row that S7's miss had
+  left was removed (`991f44e`) after that sign-off had read the file.
+  `levels` stays open with the slice.
+- Release 1.0 is named at `40303ee` on S8's databases without sign-off.
+  `signoff run --release` fails each of the four configurations, the slices
+  on their mutants and the tops on `levels` alone (section Release 1.0).
 
-On S7 the clock-target, floorplan, utilization, SLVT, spare and scan-shift
-checks pass at both levels, and flat timing passes setup (+0.2 ps) and
-misses hold only on the same 7 fs path. The causes and fixes of this round
-are in `runs/closure_s7.rst`, the run table in `runs/README.rst`. The RTL
-is frozen at `3751566`; later RTL commits add simulation-only assertions,
-and the netlists are byte-identical to the freeze's.
+Every project check passes on S8 at both levels and in both revisions:
+flat timing (func and shift, SS and FF: setup +0.4 ps, hold +5.1 ps), the
+clock target, floorplan, utilization, channel, SLVT, spare kit, scan shift
+through every chain, the four-state check, and the respin's gate count and
+GDS XOR. The RTL is frozen at `3751566`; later RTL commits add
+simulation-only assertions, and the netlists are byte-identical to the
+freeze's.
 
 The table gives the targets with the figures of the runs named.
 
@@ -54,35 +60,38 @@ The table gives the targets with the figures of the runs named.
 |---|---|---|---|---|
 | port departures per kcycle | at least 1000 | 1000 | bench `workload`, both levels | met |
 | slice departures per kcycle | at least 500 | 500 | bench `workload`, both levels | met |
-| bench runs | all pass | every run passes at both levels | `signoff run`, S7 | met |
-| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S7 | met |
-| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run`, S7 | met |
-| mutants, top | 26 of 30, 14 of 20 | 26, 17 | `signoff run`, S7 | met |
-| mutants, slice | 26 of 30, 14 of 20 | 25, 18 | `signoff run`, S7 | open, `signoff/pending` |
-| slice sign-off | SIGNOFF PASS | OPEN: 27 checks pass, mutants open | S7 | open |
-| slice setup and hold | slack at least 0 | +13.5 ps at SS, +5.1 ps at FF | S7 sign-off | met |
-| slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S7 sign-off | met |
-| slice IR drop | at most 1.5% | 0.925% | S7 sign-off | met |
-| partition utilization | 54% | 53.9% (121.9 x 70.5 um) | S7 sign-off | met |
-| top sign-off | SIGNOFF PASS | FAIL: hold by 7 fs on one path | S7 | open |
-| top setup and hold | slack at least 0 | +0.17 ps at SS, -0.007 ps at FF | S7 sign-off | open |
-| top IR drop | at most 1% | 0.90% | S7 sign-off | met |
-| top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S7 sign-off | met |
-| top slew | Liberty's limits | pass | S7 sign-off | met |
-| top clock slew | 60 ps at TT | 31.5 ps | S7 sign-off | met |
-| flat timing, func and shift | slack at least 0 | setup +0.2 ps, hold -0.01 ps on the same path (S6: -0.4, -4.2) | `make flat-timing`, S7 | open, `signoff/pending` |
-| top clock target | within 55.6 ps | partitions within 11.1 ps, top registers within 51.7 ps, facing registers within 39.3 ps | `tools/check_clocks.tcl`, S7 | met |
-| SLVT share | at most 25% | slice 6.3%, top 3.3% | `tools/check_floorplan.py`, S7 | met |
-| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um, 20 of 20; top 4.30%, 16.9 um, 66 of 66 | `tools/check_spares.py`, S7 | met |
-| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S7 | met |
+| bench runs | all pass | every run passes at both levels, both revisions | `signoff run`, S8 | met |
+| gate-level bench | all pass | 24 of 24 at each level | `signoff run`, S8 | met |
+| coverage, lines and branches | at least 90% | top 99.0%, 98.0%; slice 98.7%, 97.4% | `signoff run`, S8 | met |
+| mutants, top | 26 of 30, 14 of 20 | 26, 17 | `signoff run`, S8 | met |
+| mutants, slice | 26 of 30, 14 of 20 | 25, 18 | `signoff run`, S8 | open, `signoff/pending` |
+| slice sign-off | SIGNOFF PASS | OPEN: 28 checks pass, mutants open | S8 | open |
+| slice setup and hold | slack at least 0 | +13.5 ps at SS, +5.1 ps at FF | S8 sign-off | met |
+| slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S8 sign-off | met |
+| slice IR drop | at most 1.5% | 0.925% | S8 sign-off | met |
+| partition utilization | 54% | 53.9% (121.9 x 70.5 um) | S8 sign-off | met |
+| top sign-off | SIGNOFF PASS | FAIL on `record` (since recorded again), `levels` open with the slice | S8 | open |
+| top setup and hold | slack at least 0 | +0.35 ps at SS, +7.3 ps at FF | S8 sign-off | met |
+| top IR drop | at most 1% | 0.90% | S8 sign-off | met |
+| top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S8 sign-off | met |
+| top slew | Liberty's limits | pass | S8 sign-off | met |
+| top clock slew | 60 ps at TT | 32.0 ps | S8 sign-off | met |
+| flat timing, func and shift | slack at least 0 | setup +0.4 ps, hold +5.1 ps (both revisions) | `make flat-timing`, S8 | met |
+| top clock target | within 55.6 ps | partitions within 11.1 ps, top registers within 50.7 ps, facing registers within 43.9 ps | `tools/check_clocks.tcl`, S8 | met |
+| SLVT share | at most 25% | slice 6.3%, top 3.2% | `tools/check_floorplan.py`, S8 | met |
+| spare kit | 1.5% of cell area, 20 um, on leaves and chains | slice 1.59%, 18.7 um, 20 of 20; top 4.25%, 16.9 um, 66 of 66 | `tools/check_spares.py`, S8 | met |
+| scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S8 | met |
+| four-state outputs after reset | none unknown | pass, both revisions | `tools/xcheck.sh`, S8 | met |
 | pacing bounds, cycle-exact | 9 cycles to re-insertion, 38 to departure | simulation-only assertions pass; each fails on its bad build | `make check-pacing-bad` | met |
-| cells placed, slice | 20,600 (corrected plan) | 20,435 | S7 | recorded |
-| cells placed, top | 18,500 (corrected plan) | 20,576 | S7 | recorded |
+| respin gate count | at most 30 a change, none added or moved | slice 5, top 2; none added, removed, resized or moved | `tools/count_eco_gates.py`, S8 | met |
+| respin GDS XOR | empty outside metal and via | empty at both levels | `tools/xor_gds.py`, S8 | met |
+| cells placed, slice | 20,600 (corrected plan) | 20,435 | S8 | recorded |
+| cells placed, top | 18,500 (corrected plan) | 21,081 | S8 | recorded |
 
 The plan's first estimate of about 198,000 placed cells (23,000 a slice,
 14,000 at the top) is corrected in `doc/spec.rst` section 8 to 183,000, what
-run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. S7 placed
-8 x 20,435 + 20,576 = 184,056; the top's share grew by about 2,400 repeaters
+run S2 placed with `WHEEL_SLOTS` at 256, the top of its range. S8 placed
+8 x 20,435 + 21,081 = 184,561; the top's share grew by about 2,400 repeaters
 on nets over 100 um, which run S4 showed to need them, and by its hold
 buffers. The design is
 neither padded nor cut to meet the first estimate.
@@ -99,9 +108,9 @@ configurations `signoff/tps_slice_respin.toml` and
 metal-only change scripts and the gate-count and GDS-XOR checks are in
 `eco/` and `tools/`. With only the clock nets held the router may move any
 other net, so each routing round of the slice's change is checked over the
-whole die; the top's change holds every net. No respin is signed off,
-`signoff run --release` has not been run, and release 1.0 has not been
-made (`runs/respin_trial.rst`).
+whole die; the top's change holds every net. On S8 the slice's change uses
+5 spare cells and the top's 2, and no respin is signed off
+(`runs/respin_trial.rst`).
 
 The checks that `signoff` does not make are the project's: the floorplan,
 utilization, SLVT and scan targets (`tools/check_floorplan.py`), the spare
@@ -110,6 +119,27 @@ kit (`tools/check_spares.py`), the shift through every chain
 (`tools/flat_timing.tcl`) and the clock target at port registers
 (`tools/check_clocks.tcl`). Each has been seen to fail on a bad input.
 `signoff/pending` lists every miss with its figure.
+
+## Release 1.0
+
+Release 1.0 is commit `40303ee` (tag `release-1.0`) with the databases of
+run S8 in both revisions, which `make handoff` gathers in `build/handoff`.
+The stages' inputs at `40303ee` are those of `a6b481f`, where S8 began. It
+is not signed off. `signoff run --release` ran on each of the four
+configurations on S8's build at `40303ee`, each with its own `--out`:
+
+| Configuration | Verdict | Failed |
+|---|---|---|
+| `tps_slice` | SIGNOFF FAIL, 28 checks pass | `mutants`, open in the ordinary run (25 of 30 caught against 26) |
+| `tps_slice_respin` | SIGNOFF FAIL, 29 checks pass | `mutants`, as the base |
+| `tps_top` | SIGNOFF FAIL, 29 checks pass (`record` among them, on the new row) | `levels`, its slice's release report being FAIL |
+| `tps_top_respin` | SIGNOFF FAIL, 30 checks pass | `levels`, its slice's report being OPEN |
+
+A release run fails every item that the ordinary run leaves open on a row
+of `signoff/pending`. What keeps release 1.0 from sign-off is therefore the
+slice's mutant bar alone: the five survivors left are argued unreachable
+within the specification, and neither the design nor the bench's
+specification is changed to remove them.
 
 ## Tools
 
@@ -146,7 +176,7 @@ configurations, the slice's before the top's, which reads its report, the
 project's checks, and `make signoff-respin`, which builds the respin top
 and runs both respin configurations, the gate count, the GDS XOR and the
 project's checks on the respin. Two top sign-offs side by side need about
-30 GB of memory at their DRC; in run S7 more steps beside them ran the
+30 GB of memory at their DRC; in runs S7 and S8 more work beside them ran the
 machine's 47 GB out. A respin configuration's first run records its row of
 `runs/signoff.csv` (`RESPIN_RECORD=--record`).
 

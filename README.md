@@ -70,7 +70,7 @@ The table gives the targets with the figures of the runs named.
 | slice routing, slew, DRC, LVS | no marker, Liberty's limits | all pass | S8 sign-off | met |
 | slice IR drop | at most 1.5% | 0.925% | S8 sign-off | met |
 | partition utilization | 54% | 53.9% (121.9 x 70.5 um) | S8 sign-off | met |
-| top sign-off | SIGNOFF PASS | FAIL on `record` (since recorded again), `levels` open with the slice | S8 | open |
+| top sign-off | SIGNOFF PASS | FAIL on `record` in make's run (recorded again since); the release run fails `levels` alone, with the slice | S8, release run at `40303ee` | open |
 | top setup and hold | slack at least 0 | +0.35 ps at SS, +7.3 ps at FF | S8 sign-off | met |
 | top IR drop | at most 1% | 0.90% | S8 sign-off | met |
 | top DRC, routing, LVS | no marker, no short or open | pass (DRC on 212 of 1,060 windows) | S8 sign-off | met |
@@ -83,6 +83,8 @@ The table gives the targets with the figures of the runs named.
 | scan chains | every flop, shift passes | slice 4 chains of 525 to 528; top 8 chains | `tools/scan_shift.py`, S8 | met |
 | four-state outputs after reset | none unknown | pass, both revisions | `tools/xcheck.sh`, S8 | met |
 | pacing bounds, cycle-exact | 9 cycles to re-insertion, 38 to departure | simulation-only assertions pass; each fails on its bad build | `make check-pacing-bad` | met |
+| respin setup and hold | slack at least 0 | slice +13.5 ps, +5.1 ps; top +0.35 ps, +7.3 ps | S8 sign-off of both respin configurations | met |
+| respin sign-off | SIGNOFF PASS | slice OPEN on the base's mutants; top open on `levels` with it | S8, release runs at `40303ee` | open |
 | respin gate count | at most 30 a change, none added or moved | slice 5, top 2; none added, removed, resized or moved | `tools/count_eco_gates.py`, S8 | met |
 | respin GDS XOR | empty outside metal and via | empty at both levels | `tools/xor_gds.py`, S8 | met |
 | cells placed, slice | 20,600 (corrected plan) | 20,435 | S8 | recorded |

@@ -175,7 +175,7 @@ $(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/
 	@$$(OPENROAD) -python flow/layout_image.py $$@ $(BUILD)/$(1)/final.png $$(IMAGE_WIDTH) \
 	    > $(BUILD)/$(1)/final_image.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_image.log; exit 1; }
 
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final.sdc: $(BUILD)/$(1)/final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_flow_margins.sdc: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/views/$(1).lef: $$(call md5,$(BUILD)/$(1)/final.odb flow/views.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/views.tcl,views_fast,$(2),VIEW_CORNER=fast)
@@ -201,11 +201,11 @@ $(eval $(call level_backend,tps_top,tps_slice,$(SLICE)/views/tps_slice.lef,$(SLI
 .PHONY: cts-slice route-slice final-slice views-slice cts-top route-top final-top views-top
 cts-slice:    $(SLICE)/cts.odb
 route-slice:  $(SLICE)/route.odb
-final-slice:  $(SLICE)/final.odb $(SLICE)/final.gds
+final-slice:  $(SLICE)/final.odb $(SLICE)/final.gds $(SLICE)/final.rpt
 views-slice:  $(SLICE)/views/tps_slice.lef $(SLICE)/final.gds
 cts-top:      $(TOP)/cts.odb
 route-top:    $(TOP)/route.odb
-final-top:    $(TOP)/final.odb $(TOP)/final.gds
+final-top:    $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.rpt
 views-top:    $(TOP)/views/tps_top.lef $(TOP)/final.gds
 
 # ------------------------------------------------------------------------------
@@ -318,8 +318,8 @@ STEPS       := bash tools/steps.sh
 SUBMAKE     := $(MAKE) --no-print-directory
 
 .PHONY: signoff
-signoff: views-slice final-top views-top respin-slice
-	@$(STEPS) $(BUILD)/signoff_steps \
+signoff: views-slice final-slice final-top views-top respin-slice
+	@failed=0; $(STEPS) $(BUILD)/signoff_steps \
 	    "levels|failed=0; $(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice || failed=1; $(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top || failed=1; exit \$$failed" \
 	    "respin|$(SUBMAKE) signoff-respin" \
 	    "flat_timing|$(SUBMAKE) flat-timing" \
@@ -328,7 +328,11 @@ signoff: views-slice final-top views-top respin-slice
 	    "check_spares_bad|$(SUBMAKE) check-spares-bad" \
 	    "scan_shift|$(SUBMAKE) scan-shift" \
 	    "scan_shift_bad|$(SUBMAKE) scan-shift-bad" \
-	    "xcheck|bash tools/xcheck.sh"
+	    "xcheck|bash tools/xcheck.sh" || failed=1; \
+	$(STEPS) $(BUILD)/signoff_steps/handoff \
+	    "handoff_sdc|$(SUBMAKE) check-handoff-sdc" \
+	    "handoff_sdc_bad|$(SUBMAKE) check-handoff-sdc-bad" || failed=1; \
+	exit $$failed
 
 # The respin on the base just built: both changes, their gate count and
 # GDS XOR, both respin configurations, the project's scripts on the respin
@@ -498,8 +502,8 @@ $(eval $(call respin_level,tps_slice,sticky_clamp_bit,,,))
 $(eval $(call respin_level,tps_top,credit_stall_at_two,tps_slice,$(RESPIN_SLICE_VIEWS),$(RESPIN)/tps_slice/final.gds))
 
 .PHONY: respin-slice respin-top check-respin handoff
-respin-slice: $(RESPIN)/tps_slice/final.gds $(RESPIN)/tps_slice/views/tps_slice.lef
-respin-top:   $(RESPIN)/tps_top/final.gds $(RESPIN)/tps_top/views/tps_top.lef
+respin-slice: $(RESPIN)/tps_slice/final.gds $(RESPIN)/tps_slice/views/tps_slice.lef $(RESPIN)/tps_slice/final.rpt
+respin-top:   $(RESPIN)/tps_top/final.gds $(RESPIN)/tps_top/views/tps_top.lef $(RESPIN)/tps_top/final.rpt
 
 # ------------------------------------------------------------------------------
 # Respin checks
@@ -521,33 +525,97 @@ check-respin: respin-slice respin-top
 	$(XOR_GDS) --self-test $(SLICE)/final.gds $(RESPIN)/self_test
 
 # ------------------------------------------------------------------------------
+# Final reports and plain constraints
+# ------------------------------------------------------------------------------
+
+# Each finished level is read as sign-off reads it, one corner a session with
+# its parasitics ahead of the constraints. final.rpt gives the sign-off view
+# at SS, TT and FF, and final_flow_margins.rpt the view with the flow's extra
+# hold uncertainty at the top's input registers, at SS and FF. The plain SDC
+# of each mode and corner names the register that each port budget counts
+# from, and needs neither the sign-off helper nor the flow.
+REPORT_PARTS := signoff:slow signoff:typical signoff:fast flow_margins:slow flow_margins:fast
+SDC_PARTS    := func:slow func:typical func:fast shift:slow shift:typical shift:fast
+
+# $(1) level folder, $(2) level, $(3) constraints folder, $(4) block folder, $(5) hardened blocks, $(6) their views
+define final_outputs
+$(1)/final.rpt: $$(call md5,$(1)/final.odb $(1)/final.spef flow/final_report.tcl $$(OPENROAD_COMMON) $(3)/$(2)/func.sdc) $(6)
+	@mkdir -p $(1)/final_report
+	@echo "$(2): final report of $(1)"
+	@for part in $$(REPORT_PARTS); do \
+	    view=$$$${part%:*}; corner=$$$${part#*:}; \
+	    DESIGN=$(2) OUT_DIR=$(1) BLOCK_DIR=$(4) NUM_THREADS=$$(NUM_THREADS) HARD_BLOCKS="$(5)" \
+	    REPORT_VIEW=$$$$view REPORT_CORNER=$$$$corner REPORT_SDC=$(3)/$(2)/func.sdc \
+	    REPORT_OUT=$(1)/final_report/$$$${view}_$$$$corner.rpt \
+	    $$(OPENROAD) -no_splash -threads $$(NUM_THREADS) -exit flow/final_report.tcl \
+	        > $(1)/final_report/$$$${view}_$$$$corner.log 2>&1 \
+	      || { tail -20 $(1)/final_report/$$$${view}_$$$$corner.log; echo "$(2): final report failed"; exit 1; }; \
+	done
+	@cat $(1)/final_report/flow_margins_slow.rpt $(1)/final_report/flow_margins_fast.rpt > $(1)/final_flow_margins.rpt
+	@cat $(1)/final_report/signoff_slow.rpt $(1)/final_report/signoff_typical.rpt \
+	     $(1)/final_report/signoff_fast.rpt > $$@
+	@grep -E '^(setup|hold)_wns' $$@
+
+$(1)/final_flow_margins.rpt: $(1)/final.rpt
+
+$(1)/handoff_sdc/func_ss.sdc: $$(call md5,$(1)/final.odb $(1)/final.spef flow/handoff_sdc.tcl $$(OPENROAD_COMMON) $(3)/$(2)/func.sdc $(3)/$(2)/shift.sdc) $(6)
+	@mkdir -p $(1)/handoff_sdc
+	@echo "$(2): plain constraints of $(1)"
+	@for part in $$(SDC_PARTS); do \
+	    mode=$$$${part%:*}; corner=$$$${part#*:}; kit=$$$$(echo $$$$corner | sed 's/slow/ss/;s/typical/tt/;s/fast/ff/'); \
+	    DESIGN=$(2) OUT_DIR=$(1) BLOCK_DIR=$(4) NUM_THREADS=$$(NUM_THREADS) HARD_BLOCKS="$(5)" \
+	    SDC_CORNER=$$$$corner SDC_SOURCE=$(3)/$(2)/$$$$mode.sdc SDC_OUT=$(1)/handoff_sdc/$$$${mode}_$$$$kit.sdc \
+	    $$(OPENROAD) -no_splash -threads $$(NUM_THREADS) -exit flow/handoff_sdc.tcl \
+	        > $(1)/handoff_sdc/$$$${mode}_$$$$kit.log 2>&1 \
+	      || { tail -20 $(1)/handoff_sdc/$$$${mode}_$$$$kit.log; echo "$(2): plain constraints failed"; exit 1; }; \
+	done
+endef
+
+$(eval $(call final_outputs,$(SLICE),tps_slice,constraints,$(BUILD),,))
+$(eval $(call final_outputs,$(TOP),tps_top,constraints,$(BUILD),tps_slice,$(SLICE_VIEWS) $(SLICE)/views/tps_slice_tt.lib))
+$(eval $(call final_outputs,$(RESPIN)/tps_slice,tps_slice,$(RESPIN_SRC)/constraints,$(RESPIN),,$(RESPIN_SDCS)))
+$(eval $(call final_outputs,$(RESPIN)/tps_top,tps_top,$(RESPIN_SRC)/constraints,$(RESPIN),tps_slice,$(RESPIN_SDCS) $(RESPIN_SLICE_VIEWS)))
+
+FINAL_REPORTS := $(SLICE)/final.rpt $(TOP)/final.rpt $(RESPIN)/tps_slice/final.rpt $(RESPIN)/tps_top/final.rpt
+HANDOFF_SDCS  := $(patsubst %/final.rpt,%/handoff_sdc/func_ss.sdc,$(FINAL_REPORTS))
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
 # Both revisions of both levels in one folder each: database, netlist, GDS,
-# LEF, Liberty at SS, TT and FF, parasitics and the constraints by mode. The
-# respin's folder also holds its change scripts and patches.
+# LEF, Liberty at SS, TT and FF, parasitics and plain constraints by mode and
+# corner. The respin's folder also holds its change scripts and patches.
 HANDOFF := build/handoff
 
-# $(1) revision, $(2) level, $(3) build folder of the level, $(4) constraints folder
+# $(1) revision, $(2) level, $(3) build folder of the level
 define handoff_level
 	@rm -rf $(HANDOFF)/$(1)/$(2)
 	@mkdir -p $(HANDOFF)/$(1)/$(2)
 	@cp $(3)/final.odb $(3)/final.v $(3)/final.gds $(3)/final.spef $(HANDOFF)/$(1)/$(2)/
 	@cp $(3)/views/$(2).lef $(3)/views/$(2)_ss.lib $(3)/views/$(2)_tt.lib $(3)/views/$(2)_ff.lib $(HANDOFF)/$(1)/$(2)/
-	@cp $(4)/$(2)/func.sdc $(4)/$(2)/shift.sdc $(HANDOFF)/$(1)/$(2)/
+	@cp $(3)/handoff_sdc/*.sdc $(HANDOFF)/$(1)/$(2)/
 	@cd $(HANDOFF)/$(1)/$(2) && md5sum * > MANIFEST.md5
 	@echo "handoff: $(HANDOFF)/$(1)/$(2)"
 endef
 
-handoff: views-slice final-top views-top respin-slice respin-top $(RESPIN_SDCS)
-	$(call handoff_level,base,tps_slice,$(SLICE),constraints)
-	$(call handoff_level,base,tps_top,$(TOP),constraints)
-	$(call handoff_level,respin,tps_slice,$(RESPIN)/tps_slice,$(RESPIN_SRC)/constraints)
-	$(call handoff_level,respin,tps_top,$(RESPIN)/tps_top,$(RESPIN_SRC)/constraints)
+handoff: views-slice final-top views-top respin-slice respin-top $(FINAL_REPORTS) $(HANDOFF_SDCS)
+	$(call handoff_level,base,tps_slice,$(SLICE))
+	$(call handoff_level,base,tps_top,$(TOP))
+	$(call handoff_level,respin,tps_slice,$(RESPIN)/tps_slice)
+	$(call handoff_level,respin,tps_top,$(RESPIN)/tps_top)
 	@rm -rf $(HANDOFF)/respin/eco
 	@mkdir -p $(HANDOFF)/respin/eco
 	@cp eco/README.rst eco/*.patch eco/*.tcl $(HANDOFF)/respin/eco/
+
+# Each hand-off SDC must time its level as the committed constraints do, and
+# a copy with one budget changed must fail the compare
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+check-handoff-sdc:
+	CHECK_JOBS=$(NUM_THREADS) bash tools/handoff_sdc_check.sh
+
+check-handoff-sdc-bad:
+	CHECK_OUT=build/handoff_check_bad bash tools/handoff_sdc_check.sh --self-test
 
 # ------------------------------------------------------------------------------
 # Continuous integration

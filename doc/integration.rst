@@ -256,11 +256,12 @@ table gives the budgets in ``func``.
 
 ``scan_mode`` is held at 0 in ``func`` and has no budget, and the resets are
 asynchronous (section 6). In ``shift`` every port has 4 ns against its
-clock, and ``scan_mode`` is held at 1. The constraint files by mode
-(``constraints/tps_top/func.sdc`` and ``shift.sdc``) refer the budgets to
-the mean arrival through the sign-off environment's ``at_mean_arrival``.
-The flow's ``final.sdc`` holds the same budgets in plain SDC for ``func``,
-with a register's clock pin as reference.
+clock, and ``scan_mode`` is held at 1. The committed constraint files by
+mode (``constraints/tps_top/func.sdc`` and ``shift.sdc``) refer the budgets
+to the mean arrival through a helper of the sign-off environment, which
+picks the register nearest the mean while they are read. The hand-off
+folder holds the same budgets in plain SDC, one file for each mode and
+corner, with that register's clock pin as reference (section 9.1).
 
 8 Scan and Test Modes
 =====================
@@ -343,10 +344,56 @@ revision and level, which ``make`` builds into ``build/handoff/REVISION/LEVEL/``
    ``LEVEL_ff.lib``                timing view at FF
    ``final.v``                     netlist without physical cells
    ``final.spef``                  parasitics of the routed level
-   ``func.sdc``, ``shift.sdc``     constraints by mode
+   ``MODE_CORNER.sdc``             plain constraints of ``func`` and ``shift`` at ``ss``,
+                                   ``tt`` and ``ff`` (section 9.1)
    ``final.gds``                   layout, the slices' layouts included at the top
    ``final.odb``                   OpenROAD database
    ==============================  =========================================================
+
+9.1 Hand-off Constraints
+------------------------
+
+The committed constraints need the sign-off environment's helper and a flow
+variable, so a chip team cannot read them as they are. ``flow/handoff_sdc.tcl``
+therefore reads each finished level as sign-off does, one corner a session,
+with the level's parasitics in place ahead of the constraints and without
+the flow's extra hold uncertainty at the top's input registers. It then
+writes the constraints back with ``write_sdc``. Each port budget names the
+clock pin of the register that it counts from, and that register can
+differ between corners, so the files come one per mode and corner
+(``func_ss.sdc`` to ``shift_ff.sdc``). Times are in ps and loads in fF, the
+units of the kit's libraries. The files hold the clocks, uncertainties,
+case analysis, derates, port environment, budgets and exceptions of the
+committed constraints, and nothing of the flow.
+
+``make check-handoff-sdc`` times the hand-off netlist, parasitics and
+Liberty (the slice's views at the top) of every revision, level, mode and
+corner twice. One session reads the committed constraints in ``openroad``,
+and the other reads the hand-off SDC alone in ``sta``. Worst setup and hold
+must agree within 0.5 ps, and both sessions must leave the same endpoints
+untimed. The check prints sign-off's figures beside its own, and ``make
+check-handoff-sdc-bad`` must see it fail on a copy in which the ``pt_in[0]``
+budget is raised by 500 ps. The committed session runs in ``openroad``
+because the helper tells register files and slices from registers by their
+LEF. In a plain ``sta`` session it counts their clock pins as registers and
+can pick another reference. On run S8's top that moved the worst setup at
+FF from +201.08 ps to +200.54 ps.
+
+In ``shift`` at the top the two sessions agree with each other but not with
+sign-off. On run S8's databases sign-off's worst setup at SS was +809.6 ps,
+on the path from the lockup latch ``scan_lockup_6_0`` into the scan input of
+``csr_rdata[29]_reg`` under the 1,111 ps bound between the clocks. Both
+sessions read that path as unconstrained (``report_checks`` finds no path)
+and give +908.7 ps, with hold 2.0 ps above sign-off's. The cause has not
+been traced, so the ``shift`` figures of the hand-off files at the top
+should be taken from sign-off.
+
+The flow's ``final_flow_margins.sdc`` holds the constraints as the flow
+read them, ahead of the parasitics and with its hold margin, and is not
+handed off.
+
+9.2 Slack
+---------
 
 The latest timing is that of run S8, in the table below. The top's figures
 come from its timing with the slice's views, and flat timing reads both

@@ -1,10 +1,9 @@
 # ------------------------------------------------------------------------------
 # finish.tcl
-# Final database, netlist, parasitics and report
+# Final database, netlist and parasitics
 # ------------------------------------------------------------------------------
 
 source flow/openroad.tcl
-source flow/stage_report.tcl
 
 set ::clock_tree_built 1
 load_stage eco {slow fast} constraints/$design/func.sdc
@@ -41,17 +40,18 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical_only $out_dir/final.v
-write_sdc -no_timestamp $out_dir/final.sdc
+
+# The constraints as this session read them, ahead of the parasitics and with
+# the flow's hold margin; the hand-off SDC comes from flow/handoff_sdc.tcl
+write_sdc -no_timestamp $out_dir/final_flow_margins.sdc
 
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
 
+# The report of the finished level is written after the threshold swaps, one
+# corner a session with these parasitics (flow/final_report.tcl).
 # The kit has one set of extraction rules, used for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef -corner slow $out_dir/final.spef
-read_spef -corner fast $out_dir/final.spef
-
-stage_report final

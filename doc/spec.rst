@@ -496,6 +496,60 @@ the pointer reaches a flow whose eligible time is still ahead, the flow is
 placed again without a departure. An early departure may not take a flow
 past the coarse horizon.
 
+5.11 Known weaknesses
+---------------------
+
+The slice holds three pieces of redundant logic. None of them changes what
+the ports show within the interface specification, so no test within it
+reaches them, and each leaves a surviving mutant in sign-off's mutant check.
+The RTL is frozen and keeps them.
+
+The table gives each item, where it lies in ``tps_slice_core``, why it is
+redundant, what it costs and the mutant that it leaves. Gates are the
+generic gates before technology mapping, and the mapped figures are the
+change of the slice's ASAP7 cell count and cell area when the item is
+removed. The figures are synthesis estimates, not layout counts.
+
+.. table:: Known weaknesses
+
+   ========================================  =========================================  ===============================================================================  =============  ===============  ================================  ======
+   Item                                      Where                                      Why it is redundant                                                              Gates, slice   Gates, eight     Mapped change, slice              Mutant
+                                                                                                                                                                                        slices           (eight slices)
+   ========================================  =========================================  ===============================================================================  =============  ===============  ================================  ======
+   M issue's compare with M stages 3 and 5   ``flow_in_flight`` on ``busy_valid`` in    M operations issue in odd cycles, so M stages 3 and 5 hold an operation only in  160            1,280            -219 cells, -25.1 um2             11, 23
+                                             the rate, doorbell, spill step and scrub   even cycles, when the M issue is idle                                                                            (-1,752 cells, -200.8 um2)
+                                             issue
+   reset of the second register              ``second`` in the reset of the list        the front is reset, and an empty front takes the second and clears its valid     28             224              +190 cells, +19.4 um2             27
+                                             registers                                  bit, so the second is empty from the third cycle of a reset. Its other fields                                    (not resolved)
+                                                                                        are read only while it is valid
+   valid test of the pointer-slot override   ``at_pointer`` of M stage 5 in the         the commit's slot is used only with an append, which an idle stage never         1              8                -123 cells, -8.7 um2              25
+                                             commit stage load (``commit_load``)        carries. A valid append at the pointer targets the pointer's own slot unless a                                   (not resolved)
+                                                                                        TIME write moved the pointer with a doorbell in flight, which the interface
+                                                                                        forbids
+   ========================================  =========================================  ===============================================================================  =============  ===============  ================================  ======
+
+Each figure is the difference between two runs of the flow's synthesis
+script with the settings of the slice's build (a clock period of 1,111 ps,
+LVT and RVT cells). One run read the frozen RTL and gave 17,862 cells and
+2,332.1 um2, the netlist of run S8. The other read a copy from which only
+the item was removed, by the smallest edit that keeps the behaviour within
+the interface specification. The edits were these:
+
+- The seven hazard tests of the M issue read a copy of ``busy_valid`` with the
+  bits of M stages 3 and 5 cleared.
+- ``second`` is loaded in a process of its own without reset. Its 28 flops
+  remain, and the 28 reset gates go.
+- The M side of the commit stage load takes ``at_pointer`` without the test
+  of the stage's valid bit.
+
+The mapper can answer a small change with a different netlist. A reordering
+of the terms of one AND (``commit_to_front``), with the same function,
+changed the mapped slice by -165 cells and -12.3 um2, and two other
+reorderings changed nothing. Mapped changes of that size are therefore not
+the cost of the logic, so only the gate counts resolve the reset and the
+valid test. Layout adds repeaters, hold buffers and spare cells that none of
+these figures includes.
+
 6 Top
 =====
 

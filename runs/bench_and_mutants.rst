@@ -181,8 +181,8 @@ specification allows, as the table below gives.
 
 Each slice survivor is listed below with the reason it has no visible effect
 at the ports. Bit numbers refer to the packed pipeline registers as Yosys
-reads them (291 bits for an M stage, 275 for a D stage, 9 for a flow). The
-command's own proof left each of them undecided within its time.
+reads them (291 bits for an M stage, 275 for a D stage, 9 for a flow).
+Section 3.3 gives what the command's own proofs found for each of them.
 
 .. table:: Slice survivors
 
@@ -271,6 +271,114 @@ the patched ``pacing`` run passed on the patched RTL. The gate-level runs, the
 respin's sign-off and the four-state simulation were not rerun for this
 record. The slice still misses the mutant bar by one, and no test within the
 specification reaches the five survivors left.
+
+3.2 Attempts on the slice's bar
+-------------------------------
+
+The slice's mutant row stays in ``signoff/pending`` after three attempts,
+each a different bench check. Before them the CI run of 5375256 caught 21 of 30. The table gives
+each attempt, its result and the survivor that it caught where the record
+names one.
+
+.. table:: Attempts on the slice's mutant bar
+
+   =======  ==========================================================================  =========  ==========  ======
+   Commit   Bench change                                                                All        Control     Caught
+                                                                                        (of 30)    (of 20)
+   =======  ==========================================================================  =========  ==========  ======
+   5e52c49  new run ``order`` (early departures from the first nonempty slot only,      21 to 23   12 to 18    n/a
+            the wheel search over all 256 target slots), stronger early and reset
+            checks
+   40e4369  the early run requires early departures from a slot ahead of the            23 to 24   18          28
+            pointer to leave one frame apart while no M work waits
+   89ea368  the pacing run checks the cycle in which a rate update takes effect         24 to 25   18          19
+   =======  ==========================================================================  =========  ==========  ======
+
+The best figure is 25 of 30 against the bar of 26. The five survivors left
+(7, 11, 23, 25 and 27) limit it, and each has no visible effect within the
+specification, as the survivor table of section 3 argues. Four of them
+(11, 23, 25 and 27) come from redundant logic that the design specification
+lists with its cost in section 5.11, Known weaknesses. The control bar
+passes at 18 of 20.
+
+3.3 Proofs of the survivors
+---------------------------
+
+For each mutant the command tries a proof with ABC's ``dprove`` on a miter
+of the design and the mutant, under a CPU limit of 20 s and a conflict limit
+of 500 (``prlimit --cpu=20`` and ``-E 500`` on its command line), and a
+second run with ``pdr`` under a CPU limit of 12 s (the ``spread`` logs). In
+run S8's sign-off (``build/signoff/tps_slice/mutants/proofs`` of that run)
+the proofs of survivors 7, 11, 23 and 27 stop at the conflict limit within
+0.10 s, not at a time-out:
+
+.. code-block:: text
+
+   proof7.log:   No output failed in 4 frames.  Time =     0.10 sec
+                 Reached local conflict limit (500).
+   proof11.log:  No output failed in 4 frames.  Time =     0.06 sec
+                 Reached local conflict limit (500).
+   proof23.log:  No output failed in 3 frames.  Time =     0.07 sec
+                 Reached local conflict limit (500).
+   proof27.log:  No output failed in 4 frames.  Time =     0.06 sec
+                 Reached local conflict limit (500).
+
+Their ``pdr`` runs end with no verdict line, after 15.1 to 19.6 s by the
+log's own clock, and the 12 s of CPU is the only limit that their command
+line sets. Neither run decides these four.
+
+Survivor 25 is not undecided. Its proof finds a difference at frame 3, and
+its ``pdr`` run one at frame 9:
+
+.. code-block:: text
+
+   proof25.log:   Output 0 of miter "proof_proof_miter" was asserted in frame 3. Time =     0.02 sec
+                  Networks are not equivalent.
+   spread25.log:  Output 0 of miter "spread" was asserted in frame 9.  Time =     4.57 sec
+
+The proof model's inputs are free (``.inputs free[0] free[1] ...`` up to
+``free[572]``, and 16 named ``seen``), and nothing in the command holds them
+to the interface's rules. A trace of three cycles from a start of zeros
+therefore shows only that the mutant differs under some inputs, and it does
+not contradict the argument above that it differs only after a TIME write
+with a doorbell in flight, which the interface forbids.
+
+3.4 Mutant check with patience 4
+--------------------------------
+
+The slice's mutant check was run once more with ``patience = 4`` at the top
+level of a temporary copy of its configuration, which was deleted
+afterwards, on the RTL and bench of 7ba7da3. The check needed no other check
+first. The command was
+``signoff run signoff/tps_slice_patience4.toml --only mutants`` with an output folder of its own.
+The table compares it with the mutant check of run S8's sign-off.
+
+.. table:: Mutant check of run S8 and with patience 4
+
+   ===================================  =====================================  =====================================
+   Item                                 Run S8 sign-off                        Patience 4
+   ===================================  =====================================  =====================================
+   all (of 30)                          25                                     25
+   control (of 20)                      18                                     18
+   proved equivalent (all, control)     2 and 1                                2 and 1
+   survivors                            7, 11, 23, 25, 27, 92, 100             7, 11, 23, 25, 27, 92, 100
+   proof limits on the command lines    20 s CPU and 500 conflicts, ``pdr``    20 s CPU and 500 conflicts, ``pdr``
+                                        12 s CPU                               12 s CPU
+   wall time of the check               572.8 s                                143.9 s
+   verdict                              OPEN                                   FAIL
+   ===================================  =====================================  =====================================
+
+The two runs' ``mutants.csv`` are identical line for line. The proofs of
+survivors 7, 11, 23 and 27 end again at ``Reached local conflict limit
+(500).`` and that of 25 at frame 3, and the ``pdr`` runs of the four end
+with no verdict line, after 9.2 to 11.1 s by their own clock. The proof and ``pdr``
+command lines carry the same limits in both runs, so patience did not raise
+the limit at which the proofs stop, and it decides no survivor. The wall
+times do not measure patience, because run S8's check ran inside a whole
+sign-off beside the other steps of ``make signoff``, and this one beside at
+most three syntheses of about 20 s each. The verdict is FAIL and not OPEN
+because the pending rows name ``tps_slice`` and not the temporary
+configuration. The slice's configuration stays without patience.
 
 4 Coverage
 ==========

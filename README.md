@@ -103,7 +103,9 @@ um2). The top's clock tree is balanced after it is built
 (`flow/clock_balance.tcl`), with a clock buffer of its own for each
 partition's pin.
 
-The respin (issue 10) is in `eco/`: one patch for each change, applied by
+The metal-only respin, with its two changes (the departure stall at two
+remaining credits and a sticky clamp status bit in each slice), is in
+`eco/`: one patch for each change, applied by
 `make respin-src` to a copy under `build/`, with its own sign-off
 configurations `signoff/tps_slice_respin.toml` and
 `signoff/tps_top_respin.toml`, whose lock, design and bench pass in CI. The
@@ -170,6 +172,7 @@ and the respin's (`make check-respin-bad`) run outside CI.
     make views-slice views-top      # both levels to GDS and hand-off views (LEF, Liberty at SS, TT and FF)
     make -j2 signoff                # the above and the respin, then sign-off and the project's checks of both revisions
     make handoff                    # both revisions of both levels in build/handoff
+    make check-handoff-sdc          # hand-off SDC against the committed constraints
 
 `make signoff` builds the respin slice beside the top, then runs the
 sign-off steps side by side, at most `STEPS_JOBS` (3) at a time
@@ -177,7 +180,8 @@ sign-off steps side by side, at most `STEPS_JOBS` (3) at a time
 configurations, the slice's before the top's, which reads its report, the
 project's checks, and `make signoff-respin`, which builds the respin top
 and runs both respin configurations, the gate count, the GDS XOR and the
-project's checks on the respin. Two top sign-offs side by side need about
+project's checks on the respin. Once they end, `make check-handoff-sdc`
+and its bad copy run. Two top sign-offs side by side need about
 30 GB of memory at their DRC; in runs S7 and S8 more work beside them ran the
 machine's 47 GB out. A respin configuration's first run records its row of
 `runs/signoff.csv` (`RESPIN_RECORD=--record`).
@@ -186,8 +190,12 @@ Each stage reads the previous stage's database and writes its own under
 `build/flow/LEVEL/`: synthesis, floorplan, global placement (with spares and
 scan stitching), placement, clock tree, global route, detailed route, the
 change stage on extracted parasitics (at the top, its routing in a session
-of its own), final (fillers, DEF, netlist, SPEF, SDC; at the top, RVT swaps
-for the last hold misses), views (LEF and one Liberty per corner, one corner a session) and GDS.
+of its own), final (fillers, DEF, netlist, SPEF; at the top, RVT swaps
+for the last hold misses), the final report, views (LEF and one Liberty per corner, one corner a session),
+plain SDC for each mode and corner, and GDS. The final report (`final.rpt`)
+reads the level as sign-off does, one corner a session with the parasitics
+ahead of the constraints; `final_flow_margins.rpt` keeps the flow's extra
+hold uncertainty at the top's input registers.
 A stage reruns only when the content of an input changes. `NUM_THREADS`
 sets the thread count of every stage (default 8, the count of runs S2,
 S4 and S5). The top reads the routed slice's views.

@@ -294,6 +294,38 @@ for a read ``csr_rdata`` is valid while ``csr_ack`` is high. The master then
 drops ``csr_req`` and the block drops ``csr_ack``. The master may raise
 ``csr_req`` again once ``csr_ack`` is low.
 
+``csr_rdata`` is a ``clk_csr`` register that no reset clears. It is loaded at
+the edge at which ``csr_ack`` rises, for a write as well as for a read, and it
+holds that word until the next rise of ``csr_ack``. The word that a write
+loads is not specified. Because ``rst_csr_n`` passes a two-stage synchroniser,
+the register-port reset acts at the ``clk_csr`` edges from the third one at
+which ``rst_csr_n`` is low to the second one at which it is high again. At
+every edge at which it acts, ``csr_rdata`` is loaded with the word of the last
+access that the core side has completed. That is the word already held, unless
+the reset cut short an access whose core side completed.
+
+The word on ``csr_rdata`` while ``csr_ack`` is low is given in the following
+table.
+
+.. table:: Read data while csr_ack is low
+
+   ==============================================================  =======================================================
+   Condition                                                       ``csr_rdata``
+   ==============================================================  =======================================================
+   after a read                                                    the data of that read
+   after a write                                                   the word loaded with the write's acknowledge
+   during and after a core reset alone                             unchanged
+   register-port reset alone or with a core reset, while idle      unchanged
+   register-port reset alone, in an access                         unchanged, or replaced once by the word of that access
+   both resets, in an access                                       unchanged, or replaced by the word of that access
+   after power-up, or once ``scan_mode`` was high                  undefined until the next rise of ``csr_ack``
+   ==============================================================  =======================================================
+
+When the two resets meet an access, its core side can perform it once before
+the core reset and again after it, because the request is still seen until the
+register-port reset drops it (section 2.2). ``csr_rdata`` can then change twice
+during the register-port reset, and it holds the word of the later one.
+
 9.2 Latency
 -----------
 

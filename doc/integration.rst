@@ -21,18 +21,15 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. Every figure below comes from run S8, the
-latest full build, which section 1.3 of the record The Register Port's Hold
-Miss and Run S8 describes. S8 is one ``make -j2 signoff`` in a new clone
-with an empty build folder. It built both levels of both revisions to GDS
-and ran the whole sign-off and the project's own checks on each. It started
-at commit a6b481f, and the commits that followed during the run changed
-only the handling of a failed make step, the base's four-state check and
-``signoff/pending``, so the results are those of a6b481f. The slice's
-netlist and timing views are byte-identical to those of runs S5 and S7
-(equal checksums), so its figures have not changed since S5. The top was
-built again, with new hold buffers, slack and clock arrival. Section 12
-lists what is open.
+Nothing is signed off yet. The figures below come from run S8 and from run
+S9, the run of release 1.0.1, whose netlists, pictures and sign-off figures
+equal S8's. S9 is one ``make -j2 signoff`` of commit 6aab603 in a new clone
+with an empty build folder, alone on the machine, and the record
+Hand-off Constraints, Final Report and Run S9 describes it. It built both
+levels of both revisions to GDS and ran the whole sign-off and the
+project's own checks on each. Every figure in its four sign-off reports
+equals S8's except the bench's simulation time, so where a table names S8,
+S9 gave the same figure.
 
 2 Outline
 =========
@@ -379,14 +376,20 @@ LEF. In a plain ``sta`` session it counts their clock pins as registers and
 can pick another reference. On run S8's top that moved the worst setup at
 FF from +201.08 ps to +200.54 ps.
 
-In ``shift`` at the top the two sessions agree with each other but not with
-sign-off. On run S8's databases sign-off's worst setup at SS was +809.6 ps,
-on the path from the lockup latch ``scan_lockup_6_0`` into the scan input of
-``csr_rdata[29]_reg`` under the 1,111 ps bound between the clocks. Both
-sessions read that path as unconstrained (``report_checks`` finds no path)
-and give +908.7 ps, with hold 2.0 ps above sign-off's. The cause has not
-been traced, so the ``shift`` figures of the hand-off files at the top
-should be taken from sign-off.
+In ``shift`` the two sessions agree with each other but not with
+sign-off, because sign-off reads its own copy of the kit's sequential
+libraries, in which the clock arc of each integrated clock gate has lost
+its ``when`` condition (``(ENA) + (!ENA * SE)``). With the kit's libraries as
+they are, shift's case analysis leaves those arcs off, so 2,569 endpoints of
+the top and 344 of the slice are untimed in both sessions. On run S8's top
+that hid sign-off's worst setup path at SS, from the lockup latch
+``scan_lockup_6_0`` into the scan input of ``csr_rdata[29]_reg`` (+809.6 ps
+at sign-off, +908.7 ps in both sessions). The hand-off ``shift_ss.sdc`` read
+in ``sta`` against sequential libraries without those conditions gave
+sign-off's figures exactly (+809.627 ps setup, +31.972 ps hold, no endpoint
+untimed). A chip team that times ``shift`` must therefore drop the
+conditions on the clock gates' clock arcs, or take the ``shift`` figures
+from sign-off. ``func`` is not affected.
 
 The flow's ``final_flow_margins.sdc`` holds the constraints as the flow
 read them, ahead of the parasitics and with its hold margin, and is not
@@ -395,18 +398,19 @@ handed off.
 9.2 Slack
 ---------
 
-The latest timing is that of run S8, in the table below. The top's figures
+The latest timing is that of run S9, in the table below, whose figures
+equal those of run S8. The top's figures
 come from its timing with the slice's views, and flat timing reads both
 levels' netlists and parasitics together.
 
-.. table:: Slack, run S8
+.. table:: Slack, run S9
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
    slice, func   +13.5 ps                +5.1 ps                 met
    slice, shift  +5,024.3 ps             +5.1 ps                 met
-   top, func     +0.35 ps                +7.3 ps                 met
+   top, func     +0.351 ps               +7.314 ps               met
    top, shift    +809.6 ps               +7.3 ps                 met
    flat, func    +0.4 ps                 +5.1 ps                 met
    flat, shift   +808.2 ps               +5.1 ps                 met
@@ -476,39 +480,33 @@ where a credit pulse meets a grant at the threshold.
 12 Open Items
 =============
 
-The block is not signed off. Run S8 ran sign-off on each level of both
-revisions, and no configuration ended SIGNOFF PASS. The table gives each
-verdict and the checks that kept it from passing.
+The block is not signed off. Run S9, the run of release 1.0.1, ran sign-off
+on each level of both revisions, and no configuration ended SIGNOFF PASS.
+The table gives each verdict and the checks that kept it from passing.
 
-.. table:: Sign-off verdicts, run S8
+.. table:: Sign-off verdicts, run S9
 
    ======================  ==============  =============  ==============================
-   Configuration           Verdict         Checks passed  Failed or open
+   Configuration           Verdict         Checks passed  Open
    ======================  ==============  =============  ==============================
-   ``tps_slice``           SIGNOFF OPEN    28             mutants (open)
-   ``tps_slice_respin``    SIGNOFF OPEN    29             mutants (open)
-   ``tps_top``             SIGNOFF FAIL    28             record (failed), levels (open)
-   ``tps_top_respin``      SIGNOFF FAIL    29             slack (failed), levels (open)
+   ``tps_slice``           SIGNOFF OPEN    28             mutants
+   ``tps_slice_respin``    SIGNOFF OPEN    29             mutants
+   ``tps_top``             SIGNOFF OPEN    29             levels
+   ``tps_top_respin``      SIGNOFF OPEN    30             levels
    ======================  ==============  =============  ==============================
 
 Every other check passed or had nothing to judge (antenna, rebuilt, faults,
 levels at the slices and frozen in the base). The check ``levels`` of each
-top stays open because its slice's report says OPEN. The base top's check
-``record`` failed on the cell area, 3,258.8 um2 against the 3,190.2 um2
-recorded in ``runs/signoff.csv`` before S8, where 2% is allowed. The area
-grew because the hold repair now reaches every register behind an input
-port, and ``runs/signoff.csv`` now holds S8's figure. The respin top's check
-``slack`` failed on its row in ``signoff/pending`` alone, because sign-off
-fails a row under which nothing fails. Every slack item of the respin top
-passed, at +0.35 ps of setup at SS and +7.3 ps of hold at FF, and the row is
-no longer in ``signoff/pending``.
+top stays open because its slice's report says OPEN, so the slice's mutant
+bar is the one item between the block and sign-off.
 
-The project's own checks passed on S8 for both revisions: flat timing, the
+The project's own checks passed on S9 for both revisions: flat timing, the
 clock target check, the scan shift simulation, the four-state simulation
-after reset, the floorplan and spare checks, and for the respin the gate
-count and the GDS XOR. DRC ran on a drawn subset of windows (36 of 104 in
-the slice, 212 of 1,060 at the top), and LVS traced metal and vias to the
-cells' pins, because the kit has no LVS deck.
+after reset, the floorplan and spare checks, the compare of the hand-off
+SDC with the committed constraints, and for the respin the gate count and
+the GDS XOR. DRC ran on a drawn subset of windows (36 of 104 in the slice,
+212 of 1,060 at the top), and LVS traced metal and vias to the cells' pins,
+because the kit has no LVS deck.
 
 The table lists every item open at the time of writing, with the run that
 its figure comes from. The first two items are the rows of
@@ -520,16 +518,20 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S8
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S9
                              logic against at least 14. The five survivors (7, 11, 23, 25 and
-                             27) are argued unreachable. The respin slice draws the same
-                             survivors, and both tops' check ``levels`` stays open with them.
-   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S8
+                             27) are argued unreachable, and four of them come from redundant
+                             logic that the specification lists as known weaknesses. The
+                             respin slice draws the same survivors, and both tops' check
+                             ``levels`` stays open with them.
+   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S9
                              rounds in the slice and 2 spare cells and 1 round at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   release                   Release 1.0 is named at 40303ee on S8's databases without sign-off.  S8
+   release                   Release 1.0.1 is named on S9's databases without sign-off.           S9
                              ``signoff run --release`` fails the slices on their mutants and
-                             the tops on ``levels`` alone; the base top's ``record`` and the
-                             respin top's ``slack`` pass there.
+                             the tops on ``levels`` alone, and ``record`` passes in all four.
+   shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
+                             conditions leave 2,569 endpoints of the top untimed in ``shift``
+                             (section 9.1). Sign-off reads the libraries without them.
    ========================  ===================================================================  =========

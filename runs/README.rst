@@ -50,9 +50,14 @@ lines and the diagnosis.
    S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,222      closure_s7.rst
    S8   slice  a6b481f    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s8.rst
    S8   top    a6b481f    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s8.rst
+   S9   slice  6aab603    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s9.rst
+   S9   top    6aab603    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s9.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
-S8 is in ``closure_s8.rst``: one ``make -j2 signoff`` in a new clone with
+S9 is in ``closure_s9.rst``: one ``make -j2 signoff`` of 6aab603 in a new
+clone with an empty build folder, alone on the machine and without an edit
+while it ran (10,119 s), the run of release 1.0.1. Its netlists, pictures
+and sign-off figures equal S8's. S8 is in ``closure_s8.rst``: one ``make -j2 signoff`` in a new clone with
 an empty build folder, from a6b481f, resumed twice in the same folder (at
 b68eed4 and f59f4e0, which changed no stage's input; 991f44e, a pending
 row, came in during the sign-off steps). S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out

@@ -1,18 +1,18 @@
 name,figure,value
 tps_slice,bench_port_departures_per_kcycle,1000
 tps_slice,bench_slice_departures_per_kcycle,500
-tps_slice,cell_area_um2,2636.79
+tps_slice,cell_area_um2,2622.96
 tps_slice,core_area_um2,8460.86
 tps_slice,die_area_um2,8592.55
 tps_slice,excepted_endpoints,0
 tps_slice,exceptions,3
-tps_slice,hold_slack_ns,0.005064
+tps_slice,hold_slack_ns,0.005063
 tps_slice,period_ns,1.111
-tps_slice,power_mw,58.6375
-tps_slice,setup_slack_ns,0.003695
+tps_slice,power_mw,58.5032
+tps_slice,setup_slack_ns,0.013521
 tps_slice,synth_cells,17862
 tps_slice,timed_endpoints,12493
-tps_slice,wire_length_um,176162
+tps_slice,wire_length_um,175766
 tps_slice_respin,bench_port_departures_per_kcycle,1000
 tps_slice_respin,bench_slice_departures_per_kcycle,500
 tps_slice_respin,cell_area_um2,2622.96
@@ -35,27 +35,27 @@ tps_top,die_area_um2,103233
 tps_top,die_aspect_ratio,2.63696
 tps_top,excepted_endpoints,3763
 tps_top,exceptions,16
-tps_top,hold_slack_ns,2.2e-05
+tps_top,hold_slack_ns,0.007314
 tps_top,max_delays_ns,1.111
 tps_top,period_ns,1.111
-tps_top,power_mw,485.175
-tps_top,setup_slack_ns,0.005184
+tps_top,power_mw,485.303
+tps_top,setup_slack_ns,0.000351
 tps_top,synth_cells,8870
 tps_top,timed_endpoints,20421
-tps_top,wire_length_um,513020
+tps_top,wire_length_um,514155
 tps_top_respin,bench_port_departures_per_kcycle,1000
 tps_top_respin,bench_slice_departures_per_kcycle,500
-tps_top_respin,cell_area_um2,3221.99
+tps_top_respin,cell_area_um2,3258.83
 tps_top_respin,core_area_um2,102555
 tps_top_respin,die_area_um2,103233
 tps_top_respin,die_aspect_ratio,2.63696
 tps_top_respin,excepted_endpoints,3763
 tps_top_respin,exceptions,16
-tps_top_respin,hold_slack_ns,-7e-06
+tps_top_respin,hold_slack_ns,0.007314
 tps_top_respin,max_delays_ns,1.111
 tps_top_respin,period_ns,1.111
-tps_top_respin,power_mw,485.208
-tps_top_respin,setup_slack_ns,-0.000182
+tps_top_respin,power_mw,485.305
+tps_top_respin,setup_slack_ns,0.00035
 tps_top_respin,synth_cells,8897
 tps_top_respin,timed_endpoints,20437
-tps_top_respin,wire_length_um,513767
+tps_top_respin,wire_length_um,514210

@@ -29,7 +29,10 @@ Hand-off Constraints, Final Report and Run S9 describes it. It built both
 levels of both revisions to GDS and ran the whole sign-off and the
 project's own checks on each. Every figure in its four sign-off reports
 equals S8's except the bench's simulation time, so where a table names S8,
-S9 gave the same figure.
+S9 gave the same figure. S9 ran at 8 threads, took 10,119 s and exited 0.
+
+The RTL is frozen at ``3751566``. Later RTL commits add simulation-only
+assertions, and every netlist is byte-identical to the freeze's.
 
 2 Outline
 =========
@@ -58,6 +61,26 @@ S8's abstract has it.
 The abstract obstructs every layer that the block uses over its whole
 outline, so the chip routes nothing across it below M8. The chip's M8 and
 M9 may cross it.
+
+The plan's first estimate was about 198,000 placed cells (23,000 a slice
+and 14,000 at the top). The design specification corrects it to 183,000
+(section 8, Size), the count that run S2 placed with ``WHEEL_SLOTS`` at 256,
+the top of its range. The table gives the cells placed in runs S8 and S9
+against the corrected plan.
+
+.. table:: Cells placed
+
+   ============  ===============  ===============
+   Level         Corrected plan   Runs S8 and S9
+   ============  ===============  ===============
+   slice         20,600           20,435
+   top           18,500           21,081
+   block         183,000          184,561
+   ============  ===============  ===============
+
+The top's share grew by about 2,400 repeaters on nets over 100 um, which
+run S4 showed to need them, and by its hold buffers. The design is neither
+padded nor cut to meet the first estimate.
 
 3 Pins
 ======
@@ -191,6 +214,10 @@ In run S8 every partition's clock pin plus its insertion delay lies within
 registers lie within the window at both corners. The farthest is a
 pass-through register at the west end of the spine, 50.7 ps from the target
 at SS.
+
+The top's clock tree is balanced after it is built
+(``flow/clock_balance.tcl``), with a clock buffer of its own for each
+partition's clock pin.
 
 Clock gates are ICG cells, held open while ``scan_mode`` is 1.
 
@@ -477,6 +504,20 @@ must count the two credits that the port keeps in reserve. The respin's
 section of the interface specification gives the rules, with the outcome
 where a credit pulse meets a grant at the threshold.
 
+Each change is a patch in ``eco/``, which ``make respin-src`` applies to a
+copy of the sources under ``build/``, the credit stall first. The sticky
+clamp bit's patch does not apply alone, because one of its testbench hunks
+has the first patch's include of ``tps_tb_stall.svh`` in its context
+(Respin Changes, section 1). Both respin configurations take their
+RTL from that copy, and their lock, design and bench checks run in CI. The
+metal-only change scripts are in ``eco/``, and the gate count
+(``tools/count_eco_gates.py``) and the GDS XOR (``tools/xor_gds.py``) are in
+``tools/``. The slice's change holds only the clock nets, so the router may
+move any other net, and each of its routing rounds is checked over the
+whole die. The top's change holds every net. On run S8's base the slice's
+change used 5 spare cells and the top's 2 (record Respin Change Scripts on
+Trial Bases), and neither respin was signed off.
+
 12 Open Items
 =============
 
@@ -535,3 +576,201 @@ slice.
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
    ========================  ===================================================================  =========
+
+13 Releases
+===========
+
+A release is a tagged commit with the databases of one run in both
+revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
+Neither release so far is signed off.
+
+13.1 Release 1.0.1
+------------------
+
+Release 1.0.1 is the commit tagged ``release-1.0.1``, with the databases of
+run S9. The commit adds only records to ``6aab603``, from which S9 was built.
+Its hand-off folder holds plain SDC for each mode and corner (section 9.1).
+
+``signoff run --release`` refuses ``--record``, so each configuration's row
+of ``runs/signoff.csv`` was recorded by an ordinary ``signoff run --record``
+on S9's build. ``signoff run --release`` then ran on each of the four
+configurations, each with its own ``--out``. All four ended SIGNOFF FAIL,
+the slices on ``mutants`` and the tops on ``levels`` alone. Implementation
+Runs, section 2 gives the verdicts.
+
+A release run fails every item that the ordinary run leaves open on a row of
+``signoff/pending``. What keeps release 1.0.1 from sign-off is therefore the
+slice's mutant bar alone. The five survivors left are argued unreachable
+within the specification, and neither the design nor the bench's
+specification is changed to remove them.
+
+13.2 Release 1.0
+----------------
+
+Release 1.0 is ``40303ee``, tagged ``release-1.0``, with the databases of run
+S8, which equal those of S9. Its release runs drew the same verdicts as
+those of release 1.0.1. Its hand-off folder held the committed constraints,
+which need the sign-off environment.
+
+14 Building
+===========
+
+14.1 Tools
+----------
+
+The build needs these programs on the path:
+
+* ``signoff``, the machine's sign-off command, whose SIGNOFF PASS alone
+  counts as signed off
+* Yosys with ``read_slang``, OpenROAD and OpenSTA (``sta``)
+* Verilator and Icarus Verilog
+* Python 3 with pytest, GNU patch, and KLayout with its Python module
+
+The ASAP7 platform of OpenROAD-flow-scripts is read where it lies, under
+``$FLOW_HOME`` (default ``/opt/orfs/flow``). ``.ci/run`` installs make,
+Python 3, Icarus Verilog and GNU patch from Debian and pytest from PyPI
+where they are missing, and stops when Yosys, OpenROAD, Verilator or
+``signoff`` is missing.
+
+14.2 Make Targets
+-----------------
+
+The table gives the targets that build and judge whole levels.
+
+.. table:: Main make targets
+
+   ==================================  ===================================================================
+   Target                              Result
+   ==================================  ===================================================================
+   ``views-slice views-top``           both levels to GDS and hand-off views (LEF, Liberty at SS, TT
+                                       and FF)
+   ``signoff``                         the above and the respin, then sign-off and the project's checks
+                                       of both revisions (section 14.4)
+   ``signoff-respin``                  the respin top, both respin configurations, the gate count, the
+                                       GDS XOR, the project's checks on the respin and the hand-off
+   ``handoff``                         both revisions of both levels in ``build/handoff``
+   ``check-handoff-sdc``               hand-off SDC against the committed constraints (section 9.1)
+   ``respin-src``                      the patched copy of the sources in ``build/respin_src``
+   ``ci``                              the checks of CI (section 15.2)
+   ``check-pacing-bad``                the pacing assertions' bad builds, outside CI
+   ``check-respin-bad``                the respin's bad builds, outside CI
+   ==================================  ===================================================================
+
+14.3 Stages and Folders
+-----------------------
+
+Every output is written under ``build/``, which git ignores and which can be
+a symbolic link to a folder elsewhere. Each stage reads the previous stage's
+database and writes its own under ``build/flow/LEVEL/``, in this order:
+
+#. synthesis
+#. floorplan
+#. global placement, with spares and scan stitching
+#. placement
+#. clock tree
+#. global route
+#. detailed route
+#. the change stage on extracted parasitics (at the top, its routing in a
+   session of its own)
+#. final: fillers, DEF, netlist and SPEF (at the top, RVT swaps for the
+   last hold misses)
+#. the final report
+#. views: LEF and one Liberty per corner, one corner a session
+#. plain SDC for each mode and corner
+#. GDS
+
+The final report (``final.rpt``) reads the level as sign-off does, one
+corner a session with the parasitics ahead of the constraints.
+``final_flow_margins.rpt`` keeps the flow's extra hold uncertainty at the
+top's input registers. A stage reruns only when the content of an input
+changes. ``NUM_THREADS`` sets the thread count of every stage (default 8,
+the count of runs S2, S4 and S5). The top reads the routed slice's views.
+
+14.4 Sign-off Run
+-----------------
+
+``make -j2 signoff`` builds the respin slice beside the top and then runs
+the sign-off steps side by side, at most ``STEPS_JOBS`` (default 3) at a
+time (``tools/steps.sh``), with logs in ``build/flow/signoff_steps``. The
+steps run both levels' configurations (the slice's first, because the top's
+reads its report), the project's checks and ``make signoff-respin``.
+Once they end, ``make check-handoff-sdc`` and its bad copy run. A respin
+configuration's first run records its row of ``runs/signoff.csv``
+(``RESPIN_RECORD=--record``).
+
+The run takes hours (run S9 took 10,119 s), so it runs outside CI. Two top
+sign-offs side by side need about 30 GB of memory at their DRC. In runs S7
+and S8 more work beside them ran the machine's 47 GB out.
+
+15 Checks
+=========
+
+15.1 Project Checks
+-------------------
+
+The checks that ``signoff`` does not make are the project's own. The table
+gives each with the targets it holds. The first five have each been seen to
+fail on a bad input, and ``signoff/pending`` lists every miss with its
+figure.
+
+.. table:: Project checks
+
+   ==================================  ===================================================================
+   Check                               Targets
+   ==================================  ===================================================================
+   ``tools/check_floorplan.py``        floorplan, utilization, channels, SLVT share and scan targets
+   ``tools/check_spares.py``           spare kit
+   ``tools/scan_shift.py``             shift through every chain
+   ``tools/flat_timing.tcl``           flat setup and hold across the hierarchy (``make flat-timing``)
+   ``tools/check_clocks.tcl``          clock target at the port registers
+   ``tools/xcheck.sh``                 no control output unknown after reset, in both revisions
+   ``tools/count_eco_gates.py``        the respin's gates per change, none added or moved
+   ``tools/xor_gds.py``                the respin's GDS XOR outside metal and via
+   ``make check-handoff-sdc``          hand-off SDC against the committed constraints
+   ``make check-pacing-bad``           the cycle-exact pacing bounds, on bad builds
+   ==================================  ===================================================================
+
+The throughput figures come from the testbench's ``workload`` run at both
+levels, and the remaining targets from sign-off.
+
+15.2 Continuous Integration
+---------------------------
+
+``.ci/run`` calls ``make ci NUM_THREADS="${NUM_THREADS:-8}"``, which runs:
+
+* the reference model's tests
+* the four-state reset check and its self-test
+* ``signoff run --only lock,design,bench,coverage,mutants`` at both levels
+* the slice through detailed placement with the flow's own checks, and the
+  floorplan, spare and scan-shift checks on it, each also on its bad input
+  in ``tests/cases/``
+* ``signoff run --early`` at both levels, the slice on its global placement
+  and the top on its synthesized netlist
+* on the respin's patched copy, the patched model's tests and ``signoff run
+  --only lock,design,bench`` of both respin configurations
+
+The bad builds of the pacing assertions and of the respin run outside CI.
+
+16 Repository
+=============
+
+The table gives the folders of the repository.
+
+.. table:: Folders
+
+   ================  ======================================================================
+   Folder            Contents
+   ================  ======================================================================
+   ``rtl/``          SystemVerilog of every unit, the macro models and the wrappers
+   ``tb/``           self-checking testbench and the four-state check
+   ``model/``        Python reference model of the pacing contract and its tests
+   ``constraints/``  SDC by level and mode
+   ``flow/``         Yosys and OpenROAD scripts, one per stage
+   ``designs/``      design descriptions of both levels
+   ``signoff/``      sign-off configurations, locked limits and open items
+   ``doc/``          specification, interface, integration notes and review findings
+   ``eco/``          the respin's patches and change scripts
+   ``runs/``         run table, run records and pictures
+   ``tools/``        the project's checks and helper scripts
+   ``tests/cases/``  inputs that the project's own checks must reject
+   ================  ======================================================================

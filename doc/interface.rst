@@ -31,14 +31,14 @@ domain.
 
 .. table:: Clocks and resets
 
-   =========================  ===========================================  ====================================================
-   Port                       Value                                        Description
-   =========================  ===========================================  ====================================================
-   ``clk_core``               1.111 ns                                     core clock of every unit except the register port
-   ``clk_csr``                10 ns                                        register port clock, asynchronous to ``clk_core``
-   ``rst_core_n`` active low  asynchronous assertion, synchronised inside
-   ``rst_csr_n``              active low                                   asynchronous assertion, synchronised inside
-   =========================  ===========================================  ====================================================
+   ==============  ==========  =================================================
+   Port            Value       Description
+   ==============  ==========  =================================================
+   ``clk_core``    1.111 ns    core clock of every unit except the register port
+   ``clk_csr``     10 ns       register port clock, asynchronous to ``clk_core``
+   ``rst_core_n``  active low  asynchronous assertion, synchronised inside
+   ``rst_csr_n``   active low  asynchronous assertion, synchronised inside
+   ==============  ==========  =================================================
 
 2.1 Minimum reset length
 ------------------------
@@ -358,16 +358,16 @@ The top's registers lie at 0x000 to 0x003 and slice *k* has 16 words at
 
 .. table:: Register map
 
-   ==============  ======================  ===================  ================================================
-   Address         Name                    Access               Description
-   ==============  ======================  ===================  ================================================
-   0x000           ``TIME``                RW                   time base
-   0x001           ``CREDIT0``             RW                   credit counter of port 0
-   0x002           ``CREDIT1``             RW                   credit counter of port 1
-   0x003           ``STATUS``              RW1C                 credit events
-   0x100 + 16 k    ``SLICEk_STATUS`` RW1C  status of slice *k*
-   0x101 + 16 k    ``SLICEk_SCRUB``        RW                   scrub interval of slice *k*
-   ==============  ======================  ===================  ================================================
+   ==============  ===================  ======  ===========================
+   Address         Name                 Access  Description
+   ==============  ===================  ======  ===========================
+   0x000           ``TIME``             RW      time base
+   0x001           ``CREDIT0``          RW      credit counter of port 0
+   0x002           ``CREDIT1``          RW      credit counter of port 1
+   0x003           ``STATUS``           RW1C    credit events
+   0x100 + 16 k    ``SLICEk_STATUS``    RW1C    status of slice *k*
+   0x101 + 16 k    ``SLICEk_SCRUB``     RW      scrub interval of slice *k*
+   ==============  ===================  ======  ===========================
 
 10.2 TIME
 ---------
@@ -384,12 +384,12 @@ and before the first doorbell.
 
 .. table:: CREDITP fields
 
-   ======  ==============  =======================================  ========================================================
-   Bits    Field           Access                                   Description
-   ======  ==============  =======================================  ========================================================
-   7:0     ``COUNT``       RW                                       credits held; a write loads the counter
-   8       ``ENABLED`` RO  set by a write, cleared by a core reset
-   ======  ==============  =======================================  ========================================================
+   ======  ===============  ======  =======================================
+   Bits    Field            Access  Description
+   ======  ===============  ======  =======================================
+   7:0     ``COUNT``        RW      credits held; a write loads the counter
+   8       ``ENABLED``      RO      set by a write, cleared by a core reset
+   ======  ===============  ======  =======================================
 
 10.4 STATUS
 -----------
@@ -451,15 +451,15 @@ or counter.
    Case                                                        Outcome
    ==========================================================  ==================================================================
    doorbell and rate update for one flow in one cycle          both take effect; the insertion does not depend on the interval, and the new interval applies from the next selection after the update is applied
-   departure selected and doorbell for the same flow            operations on one flow are applied in the order in which the slice issues them; a disarm applied after the selection takes effect at the flow's next selection, and an arm applied after a drop re-inserts the flow
-   departure selected and rate update for the same flow         a departure selected before the update is applied uses the old interval; the update waits for that departure's state write, and section 5.1 gives the cycles
-   two doorbells for one flow                                   applied in transfer order
-   write of 1 to a status bit in the cycle that sets it          the bit stays set
-   credit pulse and token grant in one cycle                     both counted: the counter moves by the pulse less the grant
-   credit pulse and token return in one cycle                    both counted
-   credit pulse and ``CREDITP`` write in one cycle               the write wins and the pulse is lost
-   register access during a core reset                           performed after the reset
-   register access during a register-port reset                  not accepted
+   departure selected and doorbell for the same flow           operations on one flow are applied in the order in which the slice issues them; a disarm applied after the selection takes effect at the flow's next selection, and an arm applied after a drop re-inserts the flow
+   departure selected and rate update for the same flow        a departure selected before the update is applied uses the old interval; the update waits for that departure's state write, and section 5.1 gives the cycles
+   two doorbells for one flow                                  applied in transfer order
+   write of 1 to a status bit in the cycle that sets it        the bit stays set
+   credit pulse and token grant in one cycle                   both counted: the counter moves by the pulse less the grant
+   credit pulse and token return in one cycle                  both counted
+   credit pulse and ``CREDITP`` write in one cycle             the write wins and the pulse is lost
+   register access during a core reset                         performed after the reset
+   register access during a register-port reset                not accepted
    ==========================================================  ==================================================================
 
 12 Respin

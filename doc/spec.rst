@@ -499,10 +499,11 @@ past the coarse horizon.
 5.11 Known weaknesses
 ---------------------
 
-The slice holds three pieces of redundant logic. None of them changes what
-the ports show within the interface specification, so no test within it
-reaches them, and each leaves a surviving mutant in sign-off's mutant check.
-The RTL is frozen and keeps them.
+The slice holds six pieces of redundant logic, four of them compares in the
+hazard tests of the issue. None of them changes what the ports show within
+the interface specification, so no test within it reaches them. Three leave
+a surviving mutant in sign-off's mutant check, and the others leave none
+among the mutants that the check draws. The RTL is frozen and keeps them.
 
 The table gives each item, where it lies in ``tps_slice_core``, why it is
 redundant, what it costs and the mutant that it leaves. Gates are the
@@ -519,6 +520,14 @@ removed. The figures are synthesis estimates, not layout counts.
    M issue's compare with M stages 3 and 5   ``flow_in_flight`` on ``busy_valid`` in    M operations issue in odd cycles, so M stages 3 and 5 hold an operation only in  160            1,280            -219 cells, -25.1 um2             11, 23
                                              the rate, doorbell, spill step and scrub   even cycles, when the M issue is idle                                                                            (-1,752 cells, -200.8 um2)
                                              issue
+   M issue's compare with M stage 1          ``flow_in_flight`` on ``busy_valid`` in    M stage 1 holds an operation only in even cycles, when the M issue is idle, as   80             640              +67 cells, -3.5 um2               none
+                                             the rate, doorbell, spill step and scrub   for M stages 3 and 5                                                                                             (not resolved)
+                                             issue
+   M issue's compare with D stages 2 and 4   ``flow_in_flight`` on ``busy_valid`` in    D operations issue in even cycles, so D stages 2 and 4 hold an operation only    160            1,280            -267 cells, -28.2 um2             none
+                                             the rate, doorbell, spill step and scrub   in even cycles, when the M issue is idle                                                                         (-2,136 cells, -225.6 um2)
+                                             issue
+   D issue's compare with M stages 2, 4, 6   ``flow_in_flight`` on ``busy_valid`` in    M stages 2, 4 and 6 hold an operation only in odd cycles, when the D issue is    60             480              -61 cells, -0.2 um2               none
+                                             the D issue (``d_issue``)                  idle                                                                                                             (not resolved)
    reset of the second register              ``second`` in the reset of the list        the front is reset, and an empty front takes the second and clears its valid     28             224              +190 cells, +19.4 um2             27
                                              registers                                  bit, so the second is empty from the third cycle of a reset. Its other fields                                    (not resolved)
                                                                                         are read only while it is valid
@@ -533,10 +542,20 @@ script with the settings of the slice's build (a clock period of 1,111 ps,
 LVT and RVT cells). One run read the frozen RTL and gave 17,862 cells and
 2,332.1 um2, the netlist of run S8. The other read a copy from which only
 the item was removed, by the smallest edit that keeps the behaviour within
-the interface specification. The edits were these:
+the interface specification. The gate count is the number of generic gates
+that ABC reports extracting (``Extracted N gates``) in the script's log. The
+rows of M stage 1, of D stages 2 and 4 and of M stages 2, 4 and 6 were
+measured by running ``yosys -c flow/synth.tcl`` (Yosys 0.69) with the
+slice's file list, ``DESIGN=tps_slice``, ``CLOCK_PERIOD_PS=1111`` and
+``SYNTH_VT="LVT RVT"`` on the frozen RTL and on one edited copy for each.
+The edits were these:
 
 - The seven hazard tests of the M issue read a copy of ``busy_valid`` with the
   bits of M stages 3 and 5 cleared.
+- The same, with the bit of M stage 1 cleared.
+- The same, with the bits of D stages 2 and 4 cleared.
+- The hazard test of the D issue reads the bits of M stages 2, 4 and 6 of
+  ``busy_valid`` as 0.
 - ``second`` is loaded in a process of its own without reset. Its 28 flops
   remain, and the 28 reset gates go.
 - The M side of the commit stage load takes ``at_pointer`` without the test
@@ -545,10 +564,13 @@ the interface specification. The edits were these:
 The mapper can answer a small change with a different netlist. A reordering
 of the terms of one AND (``commit_to_front``), with the same function,
 changed the mapped slice by -165 cells and -12.3 um2, and two other
-reorderings changed nothing. Mapped changes of that size are therefore not
-the cost of the logic, so only the gate counts resolve the reset and the
-valid test. Layout adds repeaters, hold buffers and spare cells that none of
-these figures includes.
+reorderings changed nothing. Run again in the same way, the edit of M
+stages 3 and 5 gave 160 gates but -315 cells and -34.2 um2, and that of the
+second register 28 gates but +38 cells and +6.3 um2. Mapped changes of
+that size are therefore not the cost of the logic, so only the gate counts
+resolve the reset, the valid test and the compares of M stage 1 and of
+M stages 2, 4 and 6. Layout adds repeaters, hold buffers and spare cells
+that none of these figures includes.
 
 6 Top
 =====

@@ -26,6 +26,13 @@ The patches are listed below in the order in which they are applied.
    ``sticky_clamp_bit.patch``     ``tps_slice``  ``SLICEk_STATUS`` bit 2 becomes a sticky clamp bit
    =============================  =============  ====================================================
 
+The second patch applies only on top of the first. Its testbench hunk that
+includes ``tps_tb_clamp.svh`` has the first patch's include of
+``tps_tb_stall.svh`` in its context, so a dry run of it alone on a copy of
+the committed sources (``patch -p1 --dry-run --fuzz=0``) fails at that hunk
+of ``tb/tps_tb.sv``. After the first patch it applies with no fuzz. The RTL
+hunks of the two patches change different files and each applies alone.
+
 ``make respin-src`` copies ``rtl``, ``tb``, ``model``, ``constraints`` and
 ``designs`` to ``build/respin_src``, applies both patches there with
 ``patch -p1`` and no fuzz, and points the copy's design descriptions at the

@@ -7,6 +7,9 @@
 Implementation Runs
 ====================
 
+1 Runs
+======
+
 The table lists every run that decided something. Timing is at the slow
 corner (setup) and the fast corner (hold). Up to placement the clocks are
 ideal, so those hold figures are estimates. Overflow and DRC are given where
@@ -104,3 +107,26 @@ top constraints; both levels then ran the whole sign-off. Its rows give
 sign-off's slack (the top's hold at FF), and the DRC column the router's
 markers. The flow and scripts are those of 864aed5 and 41a3f03 (the top's
 clock balance), with the sign-off configuration of later commits.
+
+2 Release Runs
+==============
+
+A release is named on the databases of one run. Release 1.0.1 is named on
+run S9's. Each configuration's row of ``signoff.csv`` was recorded first by
+an ordinary ``signoff run --record`` on S9's build, and ``signoff run
+--release`` then ran on each configuration. The record runs are in
+``closure_s9.rst`` section 3, with the one whose routing check was killed for
+want of memory. The table gives the release runs of release 1.0.1.
+
+.. table:: Release runs of release 1.0.1 on run S9
+
+   ======================  ============  =============  ==================================================================
+   Configuration           Verdict       Checks passed  Failed
+   ======================  ============  =============  ==================================================================
+   ``tps_slice``           SIGNOFF FAIL  28             ``mutants``, open in the ordinary run (25 of 30 caught against 26)
+   ``tps_slice_respin``    SIGNOFF FAIL  29             ``mutants``, as the base
+   ``tps_top``             SIGNOFF FAIL  29             ``levels``, its slice's release report being FAIL
+   ``tps_top_respin``      SIGNOFF FAIL  30             ``levels``, as the base
+   ======================  ============  =============  ==================================================================
+
+Release 1.0, named on run S8's databases, drew the same verdicts.

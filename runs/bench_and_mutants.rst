@@ -53,6 +53,42 @@ add about 1,000 simulated cycles to ``credit``. The workload run gives
 ``FIGURE port_departures_per_kcycle 1000`` and
 ``FIGURE slice_departures_per_kcycle 500``.
 
+1.1 Known weaknesses
+--------------------
+
+Every run checks ``csr_rdata`` at each ``clk_csr`` edge against the rules
+of the interface specification for read data while ``csr_ack`` is low
+(section 9.1). The check takes a reference word at each rise of ``csr_ack``
+that it samples and fails on any other change outside a register-port
+reset. In such a reset it allows no change unless an access was waiting
+for its acknowledge. The master's own read data is taken only at an
+acknowledge, so nothing else in the bench covers the gaps in the following
+table.
+
+.. table:: Gaps of the read-data check
+
+   =========================  ==================================================================  ====================================================
+   Case                       What the check does                                                 What goes unchecked
+   =========================  ==================================================================  ====================================================
+   read cut short by a reset  When a register-port reset starts to act while a request waits for  The word itself. Any word passes, where the
+                              its acknowledge, the check allows one change of ``csr_rdata`` in    interface allows only the word already held or the
+                              the reset, or two if a core reset began after the edge before the   data of the read.
+                              request, and takes the last word as its reference. The master
+                              drops the access and returns no data.
+   ``scan_mode`` high         At an edge that sees ``scan_mode`` high, or a pulse of it since     ``csr_rdata`` from that edge to the next
+                              the edge before, the check drops its reference, and it takes a new  acknowledge, in a register-port reset or out of it.
+                              one only at the next rise of ``csr_ack``.                           The ``resets`` run raises ``scan_mode`` once, inside
+                                                                                                  both resets.
+   power-up                   The check starts without a reference and takes its first at the     ``csr_rdata`` from power-up to the first
+                              first rise of ``csr_ack`` after the first register-port reset has   acknowledge, the power-up reset included.
+                              ended, because ``csr_ack`` can be high from power-up.
+   =========================  ==================================================================  ====================================================
+
+The interface specification leaves ``csr_rdata`` undefined in the last two
+cases, so those gaps hide no rule. In the first case it gives the word, and a
+register port that loaded a wrong word when a reset cut a read short would
+still pass. The testbench is not changed for these gaps.
+
 2 Selection, Departure and Re-insertion
 =======================================
 

@@ -119,7 +119,7 @@ what S3 changes:
    slack        hold -3.9 ps at FF, rate update ports            Change-stage hold margin at the top 12 ps.
    clocks       one clock pin at 63 ps of slew at TT (limit 60)  Taps within 60 um, or 90 um for late units;
                                                                  BUFx4 delay buffers.
-   constrained  ``scan_in[4]`` had its hold cut in shift          Shift's hold cut from the core clock starts at
+   constrained  ``scan_in[4]`` had its hold cut in shift         Shift's hold cut from the core clock starts at
                                                                  registers.
    structure    lockup latches, ``dep0_flow[11]`` constant       Listed under ``[[allow]]``.
    equiv, rtl   slices' ``scan_in[0]`` rewired by scan           Held at 0 under ``[[inserted]]``.

@@ -152,7 +152,7 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
 define level_backend
 # Only a level with partitions sources the clock balance
-$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl $(if $(2),flow/clock_balance.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl $(if $(2),flow/clock_balance.tcl flow/scan_chains.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
 
 $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
@@ -161,11 +161,15 @@ $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_ro
 $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
-# A level with partitions routes after its change stage in a session of its own
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl $(if $(2),flow/eco_top.tcl flow/eco_route.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+# A level with partitions routes after its change stage in a session of its
+# own, and then mends the hold misses of that route with buffers
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl $(if $(2),flow/eco_top.tcl flow/eco_route.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route,$(2)))
+	$(if $(2),$$(call openroad_stage,$(1),flow/extract.tcl,extract_eco,$(2),EXTRACT_STAGE=eco))
+	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold.tcl,eco_hold,$(2)))
+	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold_route.tcl,eco_hold_route,$(2)))
 
 # A level with partitions mends its last setup and hold misses by threshold swaps
 $(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py $(if $(2),flow/setup_swap.tcl flow/hold_swap.tcl))
@@ -530,11 +534,11 @@ check-respin: respin-slice respin-top
 
 # Each finished level is read as sign-off reads it, one corner a session with
 # its parasitics ahead of the constraints. final.rpt gives the sign-off view
-# at SS, TT and FF, and final_flow_margins.rpt the view with the flow's extra
-# hold uncertainty at the top's input registers, at SS and FF. The plain SDC
+# at SS, TT and FF, and final_flow_margins.rpt the view with the flow's lower
+# minimum delays at the top's input ports, at the same corners. The plain SDC
 # of each mode and corner names the register that each port budget counts
 # from, and needs neither the sign-off helper nor the flow.
-REPORT_PARTS := signoff:slow signoff:typical signoff:fast flow_margins:slow flow_margins:fast
+REPORT_PARTS := signoff:slow signoff:typical signoff:fast flow_margins:slow flow_margins:typical flow_margins:fast
 SDC_PARTS    := func:slow func:typical func:fast shift:slow shift:typical shift:fast
 
 # $(1) level folder, $(2) level, $(3) constraints folder, $(4) block folder, $(5) hardened blocks, $(6) their views
@@ -551,10 +555,12 @@ $(1)/final.rpt: $$(call md5,$(1)/final.odb $(1)/final.spef flow/final_report.tcl
 	        > $(1)/final_report/$$$${view}_$$$$corner.log 2>&1 \
 	      || { tail -20 $(1)/final_report/$$$${view}_$$$$corner.log; echo "$(2): final report failed"; exit 1; }; \
 	done
-	@cat $(1)/final_report/flow_margins_slow.rpt $(1)/final_report/flow_margins_fast.rpt > $(1)/final_flow_margins.rpt
+	@cat $(1)/final_report/flow_margins_slow.rpt $(1)/final_report/flow_margins_typical.rpt \
+	     $(1)/final_report/flow_margins_fast.rpt > $(1)/final_flow_margins.rpt
 	@cat $(1)/final_report/signoff_slow.rpt $(1)/final_report/signoff_typical.rpt \
 	     $(1)/final_report/signoff_fast.rpt > $$@
 	@grep -E '^(setup|hold)_wns' $$@
+	@grep -E '^(setup|hold)_wns' $(1)/final_flow_margins.rpt | sed 's/^/flow margins: /'
 
 $(1)/final_flow_margins.rpt: $(1)/final.rpt
 

@@ -145,6 +145,15 @@ foreach pin $spare_clock_pins {
 puts "spare flops hung on functional leaves: [llength $spare_clock_pins]"
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+if {[llength $hard_blocks]} {
+    source flow/scan_chains.tcl
+    scan_order_by_leaf
+}
+
+# ------------------------------------------------------------------------------
 # Timing repair on the built tree
 # ------------------------------------------------------------------------------
 
@@ -166,7 +175,7 @@ report_clock_skew -setup > $out_dir/cts_skew.rpt
 report_clock_latency -include_internal_latency >> $out_dir/cts_skew.rpt
 
 repair_timing -setup -setup_margin 10 -max_passes 50
-repair_timing -hold -hold_margin 15 -setup_margin 0
+repair_hold -hold_margin 15 -setup_margin 0
 detailed_placement
 check_placement
 optimize_mirroring

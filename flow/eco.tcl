@@ -100,9 +100,9 @@ proc cell_stem {master_name} {
 # On run S7a this stage repaired the top at a margin of 6 ps and inserted 3
 # hold buffers for 133 endpoints, and after the full route sign-off read
 # -2.5 ps at the rate-update inputs. The top now repairs every path to
-# 14 ps, and the registers behind its input ports to 14 ps over the flow's
-# larger uncertainty there (port_hold_margin: 8 ps more for clk_core,
-# 16 ps for clk_csr), which up to run S7 reached only 8 of them.
+# 14 ps, and the paths from its input ports to 14 ps over the flow's lower
+# minimum port delays (port_hold_margin: 8 ps for clk_core, 16 ps for
+# clk_csr).
 set hold_margin [dict get {tps_slice 5 tps_top 14} $design]
 set_dont_use $dont_use_cells
 tee -variable slew_report -quiet {report_check_types -max_slew -max_capacitance -violators}
@@ -123,7 +123,7 @@ if {$hold < $hold_margin || $electrical_misses > 0} {
         puts "drivers sized up: [upsize_violator_drivers]"
     }
     if {$hold < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_gate_cloning
+        repair_hold -hold_margin $hold_margin -setup_margin 0 -skip_gate_cloning
     }
 
     set changed {}

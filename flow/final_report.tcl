@@ -6,9 +6,9 @@
 source flow/openroad.tcl
 
 # One corner a session with the parasitics read ahead of the constraints, as
-# sign-off reads them. The sign-off view drops the flow's extra hold
-# uncertainty at the top's input registers; the flow-margin view keeps it and
-# shows what the repair stages aimed at.
+# sign-off reads them. The sign-off view drops the flow's lower minimum
+# delays at the top's input ports; the flow-margin view keeps them and shows
+# what the repair stages aimed at.
 set corner $::env(REPORT_CORNER)
 set view   $::env(REPORT_VIEW)
 set ::clock_tree_built 1
@@ -24,12 +24,14 @@ set channel [open $report w]
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 puts $channel "# $design, [string map {_ -} $view] view, $kit_corner corner, [file tail $::env(REPORT_SDC)] read after final.spef"
 
-# Areas
+# Areas. Utilization counts cells, taps, decaps and macros over the core
+# area, without fill, as sign-off and the floorplan check count it.
 if {$corner eq "slow"} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set cell_area 0.0
     set macro_area 0.0
+    set physical_area 0.0
     set cells 0
     set slvt 0
     foreach inst [$block getInsts] {
@@ -37,7 +39,9 @@ if {$corner eq "slow"} {
         set area [expr {[$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
-        } elseif {![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+        } elseif {[regexp {^(DECAP|TAPCELL)} [$master getName]]} {
+            set physical_area [expr {$physical_area + $area}]
+        } elseif {![string match FILLER* [$master getName]]} {
             set cell_area [expr {$cell_area + $area}]
             incr cells
             if {[string match *_SL [$master getName]]} { incr slvt }
@@ -47,9 +51,10 @@ if {$corner eq "slow"} {
     puts $channel [format "%-24s %10d" cells $cells]
     puts $channel [format "%-24s %10.1f" slvt_cells_pct [expr {100.0 * $slvt / max($cells, 1)}]]
     puts $channel [format "%-24s %10.1f" cell_area_um2 $cell_area]
+    puts $channel [format "%-24s %10.1f" tap_decap_area_um2 $physical_area]
     puts $channel [format "%-24s %10.1f" macro_area_um2 $macro_area]
     puts $channel [format "%-24s %10.1f" core_area_um2 $core_area]
-    puts $channel [format "%-24s %10.1f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    puts $channel [format "%-24s %10.1f" utilization_pct [expr {100 * ($cell_area + $physical_area + $macro_area) / $core_area}]]
 }
 
 # Slack in ps

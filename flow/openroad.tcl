@@ -65,64 +65,33 @@ proc read_constraints {file} {
 # Flat timing counts the top's input budgets from the mean arrival over the
 # registers of the whole hierarchy, which at FF lies before the top's own:
 # on run S6 its hold at the input registers read -4.2 ps where sign-off of
-# the top read +0.02 ps. The flow alone therefore repairs hold at every
-# register that an input port feeds with more uncertainty: 8 ps behind the
-# clk_core ports. The register-port inputs of clk_csr take 16 ps, since
-# that clock reaches its registers through two gated branches that stood
-# 18.6 ps apart at FF in run S7 (response 105.0 ps, request 123.6 ps), and
-# the budgets' reference register, the one nearest the mean arrival, lay
-# on the late branch at the change stage and on the early one after the
-# last route: csr_addr[2] then missed hold by 7 fs at sign-off. Sign-off
-# reads the constraints as written. The registers are found in the
-# database: a search of the timing graph here, ahead of the tie repair of
-# placement, left the new tie cells' loads unconstrained. Each clock pin is
-# looked up by its own name: up to run S7 the pins went to get_pins as one
-# list, whose quoting hid every name with a bus index, and the margin
-# reached 8 of the 680 registers.
+# the top read +0.02 ps. The flow alone therefore gives every input port 8
+# ps less minimum delay behind clk_core. The register-port inputs of clk_csr
+# take 16 ps, since that clock reaches its registers through two gated
+# branches that stood 18.6 ps apart at FF in run S7, and the budgets'
+# reference register, the one nearest the mean arrival, moved between them
+# from stage to stage: csr_addr[2] then missed hold by 7 fs at sign-off.
+# Sign-off reads the constraints as written.
+#
+# The margin sits on the port delays alone. Up to run S9 it was a pin-level
+# set_clock_uncertainty -hold on the 680 registers behind the ports, which
+# also charged their scan and internal paths, and which replaced the clock's
+# setup uncertainty at those pins with zero.
 set port_hold_extra {clk_core 8 clk_csr 16}
 proc port_hold_margin {} {
     if {![llength $::port_hold_extra]} return
-    set block [ord::get_db_block]
-    set registers {}
-    foreach port [$block getBTerms] {
-        set name [$port getName]
-        if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL"} continue
+    set ports {}
+    foreach port [get_ports -quiet *] {
+        set name [get_full_name $port]
+        if {[get_property $port direction] ne "input"} continue
         if {[string match clk_* $name] || $name in {rst_core_n rst_csr_n scan_mode scan_en}} continue
-        set clock [expr {[string match csr_* $name] ? "clk_csr" : "clk_core"}]
-        set queue [list [$port getNet]]
-        set seen {}
-        while {[llength $queue]} {
-            set queue [lassign $queue net]
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} continue
-                set inst [$pin getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} continue
-                if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
-                    dict set registers $clock [$inst getName] 1
-                    continue
-                }
-                if {[string match ICG* [$master getName]]} continue
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-                }
-            }
-        }
+        dict lappend ports [expr {[string match csr_* $name] ? "clk_csr" : "clk_core"}] $port
     }
-    if {![dict size $registers]} { error "port hold margin: no register behind the input ports" }
     set report {}
-    dict for {clock names} $registers {
-        set pins {}
-        foreach name [dict keys $names] {
-            set pin [sta::find_pin $name/CLK]
-            if {$pin eq "NULL" || $pin eq ""} { error "port hold margin: no pin $name/CLK" }
-            lappend pins $pin
-        }
-        set uncertainty [expr {8 + [dict get $::port_hold_extra $clock]}]
-        set_clock_uncertainty -hold $uncertainty $pins
-        lappend report "[llength $pins] $clock registers at $uncertainty ps"
+    dict for {clock members} $ports {
+        set extra [dict get $::port_hold_extra $clock]
+        set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$extra}] -add_delay $members
+        lappend report "[llength $members] $clock ports at -$extra ps"
     }
     puts "port hold margin: [join $report {, }]"
 }
@@ -179,6 +148,16 @@ proc load_parasitics {corners parasitics} {
 proc set_stage_cells {} {
     global dont_use_cells
     set_dont_use $dont_use_cells
+}
+
+# Hold repair at the top may use the kit's hold buffers, which the list of
+# unused cells bars with the other weak cells. HB4xp67 gives 35 ps at FF
+# for 1.4 times the area of BUFx2, which gives 14 ps. The slice keeps BUFx2.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc repair_hold {args} {
+    if {$::design eq "tps_top"} { unset_dont_use $::hold_buffer_cells }
+    repair_timing -hold {*}$args
+    if {$::design eq "tps_top"} { set_dont_use $::hold_buffer_cells }
 }
 
 # Every timing endpoint constrained, every input and output delayed, and no

@@ -400,3 +400,149 @@ proc stitch_scan_chains {} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Order by clock leaf
+# ------------------------------------------------------------------------------
+
+# Scan load of a net, through the buffers of timing repair: a flop's scan
+# input, a lockup latch or a partition's scan input
+proc scan_next_load {net} {
+    set queue [list $net]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst   [$term getInst]
+            set master [$inst getMaster]
+            set pin    [[$term getMTerm] getName]
+            if {[$master isBlock]} {
+                if {[string match scan_in* $pin]} { lappend found $term }
+            } elseif {[string match SDFH* [$master getName]]} {
+                if {$pin eq "SI"} { lappend found $term }
+            } elseif {[string match scan_lockup_* [$inst getName]]} {
+                lappend found $term
+            } elseif {[string match BUF* [$master getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            }
+        }
+    }
+    if {[llength $found] > 1} { error "scan: [llength $found] scan loads behind [$net getName]" }
+    return [lindex $found 0]
+}
+
+proc scan_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Nearest neighbour through the members, from start
+proc scan_nearest_path {start members} {
+    set path [list $start]
+    set rest [lsearch -all -inline -not -exact $members $start]
+    while {[llength $rest]} {
+        set best ""
+        foreach inst $rest {
+            set distance [scan_distance [lindex $path end] $inst]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
+        }
+        lappend path [lindex $best 1]
+        set rest [lsearch -all -inline -not -exact $rest [lindex $best 1]]
+    }
+    return $path
+}
+
+# Chains are stitched by place before the tree exists, so consecutive flops
+# often hang on different leaves. Such a link carries the skew between the
+# leaves and the derate on their uncommon clock paths, and in run S9 every
+# hold miss on a scan input before repair was on one. After the tree, each
+# run of flops between lockup latches is walked leaf by leaf: all flops of
+# one leaf net in nearest-neighbour order, then the leaf whose nearest flop
+# lies closest. Chain membership, lockup latches and chain ends stay.
+proc scan_order_by_leaf {} {
+    set block [ord::get_db_block]
+    set chain 0
+    set report {}
+    while {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+        set net [$port getNet]
+        set runs {}
+        set run {}
+        set feed $net
+        while {1} {
+            set load [scan_next_load $net]
+            if {$load eq ""} break
+            set inst [$load getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]]} {
+                if {![llength $run]} { set feed [$load getNet] }
+                lappend run $inst
+                set net [[$inst findITerm QN] getNet]
+                continue
+            }
+            if {[llength $run]} { lappend runs [list $feed $run $load] }
+            set run {}
+            if {[[$inst getMaster] isBlock]} break
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {[llength $run]} { lappend runs [list $feed $run ""] }
+
+        set before 0
+        set after  0
+        set stale  {}
+        foreach entry $runs {
+            lassign $entry feed members end
+            set leaves {}
+            foreach inst $members {
+                dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+            }
+            foreach a [lrange $members 0 end-1] b [lrange $members 1 end] {
+                if {[[[$a findITerm CLK] getNet] getName] ne [[[$b findITerm CLK] getNet] getName]} { incr before }
+            }
+
+            set order {}
+            set start [lindex $members 0]
+            set leaf  [[[$start findITerm CLK] getNet] getName]
+            while {1} {
+                lappend order {*}[scan_nearest_path $start [dict get $leaves $leaf]]
+                dict unset leaves $leaf
+                if {![dict size $leaves]} break
+                set best ""
+                dict for {name insts} $leaves {
+                    foreach inst $insts {
+                        set distance [scan_distance [lindex $order end] $inst]
+                        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name $inst] }
+                    }
+                }
+                lassign $best - leaf start
+            }
+            foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+                if {[[[$a findITerm CLK] getNet] getName] ne [[[$b findITerm CLK] getNet] getName]} { incr after }
+            }
+
+            set previous $feed
+            foreach inst $order {
+                set scan_input [$inst findITerm SI]
+                if {[$scan_input getNet] ne $previous} {
+                    lappend stale [[$scan_input getNet] getName]
+                    $scan_input disconnect
+                    $scan_input connect $previous
+                }
+                set previous [[$inst findITerm QN] getNet]
+            }
+            if {$end ne "" && [$end getNet] ne $previous} {
+                lappend stale [[$end getNet] getName]
+                $end disconnect
+                $end connect $previous
+            }
+        }
+        foreach name [lsort -unique $stale] {
+            set net [$block findNet $name]
+            if {$net ne "NULL"} { scan_drop_unloaded $net }
+        }
+        lappend report "chain $chain: $before links across leaves before, $after after"
+        incr chain
+    }
+    foreach line $report { puts "scan order: $line" }
+}

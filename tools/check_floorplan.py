@@ -75,7 +75,8 @@ def check_utilization(block, low, high):
             continue
         used += master.getWidth() * master.getHeight() / unit ** 2
     percent = 100.0 * used / core_area
-    report(low <= percent <= high, "utilization", f"{percent:.1f}% of {core_area:.0f} um2, range {low:g} to {high:g}")
+    report(low <= percent <= high, "utilization",
+           f"{percent:.1f}% of {core_area:.0f} um2 (cells, taps, decaps and macros, without fill), range {low:g} to {high:g}")
 
 
 def check_keep_out(block, distance):

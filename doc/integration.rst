@@ -21,15 +21,16 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. The figures below come from run S8 and from run
-S9, the run of release 1.0.1, whose netlists, pictures and sign-off figures
-equal S8's. S9 is one ``make -j2 signoff`` of commit 6aab603 in a new clone
-with an empty build folder, alone on the machine, and the record
-Hand-off Constraints, Final Report and Run S9 describes it. It built both
-levels of both revisions to GDS and ran the whole sign-off and the
-project's own checks on each. Every figure in its four sign-off reports
-equals S8's except the bench's simulation time, so where a table names S8,
-S9 gave the same figure. S9 ran at 8 threads, took 10,119 s and exited 0.
+Nothing is signed off yet. The figures below come from run S10, one ``make
+-j2 signoff`` of commit d86bf3e in a new clone with an empty build folder,
+at 8 threads and alone on the machine, which the record Hold Buffers of the
+Top and Run S10 describes. It built both levels of both revisions to GDS
+and ran the whole sign-off and the project's own checks on each. It took
+12,671 s and exited 2. S10's slice is the slice of runs S8
+and S9: its netlist, DEF and views are byte-identical to S9's, and its GDS
+differs only in the dates that the writer stamps. S10 rebuilt the top with
+fewer hold buffers, so where a table names S8 or S9, the figure is the
+slice's or an earlier top's.
 
 The RTL is frozen at ``3751566``. Later RTL commits add simulation-only
 assertions, and every netlist is byte-identical to the freeze's.
@@ -70,16 +71,18 @@ against the corrected plan.
 
 .. table:: Cells placed
 
-   ============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9
-   ============  ===============  ===============
-   slice         20,600           20,435
-   top           18,500           21,081
-   block         183,000          184,561
-   ============  ===============  ===============
+   ============  ===============  ===============  ===============
+   Level         Corrected plan   Runs S8 and S9   Run S10
+   ============  ===============  ===============  ===============
+   slice         20,600           20,435           20,435
+   top           18,500           21,081           18,467
+   block         183,000          184,561          181,947
+   ============  ===============  ===============  ===============
 
-The top's share grew by about 2,400 repeaters on nets over 100 um, which
-run S4 showed to need them, and by its hold buffers. The design is neither
+The top's share holds about 2,400 repeaters on nets over 100 um, which run
+S4 showed to need them. Its hold buffers fell from 3,014 in S9 to 459 in
+S10, when the scan chains were ordered by clock leaf and the kit's hold
+buffers (``HB4xp67``) took the place of ``BUFx2``. The design is neither
 padded nor cut to meet the first estimate.
 
 3 Pins
@@ -197,23 +200,25 @@ The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
 within 5% of the period (55.6 ps). The chip balances its own launching and
 capturing registers to the block's insertion delay, which the timing views
-carry. The table gives the mean arrival at the top's registers in run S8,
+carry. The table gives the mean arrival at the top's registers in run S10,
 as sign-off measured it.
 
-.. table:: Mean clock arrival at the top's registers, run S8
+.. table:: Mean clock arrival at the top's registers, run S10
 
    =============  ==========  ==========  ==========
    Clock          SS          TT          FF
    =============  ==========  ==========  ==========
-   ``clk_core``   514.6 ps    378.4 ps    302.3 ps
-   ``clk_csr``    206.8 ps    146.3 ps    113.2 ps
+   ``clk_core``   517.0 ps    380.9 ps    304.8 ps
+   ``clk_csr``    204.1 ps    144.4 ps    111.6 ps
    =============  ==========  ==========  ==========
 
-In run S8 every partition's clock pin plus its insertion delay lies within
-8.9 ps of the target at SS and 11.1 ps at FF, and all 3,421 of the top's
-registers lie within the window at both corners. The farthest is a
-pass-through register at the west end of the spine, 50.7 ps from the target
-at SS.
+In run S10 every partition's clock pin plus its insertion delay lies within
+14.7 ps of the target at SS and 9.1 ps at FF, and all 3,421 of the top's
+registers lie within the window at both corners. The farthest is a spare
+flop, 37.8 ps from the target at SS, and the farthest port register a
+pass-through register at the west end of the spine, 35.8 ps at SS and
+37.8 ps at FF. In runs S8 and S9 the farthest stood 50.7 ps from the
+target.
 
 The top's clock tree is balanced after it is built
 (``flow/clock_balance.tcl``), with a clock buffer of its own for each
@@ -329,6 +334,10 @@ simulation.
    2, 4, 6        2,546 to 2,547      2               ``clk_core``, ``clk_csr``
    =============  ==================  ==============  ========================
 
+From run S10 the flow orders the flip-flops of each segment by clock leaf
+once the clock tree is built, and links them in that order. The chains'
+members, lengths, lockup latches and ends are those that placement gave.
+
 The top's segments hold 437 to 438 flip-flops, and each slice contributes
 four chains of 525 to 528, so a full load takes 2,547 shift cycles. No
 pattern set has been generated, and test coverage is not measured.
@@ -425,32 +434,28 @@ handed off.
 9.2 Slack
 ---------
 
-The latest timing is that of run S9, in the table below, whose figures
-equal those of run S8. The top's figures
-come from its timing with the slice's views, and flat timing reads both
-levels' netlists and parasitics together.
+The latest timing is that of run S10, in the table below. The slice's
+figures equal those of runs S8 and S9. The top's figures come from its
+timing with the slice's views, and flat timing reads both levels' netlists
+and parasitics together.
 
-.. table:: Slack, run S9
+.. table:: Slack, run S10
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
    slice, func   +13.5 ps                +5.1 ps                 met
    slice, shift  +5,024.3 ps             +5.1 ps                 met
-   top, func     +0.351 ps               +7.314 ps               met
-   top, shift    +809.6 ps               +7.3 ps                 met
-   flat, func    +0.4 ps                 +5.1 ps                 met
-   flat, shift   +808.2 ps               +5.1 ps                 met
+   top, func     +8.193 ps               +7.763 ps               met
+   top, shift    +814.6 ps               +7.763 ps               met
+   flat, func    +8.2 ps                 +5.1 ps                 met
+   flat, shift   +807.1 ps               +5.1 ps                 met
    ============  ======================  ======================  =======
 
-The top's worst setup path lies inside the port 0 arbiter, from
-``u_arbiter0.read_pointer[5]_reg`` to ``u_arbiter0.outstanding[14]_reg``.
-Its worst hold path runs from the arbiter's offer queue into the scan input
-of the departure register ``dep0_flow[8]_reg``. Flat timing finds the same
-setup path, and its worst hold paths lie inside the slices, at the slice's
-own figure. At both levels SS gives the least setup slack of the three
-corners and FF the least hold slack. The respin's figures differ from these
-by at most 0.2 ps.
+Flat timing's worst setup slack equals the top's, and its worst hold slack
+the slice's. At both
+levels SS gives the least setup slack of the three corners and FF the least
+hold slack. The respin's figures differ from these by at most 0.4 ps.
 
 10 Estimates
 ============
@@ -521,33 +526,41 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run S9, the run of release 1.0.1, ran sign-off
-on each level of both revisions, and no configuration ended SIGNOFF PASS.
-The table gives each verdict and the checks that kept it from passing.
+The block is not signed off. Run S10 ran sign-off on each level of both
+revisions, and no configuration ended SIGNOFF PASS. The table gives each
+verdict and the checks that kept it from passing.
 
-.. table:: Sign-off verdicts, run S9
+.. table:: Sign-off verdicts, run S10
 
    ======================  ==============  =============  ==============================
    Configuration           Verdict         Checks passed  Open
    ======================  ==============  =============  ==============================
    ``tps_slice``           SIGNOFF OPEN    28             mutants
    ``tps_slice_respin``    SIGNOFF OPEN    29             mutants
-   ``tps_top``             SIGNOFF OPEN    29             levels
-   ``tps_top_respin``      SIGNOFF OPEN    30             levels
+   ``tps_top``             SIGNOFF FAIL    28             record (S9's row), levels
+   ``tps_top_respin``      SIGNOFF FAIL    29             record (S9's row), levels
    ======================  ==============  =============  ==============================
 
 Every other check passed or had nothing to judge (antenna, rebuilt, faults,
-levels at the slices and frozen in the base). The check ``levels`` of each
-top stays open because its slice's report says OPEN, so the slice's mutant
-bar is the one item between the block and sign-off.
+levels at the slices and frozen in the base). Each top failed ``record``
+on its cell area alone, 3,081.3 um2 against the 3,258.8 um2 of S9's row in
+``runs/signoff.csv``, outside the row's 2% band, because S10 rebuilt the
+top with fewer hold buffers. A record run renews the rows. The check
+``levels`` of each top stays open because its slice's report says OPEN, so
+the slice's mutant bar is the one item of the design between the block and
+sign-off.
 
-The project's own checks passed on S9 for both revisions: flat timing, the
+The project's own checks passed on S10 for both revisions: flat timing, the
 clock target check, the scan shift simulation, the four-state simulation
-after reset, the floorplan and spare checks, the compare of the hand-off
-SDC with the committed constraints, and for the respin the gate count and
-the GDS XOR. DRC ran on a drawn subset of windows (36 of 104 in the slice,
-212 of 1,060 at the top), and LVS traced metal and vias to the cells' pins,
-because the kit has no LVS deck.
+after reset, the floorplan check, the compare of the hand-off SDC with the
+committed constraints (24 of 24 within 0.5 ps), and for the respin the gate
+count and the GDS XOR. The spare check failed at the top in S10 on
+``spare_24_0``, whose output reaches the next scan input through the lockup
+latch ahead of ``u_slice0``, which the check did not follow. The corrected
+check (``tools/check_spares.py`` after S10) passes on both revisions' tops
+and still fails its bad input. DRC ran on a drawn subset of windows (36 of
+104 in the slice, 212 of 1,060 at the top), and LVS traced metal and vias to
+the cells' pins, because the kit has no LVS deck.
 
 The table lists every item open at the time of writing, with the run that
 its figure comes from. The first two items are the rows of
@@ -559,19 +572,22 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S9
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S10
                              logic against at least 14. The five survivors (7, 11, 23, 25 and
                              27) are argued unreachable, and four of them come from redundant
                              logic that the specification lists as known weaknesses. The
                              respin slice draws the same survivors, and both tops' check
                              ``levels`` stays open with them.
-   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S9
-                             rounds in the slice and 2 spare cells and 1 round at the top. The
+   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S10
+                             rounds in the slice and 2 spare cells and 3 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   release                   Release 1.0.1 is named on S9's databases without sign-off.           S9
-                             ``signoff run --release`` fails the slices on their mutants and
-                             the tops on ``levels`` alone, and ``record`` passes in all four.
+   record                    The tops' rows of ``runs/signoff.csv`` hold S9's cell area, so       S10
+                             both tops failed ``record`` in S10 until a record run renews
+                             them.
+   release                   Release 1.1 is not yet named: S10 is its ``make signoff``, and its   S10
+                             release runs have not been run. Release 1.0.1 is named on S9's
+                             databases without sign-off.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -582,7 +598,9 @@ slice.
 
 A release is a tagged commit with the databases of one run in both
 revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
-Neither release so far is signed off.
+Neither release so far is signed off. Release 1.1 is to be named on run
+S10, whose top places 18,467 cells against the 21,081 of release 1.0.1, once
+its record and release runs have run.
 
 13.1 Release 1.0.1
 ------------------
@@ -698,7 +716,7 @@ Once they end, ``make check-handoff-sdc`` and its bad copy run. A respin
 configuration's first run records its row of ``runs/signoff.csv``
 (``RESPIN_RECORD=--record``).
 
-The run takes hours (run S9 took 10,119 s), so it runs outside CI. Two top
+The run takes hours (run S10 took 12,671 s), so it runs outside CI. Two top
 sign-offs side by side need about 30 GB of memory at their DRC. In runs S7
 and S8 more work beside them ran the machine's 47 GB out.
 

@@ -55,8 +55,19 @@ lines and the diagnosis.
    S8   top    a6b481f    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s8.rst
    S9   slice  6aab603    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s9.rst
    S9   top    6aab603    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s9.rst
+   T1   top    work tree  global route   +5.1 (global)      0.0       -11.2  0 / n/a   3,093      closure_s10.rst
+   T2   top    work tree  final          +10.1 (sign-off)   0.0       -7.0   0 / 0     3,081      closure_s10.rst
+   T3   top    d86bf3e    final          +8.2 (sign-off)    0.0       +7.8   0 / 0     3,081      closure_s10.rst
+   S10  slice  d86bf3e    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s10.rst
+   S10  top    d86bf3e    sign-off       +8.19 (sign-off)   0.0       +7.8   0 / 0     3,081      closure_s10.rst
    ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
 
+S10 is in ``closure_s10.rst``: one ``make -j2 signoff`` of d86bf3e in a new
+clone with an empty build folder, alone on the machine and without an edit
+while it ran (12,671 s). T1 to T3 are the three attempts at the top's
+hold buffers before it, each on S9's slice in a folder of its own: T1 was
+judged at global route, T2 and T3 at their final databases read as sign-off
+reads them (T3 took T2's change-stage database). S10's top equals T3's.
 S9 is in ``closure_s9.rst``: one ``make -j2 signoff`` of 6aab603 in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (10,119 s), the run of release 1.0.1. Its netlists, pictures

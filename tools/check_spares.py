@@ -24,6 +24,7 @@ KIT_LEFS = [
 ]
 SPARE_NAME = re.compile(r"^spare_(\d+)_")
 PASSING_CELLS = ("BUF", "INV", "HB", "CKINV", "CKBUF")
+LOCKUP_CELLS = ("DLL", "DHL")
 SKIPPED_TYPES = ("CORE_SPACER",)
 
 failures = []
@@ -61,6 +62,10 @@ def is_passing(inst):
     return inst.getMaster().getName().startswith(PASSING_CELLS)
 
 
+def is_lockup(inst, pin):
+    return inst.getMaster().getName().startswith(LOCKUP_CELLS) and pin == "D"
+
+
 def driver_of(net):
     # The port or the output pin that drives a net
     for bterm in net.getBTerms():
@@ -93,16 +98,22 @@ def source_of(net, passing, depth=64):
 
 
 def scan_loads(net, depth=0):
-    # Scan inputs and scan_out ports reached downstream through buffers and inverters
+    # Scan inputs, partition scan inputs and scan_out ports reached downstream
+    # through buffers, inverters and lockup latches. A flop that ends a top
+    # segment feeds the lockup latch ahead of the partition's scan input.
     found = []
     if any(term.getName().startswith("scan_out[") for term in net.getBTerms()):
         found.append("scan_out")
     for term in net.getITerms():
         if not term.isInputSignal():
             continue
-        if term.getMTerm().getName() == "SI":
-            found.append(term.getInst().getName())
-        elif depth < 8 and is_passing(term.getInst()):
+        inst = term.getInst()
+        pin = term.getMTerm().getName()
+        if pin == "SI":
+            found.append(inst.getName())
+        elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
+            found.append(name_of(term))
+        elif depth < 8 and (is_passing(inst) or is_lockup(inst, pin)):
             for output in term.getInst().getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     found += scan_loads(output.getNet(), depth + 1)

@@ -8,7 +8,7 @@ DMA engine, in the ASAP7 kit at 900 MHz. Eight hardened slice partitions
 per port, the time base, the register port and a 576-bit pass-through. A
 metal-only respin carries two changes for the next stepping.
 
-![Routed top of runs S8 and S9: eight partitions with register files (orange) and logic, the spine, supply straps and pins](runs/tps_top_final.png)
+![Routed top of run S10: eight partitions with register files (orange) and logic, the spine, supply straps and pins](runs/tps_top_final.png)
 
 Documents: [Design Specification](doc/spec.rst),
 [Interface Specification](doc/interface.rst),
@@ -18,16 +18,23 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-| Release | Tag | Built from | Run |
+| Run | Built from | Release | Tag |
 |---|---|---|---|
-| 1.0.1 | `release-1.0.1` | `6aab603` | S9 |
+| S10 | `d86bf3e` | 1.1, not yet named: record and release runs pending | none |
+| S9 | `6aab603` | 1.0.1 | `release-1.0.1` |
 
 The design is not signed off. Only SIGNOFF PASS from the `signoff` command
-counts, and in run S9 all four configurations (`tps_slice`, `tps_top` and
-their respins) ended SIGNOFF OPEN. The release is named on S9's databases
-without sign-off (Integration Notes, section 13).
+counts. Run S10, one `make -j2 signoff` of `d86bf3e` from an empty build
+folder, exited 2: the slices ended SIGNOFF OPEN on their mutants,
+and both tops SIGNOFF FAIL on `record` alone, with `levels` open. The top's
+cell area fell from S9's recorded 3,258.8 um2 to 3,081.3 um2, outside the
+record's 2% band, and its rows in `runs/signoff.csv` still hold S9's
+figures until a record run renews them. The project's spare check failed
+in S10 on a spare flop that ends a scan segment ahead of its lockup latch,
+which the check did not follow; the corrected check passes on S10's
+databases (Hold Buffers of the Top and Run S10, section 3).
 
-Closed: every target marked met below. Every other sign-off check in S9
+Closed: every target marked met below. Every other sign-off check in S10
 passed or had nothing to judge (Integration Notes, section 12).
 
 Open, as the rows of `signoff/pending`:
@@ -42,11 +49,11 @@ Each top's `levels` check stays open with its slice.
 
 ## Targets
 
-The specification's targets against run S9 (the pacing bounds against
+The specification's targets against run S10 (the pacing bounds against
 `make check-pacing-bad`), with the check behind each figure in Integration
 Notes, section 15.1.
 
-| Target | Required | Run S9 | State |
+| Target | Required | Run S10 | State |
 |---|---|---|---|
 | Departures per kcycle, port | ≥ 1000 | 1000 | met |
 | Departures per kcycle, slice | ≥ 500 | 500 | met |
@@ -60,26 +67,26 @@ Notes, section 15.1.
 | Slice routing, slew, DRC, LVS | clean, Liberty limits | pass | met |
 | Slice IR drop | ≤ 1.5% | 0.925% | met |
 | Partition utilization | 54% | 53.9% (121.9 x 70.5 um) | met |
-| Top sign-off | SIGNOFF PASS | OPEN, 29 checks pass, `levels` open | open |
-| Top setup SS, hold FF | ≥ 0 | +0.351 ps, +7.314 ps | met |
+| Top sign-off | SIGNOFF PASS | FAIL on `record` (S9's row), `levels` open, 28 checks pass | open |
+| Top setup SS, hold FF | ≥ 0 | +8.193 ps, +7.763 ps | met |
 | Top IR drop | ≤ 1% | 0.90% | met |
 | Top DRC, routing, LVS | no marker, short or open | pass (DRC on 212 of 1,060 windows) | met |
 | Top slew | Liberty limits | pass | met |
-| Top clock slew at TT | ≤ 60 ps | 32.0 ps | met |
-| Flat timing, func and shift | ≥ 0 | +0.4 ps, +5.1 ps, both revisions | met |
-| Clock target | ≤ 55.6 ps | partitions 11.1, top registers 50.7, facing 43.9 ps | met |
+| Top clock slew at TT | ≤ 60 ps | 33.9 ps | met |
+| Flat timing, func and shift | ≥ 0 | +8.2 ps, +5.1 ps, both revisions | met |
+| Clock target | ≤ 55.6 ps | partitions 14.7, top registers 37.8, facing 45.7 ps | met |
 | SLVT share | ≤ 25% | slice 6.3%, top 3.2% | met |
-| Spare kit: area, reach, leaf and chain flops | 1.5%, 20 um, all | slice 1.59%, 18.7 um, 20 of 20; top 4.25%, 16.9 um, 66 of 66 | met |
+| Spare kit: area, reach, leaf and chain flops | 1.5%, 20 um, all | slice 1.59%, 18.7 um, 20 of 20; top 4.49%, 16.9 um, 66 of 66 (after the check's fix) | met |
 | Scan chains | every flop shifts | slice 4 chains of 525 to 528; top 8 | met |
 | Four-state after reset | none unknown | none, both revisions | met |
 | Pacing bounds, cycles | ≤ 9 to re-insertion, ≤ 38 to departure | assertions pass, each fails on its bad build | met |
-| Respin setup, hold | ≥ 0 | slice +13.5, +5.1 ps; top +0.35, +7.3 ps | met |
-| Respin sign-off | SIGNOFF PASS | OPEN, slice on mutants, top on `levels` | open |
+| Respin setup, hold | ≥ 0 | slice +13.5, +5.1 ps; top +8.195, +7.764 ps | met |
+| Respin sign-off | SIGNOFF PASS | slice OPEN on mutants; top FAIL on `record` (S9's row), `levels` open | open |
 | Hand-off SDC | times as the committed constraints | 24 of 24 within 0.5 ps, bad copy fails | met |
-| Respin gates per change | ≤ 30, none added or moved | slice 5, top 2; none added, removed, resized or moved | met |
+| Respin gates per change | ≤ 30, none added or moved | slice 5, top 2 (3 routing rounds); none added, removed, resized or moved | met |
 | Respin GDS XOR | empty outside metal and via | empty, both levels | met |
 | Cells placed, slice | 20,600 planned | 20,435 | recorded |
-| Cells placed, top | 18,500 planned | 21,081 | recorded |
+| Cells placed, top | at most 18,500 | 18,467 (S9: 21,081), 459 hold buffers (S9: 3,014) | met |
 
 ## Build and test
 

@@ -545,7 +545,8 @@ Every other check passed or had nothing to judge (antenna, rebuilt, faults,
 levels at the slices and frozen in the base). Each top failed ``record``
 on its cell area alone, 3,081.3 um2 against the 3,258.8 um2 of S9's row in
 ``runs/signoff.csv``, outside the row's 2% band, because S10 rebuilt the
-top with fewer hold buffers. A record run renews the rows. The check
+top with fewer hold buffers. Record runs on S10's build renewed the rows
+and ended SIGNOFF OPEN on ``levels`` alone at both tops. The check
 ``levels`` of each top stays open because its slice's report says OPEN, so
 the slice's mutant bar is the one item of the design between the block and
 sign-off.
@@ -582,12 +583,10 @@ slice.
                              rounds in the slice and 2 spare cells and 3 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   record                    The tops' rows of ``runs/signoff.csv`` hold S9's cell area, so       S10
-                             both tops failed ``record`` in S10 until a record run renews
-                             them.
-   release                   Release 1.1 is not yet named: S10 is its ``make signoff``, and its   S10
-                             release runs have not been run. Release 1.0.1 is named on S9's
-                             databases without sign-off.
+   release                   Release 1.1 is not yet named. S10's ``make signoff`` failed the      S10
+                             tops' ``record`` on S9's rows, since renewed, and the spare check,
+                             since corrected, so the make runs again on the commit that holds
+                             both. Release 1.0.1 is named on S9's databases without sign-off.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -598,9 +597,11 @@ slice.
 
 A release is a tagged commit with the databases of one run in both
 revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
-Neither release so far is signed off. Release 1.1 is to be named on run
-S10, whose top places 18,467 cells against the 21,081 of release 1.0.1, once
-its record and release runs have run.
+Neither release so far is signed off. Release 1.1 is to carry the top of
+run S10, which places 18,467 cells against the 21,081 of release 1.0.1. It
+is named once a ``make signoff`` of the commit that holds S10's renewed
+record rows and the corrected spare check has passed every project step,
+with its release runs.
 
 13.1 Release 1.0.1
 ------------------

@@ -122,6 +122,23 @@ clock balance), with the sign-off configuration of later commits.
 2 Release Runs
 ==============
 
+Run S10's build was judged by ``signoff run --release`` after record runs
+renewed the tops' rows (``closure_s10.rst`` section 3.4). Release 1.1 is
+not named on it, because S10's ``make signoff`` failed the spare check,
+which was corrected after the run. The table gives those release runs.
+
+.. table:: Release runs on run S10
+
+   ======================  ============  =============  ==================================================================
+   Configuration           Verdict       Checks passed  Failed
+   ======================  ============  =============  ==================================================================
+   ``tps_slice``           SIGNOFF FAIL  28             ``mutants``, open in the ordinary run (25 of 30 caught against 26)
+   ``tps_slice_respin``    SIGNOFF FAIL  29             ``mutants``, as the base
+   ``tps_top``             SIGNOFF FAIL  29              ``levels``, its slice's release report being FAIL
+   ``tps_top_respin``      SIGNOFF FAIL  30              ``levels``, as the base
+   ======================  ============  =============  ==================================================================
+
+
 A release is named on the databases of one run. Release 1.0.1 is named on
 run S9's. Each configuration's row of ``signoff.csv`` was recorded first by
 an ordinary ``signoff run --record`` on S9's build, and ``signoff run

@@ -329,7 +329,49 @@ The check did not run again inside ``make signoff``.
 3.4 Record runs
 ---------------
 
-{{RECORD_RUNS}}
+``record`` failed in S10 at both tops on S9's rows. Each top's row was then
+renewed by an ordinary ``signoff run --record`` on S10's build, the two tops
+side by side, each into a folder of its own.
+No check of either was killed. The slices' rows were kept: their figures
+equal S9's, and ``record`` passed at both slices in S10.
+
+.. table:: Record runs on S10's build
+
+   ======================  ======================  =============  ======
+   Configuration           Verdict                 Checks passed  Time
+   ======================  ======================  =============  ======
+   ``tps_top``             SIGNOFF OPEN (levels)   28             2398 s
+   ``tps_top_respin``      SIGNOFF OPEN (levels)   29             2429 s
+   ======================  ======================  =============  ======
+
+The rows moved the top's cell area from 3,258.83 to 3,081.28 um2, its setup
+slack from 0.351 to 8.193 ps, its hold slack from 7.314 to 7.763 ps, its
+power from 485.303 to 485.056 mW and its wire length from 514,155 to
+511,046 um, and the respin top's likewise.
+
+3.5 Release runs
+----------------
+
+``signoff run --release`` then ran on each configuration into a folder of
+its own, the slices first, since the tops read their reports. The slices'
+release runs ran beside the tops' record runs, which then had the machine
+to four sign-off runs at once; the most memory in use seen was 36 of 47 GB,
+and no check was killed.
+
+.. table:: Release runs on S10's build
+
+   ======================  ============  =============  ==========================================  ======
+   Configuration           Verdict       Checks passed  Failed                                      Time
+   ======================  ============  =============  ==========================================  ======
+   ``tps_slice``           SIGNOFF FAIL  28             mutants, 25 of 30 (at least 26)             1142 s
+   ``tps_slice_respin``    SIGNOFF FAIL  29             mutants, as the base                        945 s
+   ``tps_top``             SIGNOFF FAIL  29             levels: the slice's release report is FAIL  2050 s
+   ``tps_top_respin``      SIGNOFF FAIL  30             levels, as the base                         2081 s
+   ======================  ============  =============  ==========================================  ======
+
+Release 1.1 is not named. S10's ``make signoff`` failed the spare check,
+which was corrected after the run, so the make that names the release must
+run again on the commit that holds the correction and the renewed rows.
 
 4 Not Done
 ==========

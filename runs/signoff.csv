@@ -29,33 +29,33 @@ tps_slice_respin,timed_endpoints,12497
 tps_slice_respin,wire_length_um,175913
 tps_top,bench_port_departures_per_kcycle,1000
 tps_top,bench_slice_departures_per_kcycle,500
-tps_top,cell_area_um2,3258.83
+tps_top,cell_area_um2,3081.28
 tps_top,core_area_um2,102555
 tps_top,die_area_um2,103233
 tps_top,die_aspect_ratio,2.63696
 tps_top,excepted_endpoints,3763
 tps_top,exceptions,16
-tps_top,hold_slack_ns,0.007314
+tps_top,hold_slack_ns,0.007763
 tps_top,max_delays_ns,1.111
 tps_top,period_ns,1.111
-tps_top,power_mw,485.303
-tps_top,setup_slack_ns,0.000351
+tps_top,power_mw,485.056
+tps_top,setup_slack_ns,0.008193
 tps_top,synth_cells,8870
 tps_top,timed_endpoints,20421
-tps_top,wire_length_um,514155
+tps_top,wire_length_um,511046
 tps_top_respin,bench_port_departures_per_kcycle,1000
 tps_top_respin,bench_slice_departures_per_kcycle,500
-tps_top_respin,cell_area_um2,3258.83
+tps_top_respin,cell_area_um2,3081.28
 tps_top_respin,core_area_um2,102555
 tps_top_respin,die_area_um2,103233
 tps_top_respin,die_aspect_ratio,2.63696
 tps_top_respin,excepted_endpoints,3763
 tps_top_respin,exceptions,16
-tps_top_respin,hold_slack_ns,0.007314
+tps_top_respin,hold_slack_ns,0.007764
 tps_top_respin,max_delays_ns,1.111
 tps_top_respin,period_ns,1.111
-tps_top_respin,power_mw,485.305
-tps_top_respin,setup_slack_ns,0.00035
+tps_top_respin,power_mw,485.058
+tps_top_respin,setup_slack_ns,0.008195
 tps_top_respin,synth_cells,8897
 tps_top_respin,timed_endpoints,20437
-tps_top_respin,wire_length_um,514210
+tps_top_respin,wire_length_um,511088

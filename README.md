@@ -20,19 +20,18 @@ Documents: [Design Specification](doc/spec.rst),
 
 | Run | Built from | Release | Tag |
 |---|---|---|---|
-| S10 | `d86bf3e` | 1.1, not yet named: record and release runs pending | none |
+| S10 | `d86bf3e` | 1.1, not yet named | none |
 | S9 | `6aab603` | 1.0.1 | `release-1.0.1` |
 
 The design is not signed off. Only SIGNOFF PASS from the `signoff` command
 counts. Run S10, one `make -j2 signoff` of `d86bf3e` from an empty build
-folder, exited 2: the slices ended SIGNOFF OPEN on their mutants,
-and both tops SIGNOFF FAIL on `record` alone, with `levels` open. The top's
-cell area fell from S9's recorded 3,258.8 um2 to 3,081.3 um2, outside the
-record's 2% band, and its rows in `runs/signoff.csv` still hold S9's
-figures until a record run renews them. The project's spare check failed
-in S10 on a spare flop that ends a scan segment ahead of its lockup latch,
-which the check did not follow; the corrected check passes on S10's
-databases (Hold Buffers of the Top and Run S10, section 3).
+folder, exited 2. The slices ended SIGNOFF OPEN on their mutants, and the
+tops SIGNOFF FAIL on `record`, because their rows still held S9's cell area.
+Record runs on S10's build then renewed those rows and ended OPEN on
+`levels` alone. The spare check failed in S10 on a spare flop that ends a
+scan segment at a lockup latch, and the corrected check passes on S10's
+databases. Release 1.1 waits for a `make signoff` of the commit that holds
+both (Hold Buffers of the Top and Run S10, section 3).
 
 Closed: every target marked met below. Every other sign-off check in S10
 passed or had nothing to judge (Integration Notes, section 12).
@@ -67,7 +66,7 @@ Notes, section 15.1.
 | Slice routing, slew, DRC, LVS | clean, Liberty limits | pass | met |
 | Slice IR drop | ≤ 1.5% | 0.925% | met |
 | Partition utilization | 54% | 53.9% (121.9 x 70.5 um) | met |
-| Top sign-off | SIGNOFF PASS | FAIL on `record` (S9's row), `levels` open, 28 checks pass | open |
+| Top sign-off | SIGNOFF PASS | FAIL on `record` (S9's row), then OPEN on `levels` after the record run; 28 checks pass | open |
 | Top setup SS, hold FF | ≥ 0 | +8.193 ps, +7.763 ps | met |
 | Top IR drop | ≤ 1% | 0.90% | met |
 | Top DRC, routing, LVS | no marker, short or open | pass (DRC on 212 of 1,060 windows) | met |
@@ -81,7 +80,7 @@ Notes, section 15.1.
 | Four-state after reset | none unknown | none, both revisions | met |
 | Pacing bounds, cycles | ≤ 9 to re-insertion, ≤ 38 to departure | assertions pass, each fails on its bad build | met |
 | Respin setup, hold | ≥ 0 | slice +13.5, +5.1 ps; top +8.195, +7.764 ps | met |
-| Respin sign-off | SIGNOFF PASS | slice OPEN on mutants; top FAIL on `record` (S9's row), `levels` open | open |
+| Respin sign-off | SIGNOFF PASS | slice OPEN on mutants; top FAIL on `record` (S9's row), then OPEN on `levels` | open |
 | Hand-off SDC | times as the committed constraints | 24 of 24 within 0.5 ps, bad copy fails | met |
 | Respin gates per change | ≤ 30, none added or moved | slice 5, top 2 (3 routing rounds); none added, removed, resized or moved | met |
 | Respin GDS XOR | empty outside metal and via | empty, both levels | met |

@@ -21,16 +21,16 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. The figures below come from run S10, one ``make
--j2 signoff`` of commit d86bf3e in a new clone with an empty build folder,
-at 8 threads and alone on the machine, which the record Hold Buffers of the
-Top and Run S10 describes. It built both levels of both revisions to GDS
-and ran the whole sign-off and the project's own checks on each. It took
-12,671 s and exited 2. S10's slice is the slice of runs S8
-and S9: its netlist, DEF and views are byte-identical to S9's, and its GDS
-differs only in the dates that the writer stamps. S10 rebuilt the top with
-fewer hold buffers, so where a table names S8 or S9, the figure is the
-slice's or an earlier top's.
+Nothing is signed off yet. The figures below come from run S11, the run of
+release 1.1: one ``make -j2 signoff`` of commit 9ee04cf in a new clone
+with an empty build folder, at 8 threads and alone on the machine, which
+the record Release 1.1 and Run S11 describes. It built both levels of both
+revisions to GDS, ran the whole sign-off and the project's own checks on
+each, took 15,228 s and exited 0. S11's slice is the slice of runs S8 to
+S10: its netlist, DEF and views are byte-identical to S9's, and its GDS
+differs only in the dates that the writer stamps. Its top is built by the
+flow of run S10 and differs from S10's top from the clock tree on, so where
+a table names S8, S9 or S10, the figure is the slice's or an earlier top's.
 
 The RTL is frozen at ``3751566``. Later RTL commits add simulation-only
 assertions, and every netlist is byte-identical to the freeze's.
@@ -72,7 +72,7 @@ against the corrected plan.
 .. table:: Cells placed
 
    ============  ===============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9   Run S10
+   Level         Corrected plan   Runs S8 and S9   Runs S10, S11
    ============  ===============  ===============  ===============
    slice         20,600           20,435           20,435
    top           18,500           21,081           18,467
@@ -81,7 +81,7 @@ against the corrected plan.
 
 The top's share holds about 2,400 repeaters on nets over 100 um, which run
 S4 showed to need them. Its hold buffers fell from 3,014 in S9 to 459 in
-S10, when the scan chains were ordered by clock leaf and the kit's hold
+S10 and S11, when the scan chains were ordered by clock leaf and the kit's hold
 buffers (``HB4xp67``) took the place of ``BUFx2``. The design is neither
 padded nor cut to meet the first estimate.
 
@@ -200,25 +200,25 @@ The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
 within 5% of the period (55.6 ps). The chip balances its own launching and
 capturing registers to the block's insertion delay, which the timing views
-carry. The table gives the mean arrival at the top's registers in run S10,
+carry. The table gives the mean arrival at the top's registers in run S11,
 as sign-off measured it.
 
-.. table:: Mean clock arrival at the top's registers, run S10
+.. table:: Mean clock arrival at the top's registers, run S11
 
    =============  ==========  ==========  ==========
    Clock          SS          TT          FF
    =============  ==========  ==========  ==========
-   ``clk_core``   517.0 ps    380.9 ps    304.8 ps
-   ``clk_csr``    204.1 ps    144.4 ps    111.6 ps
+   ``clk_core``   517.6 ps    381.4 ps    305.3 ps
+   ``clk_csr``    202.0 ps    143.0 ps    110.6 ps
    =============  ==========  ==========  ==========
 
-In run S10 every partition's clock pin plus its insertion delay lies within
-14.7 ps of the target at SS and 9.1 ps at FF, and all 3,421 of the top's
-registers lie within the window at both corners. The farthest is a spare
-flop, 37.8 ps from the target at SS, and the farthest port register a
-pass-through register at the west end of the spine, 35.8 ps at SS and
-37.8 ps at FF. In runs S8 and S9 the farthest stood 50.7 ps from the
-target.
+In run S11 every partition's clock pin plus its insertion delay lies within
+15.4 ps of the target at SS and 9.8 ps at FF, and all 3,421 of the top's
+registers lie within the window at both corners. The farthest is a register
+of the port 1 arbiter's offer queue, 39.4 ps from the target at SS, and the
+farthest port register a pass-through register at the west end of the
+spine, 29.9 ps at SS and 33.4 ps at FF. In runs S8 and S9 the farthest stood
+50.7 ps from the target, and in S10 37.8 ps.
 
 The top's clock tree is balanced after it is built
 (``flow/clock_balance.tcl``), with a clock buffer of its own for each
@@ -434,26 +434,25 @@ handed off.
 9.2 Slack
 ---------
 
-The latest timing is that of run S10, in the table below. The slice's
-figures equal those of runs S8 and S9. The top's figures come from its
+The latest timing is that of run S11, in the table below. The slice's
+figures equal those of runs S8 to S10. The top's figures come from its
 timing with the slice's views, and flat timing reads both levels' netlists
 and parasitics together.
 
-.. table:: Slack, run S10
+.. table:: Slack, run S11
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
    slice, func   +13.5 ps                +5.1 ps                 met
    slice, shift  +5,024.3 ps             +5.1 ps                 met
-   top, func     +8.193 ps               +7.763 ps               met
-   top, shift    +814.6 ps               +7.763 ps               met
-   flat, func    +8.2 ps                 +5.1 ps                 met
-   flat, shift   +807.1 ps               +5.1 ps                 met
+   top, func     +8.423 ps               +4.797 ps               met
+   top, shift    +805.8 ps               +4.797 ps               met
+   flat, func    +8.4 ps                 +4.8 ps                 met
+   flat, shift   +804.7 ps               +4.8 ps                 met
    ============  ======================  ======================  =======
 
-Flat timing's worst setup slack equals the top's, and its worst hold slack
-the slice's. At both
+Flat timing's worst setup and hold slack are the top's. At both
 levels SS gives the least setup slack of the three corners and FF the least
 hold slack. The respin's figures differ from these by at most 0.4 ps.
 
@@ -526,42 +525,35 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run S10 ran sign-off on each level of both
+The block is not signed off. Run S11 ran sign-off on each level of both
 revisions, and no configuration ended SIGNOFF PASS. The table gives each
 verdict and the checks that kept it from passing.
 
-.. table:: Sign-off verdicts, run S10
+.. table:: Sign-off verdicts, run S11
 
    ======================  ==============  =============  ==============================
    Configuration           Verdict         Checks passed  Open
    ======================  ==============  =============  ==============================
    ``tps_slice``           SIGNOFF OPEN    28             mutants
    ``tps_slice_respin``    SIGNOFF OPEN    29             mutants
-   ``tps_top``             SIGNOFF FAIL    28             record (S9's row), levels
-   ``tps_top_respin``      SIGNOFF FAIL    29             record (S9's row), levels
+   ``tps_top``             SIGNOFF OPEN    29             levels
+   ``tps_top_respin``      SIGNOFF OPEN    30             levels
    ======================  ==============  =============  ==============================
 
 Every other check passed or had nothing to judge (antenna, rebuilt, faults,
-levels at the slices and frozen in the base). Each top failed ``record``
-on its cell area alone, 3,081.3 um2 against the 3,258.8 um2 of S9's row in
-``runs/signoff.csv``, outside the row's 2% band, because S10 rebuilt the
-top with fewer hold buffers. Record runs on S10's build renewed the rows
-and ended SIGNOFF OPEN on ``levels`` alone at both tops. The check
-``levels`` of each top stays open because its slice's report says OPEN, so
-the slice's mutant bar is the one item of the design between the block and
-sign-off.
+levels at the slices and frozen in the base), ``record`` among them at all
+four on the rows of ``runs/signoff.csv``. The check ``levels`` of each top
+stays open because its slice's report says OPEN, so the slice's mutant bar
+is the one item of the design between the block and sign-off.
 
-The project's own checks passed on S10 for both revisions: flat timing, the
-clock target check, the scan shift simulation, the four-state simulation
-after reset, the floorplan check, the compare of the hand-off SDC with the
-committed constraints (24 of 24 within 0.5 ps), and for the respin the gate
-count and the GDS XOR. The spare check failed at the top in S10 on
-``spare_24_0``, whose output reaches the next scan input through the lockup
-latch ahead of ``u_slice0``, which the check did not follow. The corrected
-check (``tools/check_spares.py`` after S10) passes on both revisions' tops
-and still fails its bad input. DRC ran on a drawn subset of windows (36 of
-104 in the slice, 212 of 1,060 at the top), and LVS traced metal and vias to
-the cells' pins, because the kit has no LVS deck.
+The project's own checks passed on S11 for both revisions: flat timing, the
+clock target check, the spare check and its bad input, the scan shift
+simulation, the four-state simulation after reset, the floorplan check, the
+compare of the hand-off SDC with the committed constraints (24 of 24 within
+0.5 ps), and for the respin the gate count and the GDS XOR. DRC ran on a
+drawn subset of windows (36 of 104 in the slice, 212 of 1,060 at the top),
+and LVS traced metal and vias to the cells' pins, because the kit has no
+LVS deck.
 
 The table lists every item open at the time of writing, with the run that
 its figure comes from. The first two items are the rows of
@@ -573,20 +565,18 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S10
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S11
                              logic against at least 14. The five survivors (7, 11, 23, 25 and
                              27) are argued unreachable, and four of them come from redundant
                              logic that the specification lists as known weaknesses. The
                              respin slice draws the same survivors, and both tops' check
                              ``levels`` stays open with them.
-   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S10
-                             rounds in the slice and 2 spare cells and 3 rounds at the top. The
+   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S11
+                             rounds in the slice and 2 spare cells and 2 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   release                   Release 1.1 is not yet named. S10's ``make signoff`` failed the      S10
-                             tops' ``record`` on S9's rows, since renewed, and the spare check,
-                             since corrected, so the make runs again on the commit that holds
-                             both. Release 1.0.1 is named on S9's databases without sign-off.
+   release                   Release 1.1 is named on S11 without sign-off. Its release runs       S11
+                             fail what the ordinary runs leave open (section 13.1).
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -597,13 +587,31 @@ slice.
 
 A release is a tagged commit with the databases of one run in both
 revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
-Neither release so far is signed off. Release 1.1 is to carry the top of
-run S10, which places 18,467 cells against the 21,081 of release 1.0.1. It
-is named once a ``make signoff`` of the commit that holds S10's renewed
-record rows and the corrected spare check has passed every project step,
-with its release runs.
+No release so far is signed off.
 
-13.1 Release 1.0.1
+13.1 Release 1.1
+----------------
+
+Release 1.1 is the commit tagged ``release-1.1``, with the databases of run
+S11. The commit adds only records to ``9ee04cf``, from which S11 was built.
+Its top places 18,467 cells with 459 hold buffers, against the 21,081 cells
+and 3,014 hold buffers of release 1.0.1; setup at SS is +8.423 ps and hold at
+FF +4.797 ps (release 1.0.1: +0.351 and +7.314 ps). Its slice equals that of
+release 1.0.1. The record Release 1.1 and Run S11 compares the two.
+
+The rows of ``runs/signoff.csv`` come from record runs in which no check
+was killed: the slices' on S9's build, whose slice S11's equals, and the
+tops' on S10's. S11's own runs passed ``record`` against them. ``signoff run
+--release`` then ran on each of the four configurations, each with its own
+``--out``. All four ended SIGNOFF FAIL, the slices on ``mutants`` and the
+tops on ``levels`` alone, as the ordinary runs left them open. Implementation
+Runs, section 2 gives the verdicts.
+
+A release run fails every item that the ordinary run leaves open on a row of
+``signoff/pending``. What keeps release 1.1 from sign-off is therefore the
+slice's mutant bar alone.
+
+13.2 Release 1.0.1
 ------------------
 
 Release 1.0.1 is the commit tagged ``release-1.0.1``, with the databases of
@@ -623,7 +631,7 @@ slice's mutant bar alone. The five survivors left are argued unreachable
 within the specification, and neither the design nor the bench's
 specification is changed to remove them.
 
-13.2 Release 1.0
+13.3 Release 1.0
 ----------------
 
 Release 1.0 is ``40303ee``, tagged ``release-1.0``, with the databases of run
@@ -717,7 +725,7 @@ Once they end, ``make check-handoff-sdc`` and its bad copy run. A respin
 configuration's first run records its row of ``runs/signoff.csv``
 (``RESPIN_RECORD=--record``).
 
-The run takes hours (run S10 took 12,671 s), so it runs outside CI. Two top
+The run takes hours (run S11 took 15,228 s), so it runs outside CI. Two top
 sign-offs side by side need about 30 GB of memory at their DRC. In runs S7
 and S8 more work beside them ran the machine's 47 GB out.
 

@@ -21,70 +21,76 @@ lines and the diagnosis.
 
 .. table:: Runs
 
-   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
    Run  Level  Commit     Stage reached  WNS (ps)           TNS (ns)  Hold   Overflow  Cell area  Record
                                                                       (ps)   / DRC     (um2)
-   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
-   P1   slice  12c3636    global place   -880               -553.6    n/a    n/a       2,301      slice_placement_timing.rst
-   P2   slice  7d8d369    placement      -683               -306.8    -6.7   n/a       2,591      slice_placement_timing.rst
-   P3   slice  work tree  placement      -400               -267.8    -6.6   n/a       2,603      slice_placement_timing.rst
-   P4   slice  work tree  placement      -497               -323.0    -6.6   n/a       2,739      slice_placement_timing.rst
-   P5   slice  work tree  placement      -297               -198.3    -6.6   n/a       2,606      slice_placement_timing.rst
-   P6   slice  242fc6e    placement      -333               -110.9    -6.6   n/a       2,558      slice_placement_timing.rst
-   P7   slice  242fc6e    placement      -111               -5.7      n/a    n/a       n/a        slice_placement_timing.rst
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
+   P1   slice  12c3636    global place   -880               -553.6    n/a    n/a       2,301      Slice Placement Timing (trial netlist)
+   P2   slice  7d8d369    placement      -683               -306.8    -6.7   n/a       2,591      Slice Placement Timing (trial netlist)
+   P3   slice  work tree  placement      -400               -267.8    -6.6   n/a       2,603      Slice Placement Timing (trial netlist)
+   P4   slice  work tree  placement      -497               -323.0    -6.6   n/a       2,739      Slice Placement Timing (trial netlist)
+   P5   slice  work tree  placement      -297               -198.3    -6.6   n/a       2,606      Slice Placement Timing (trial netlist)
+   P6   slice  242fc6e    placement      -333               -110.9    -6.6   n/a       2,558      Slice Placement Timing (trial netlist)
+   P7   slice  242fc6e    placement      -111               -5.7      n/a    n/a       n/a        Slice Placement Timing (trial netlist)
    F1   slice  242fc6e    placement      -103               -4.8      -6.6   n/a       2,577      this table
    F1   top    242fc6e    placement      +2.3               0.0       +21.0  n/a       2,225      this table
-   R8   slice  bdaca94    placement      -0.1               -0.0      n/a    n/a       n/a        slice_placement_timing.rst
-   D1   slice  work tree  global route   -118.2 (tree)      -5.7      +10.1  1,828     2,678      slice_routing.rst
-   D2   slice  work tree  routed         -119.0 (global)    -6.1      +12.1  0 / 0     2,717      slice_routing.rst
-   S1   slice  a714e28    final          +4.7 (extracted)   0.0       +5.0   0 / 1     2,673      slice_routing.rst
+   R8   slice  bdaca94    placement      -0.1               -0.0      n/a    n/a       n/a        Slice Placement Timing (trial netlist)
+   D1   slice  work tree  global route   -118.2 (tree)      -5.7      +10.1  1,828     2,678      Slice Clock Tree and Routing
+   D2   slice  work tree  routed         -119.0 (global)    -6.1      +12.1  0 / 0     2,717      Slice Clock Tree and Routing
+   S1   slice  a714e28    final          +4.7 (extracted)   0.0       +5.0   0 / 1     2,673      Slice Clock Tree and Routing
    S1   top    a714e28    placement      +26.2              0.0       +7.1   n/a       2,437      this table
    S1   top    a714e28    routed         -33.0 (extracted)  n/a       -8.6   0 / 0     2,742      this table
-   S2   slice  864aed5    sign-off       +3.7 (extracted)   0.0       +5.1   0 / 0     2,637      closure_s2.rst
-   S2   top    864aed5    sign-off       +3.1 (extracted)   0.0       -3.9   0 / 0     2,849      closure_s2.rst
-   S3   top    8d3257f    change stage   -13.8 (extracted)  n/a       -16.6  0 / 558   n/a        closure_s4.rst
-   S4   slice  a10d1c1    sign-off       +1.4 (extracted)   0.0       +5.5   0 / 0     2,620      closure_s4.rst
-   S4   top    2b73368    routed         -20.8 (sign-off)   -0.089    -2.5   0 / 0     2,797      closure_s4.rst
-   S5   slice  42285e4    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s5.rst
-   S5   top    2ea80aa    sign-off       +1.1 (sign-off)    0.0       +0.26  0 / 0     3,192      closure_s5.rst
-   S6   top    61bdeff    sign-off       +5.2 (sign-off)    0.0       +0.02  0 / 0     3,190      closure_s5.rst
-   S7   slice  48d0fc5    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s7.rst
-   S7a  top    48d0fc5    sign-off       -2.1 (sign-off)    -0.002    -2.45  0 / 0     n/a        closure_s7.rst
-   S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,222      closure_s7.rst
-   S8   slice  a6b481f    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s8.rst
-   S8   top    a6b481f    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s8.rst
-   S9   slice  6aab603    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s9.rst
-   S9   top    6aab603    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      closure_s9.rst
-   T1   top    work tree  global route   +5.1 (global)      0.0       -11.2  0 / n/a   3,093      closure_s10.rst
-   T2   top    work tree  final          +10.1 (sign-off)   0.0       -7.0   0 / 0     3,081      closure_s10.rst
-   T3   top    d86bf3e    final          +8.2 (sign-off)    0.0       +7.8   0 / 0     3,081      closure_s10.rst
-   S10  slice  d86bf3e    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      closure_s10.rst
-   S10  top    d86bf3e    sign-off       +8.19 (sign-off)   0.0       +7.8   0 / 0     3,081      closure_s10.rst
-   ===  =====  =========  =============  =================  ========  =====  ========  =========  ==========================
+   S2   slice  864aed5    sign-off       +3.7 (extracted)   0.0       +5.1   0 / 0     2,637      Both Levels to Sign-off, S2 and S3
+   S2   top    864aed5    sign-off       +3.1 (extracted)   0.0       -3.9   0 / 0     2,849      Both Levels to Sign-off, S2 and S3
+   S3   top    8d3257f    change stage   -13.8 (extracted)  n/a       -16.6  0 / 558   n/a        Top Closure by Class, Runs S3 and S4
+   S4   slice  a10d1c1    sign-off       +1.4 (extracted)   0.0       +5.5   0 / 0     2,620      Top Closure by Class, Runs S3 and S4
+   S4   top    2b73368    routed         -20.8 (sign-off)   -0.089    -2.5   0 / 0     2,797      Top Closure by Class, Runs S3 and S4
+   S5   slice  42285e4    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Top Closure, Runs S5 and S6
+   S5   top    2ea80aa    sign-off       +1.1 (sign-off)    0.0       +0.26  0 / 0     3,192      Top Closure, Runs S5 and S6
+   S6   top    61bdeff    sign-off       +5.2 (sign-off)    0.0       +0.02  0 / 0     3,190      Top Closure, Runs S5 and S6
+   S7   slice  48d0fc5    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Flat Timing, the Respin's Routing and Run S7
+   S7a  top    48d0fc5    sign-off       -2.1 (sign-off)    -0.002    -2.45  0 / 0     n/a        Flat Timing, the Respin's Routing and Run S7
+   S7   top    172aa97    sign-off       +0.17 (sign-off)   0.0       -0.01  0 / 0     3,222      Flat Timing, the Respin's Routing and Run S7
+   S8   slice  a6b481f    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      The Register Port's Hold Miss and Run S8
+   S8   top    a6b481f    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      The Register Port's Hold Miss and Run S8
+   S9   slice  6aab603    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Hand-off Constraints, Final Report and Run S9
+   S9   top    6aab603    sign-off       +0.35 (sign-off)   0.0       +7.3   0 / 0     3,259      Hand-off Constraints, Final Report and Run S9
+   T1   top    work tree  global route   +5.1 (global)      0.0       -11.2  0 / n/a   3,093      Hold Buffers of the Top and Run S10
+   T2   top    work tree  final          +10.1 (sign-off)   0.0       -7.0   0 / 0     3,081      Hold Buffers of the Top and Run S10
+   T3   top    d86bf3e    final          +8.2 (sign-off)    0.0       +7.8   0 / 0     3,081      Hold Buffers of the Top and Run S10
+   S10  slice  d86bf3e    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Hold Buffers of the Top and Run S10
+   S10  top    d86bf3e    sign-off       +8.19 (sign-off)   0.0       +7.8   0 / 0     3,081      Hold Buffers of the Top and Run S10
+   S11  slice  9ee04cf    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Release 1.1 and Run S11
+   S11  top    9ee04cf    sign-off       +8.42 (sign-off)   0.0       +4.8   0 / 0     3,081      Release 1.1 and Run S11
+   ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
-S10 is in ``closure_s10.rst``: one ``make -j2 signoff`` of d86bf3e in a new
+S11 is in the record Release 1.1 and Run S11: one ``make -j2 signoff`` of 9ee04cf in a new
+clone with an empty build folder, alone on the machine and without an edit
+while it ran (15,228 s, exit 0), the run of release 1.1. Its slice equals
+S9's and S10's; its top differs from S10's from the clock-tree stage on.
+S10 is in the record Hold Buffers of the Top and Run S10: one ``make -j2 signoff`` of d86bf3e in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (12,671 s). T1 to T3 are the three attempts at the top's
 hold buffers before it, each on S9's slice in a folder of its own: T1 was
 judged at global route, T2 and T3 at their final databases read as sign-off
 reads them (T3 took T2's change-stage database). S10's top equals T3's.
-S9 is in ``closure_s9.rst``: one ``make -j2 signoff`` of 6aab603 in a new
+S9 is in the record Hand-off Constraints, Final Report and Run S9: one ``make -j2 signoff`` of 6aab603 in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (10,119 s), the run of release 1.0.1. Its netlists, pictures
-and sign-off figures equal S8's. S8 is in ``closure_s8.rst``: one ``make -j2 signoff`` in a new clone with
+and sign-off figures equal S8's. S8 is in the record The Register Port's Hold Miss and Run S8: one ``make -j2 signoff`` in a new clone with
 an empty build folder, from a6b481f, resumed twice in the same folder (at
 b68eed4 and f59f4e0, which changed no stage's input; 991f44e, a pending
-row, came in during the sign-off steps). S7 is in ``closure_s7.rst``. Its slice was rebuilt at 48d0fc5 and came out
+row, came in during the sign-off steps). S7 is in the record Flat Timing, the Respin's Routing and Run S7. Its slice was rebuilt at 48d0fc5 and came out
 byte-identical to S5's. S7a is its first top, built at 48d0fc5, whose
 sign-off was killed for want of memory during DRC after slack had failed.
 S7's top was built again from the change stage (5d1050a) and the final
 stage (172aa97) in a second folder on a copy of the slice and moved into
 the build folder, where ``make -j2 signoff`` at 172aa97 found every stage
-up to date and ran the sign-off steps. S5 and S6 are in ``closure_s5.rst``. S6 rebuilt the top from its clock tree
+up to date and ran the sign-off steps. S5 and S6 are in the record Top Closure, Runs S5 and S6. S6 rebuilt the top from its clock tree
 on S5's slice and placement. S5: an empty build folder, the slice and the top
 to detailed routing at 42285e4, and the top's change stage taken up again
 from its routed database at the commits up to 2ea80aa. S3 and S4 are in
-``closure_s4.rst``. S3's DRC column counts the markers
+the record Top Closure by Class, Runs S3 and S4. S3's DRC column counts the markers
 that its change stage's second detailed route left when it stopped. S4 ran
 from an empty build folder; its top was rebuilt from the clock tree at
 2b73368 and judged by sign-off on its routed database before the change
@@ -122,8 +128,25 @@ clock balance), with the sign-off configuration of later commits.
 2 Release Runs
 ==============
 
+Release 1.1 is named on run S11's databases. Each configuration's row of
+``signoff.csv`` comes from a record run in which no check was killed (the
+slices' on S9's build, the tops' on S10's), and S11's own runs passed
+``record`` against them. ``signoff run --release`` then ran on each
+configuration into a folder of its own, the slices first.
+
+.. table:: Release runs of release 1.1 on run S11
+
+   ======================  ============  =============  ==================================================================
+   Configuration           Verdict       Checks passed  Failed
+   ======================  ============  =============  ==================================================================
+   ``tps_slice``           SIGNOFF FAIL  28             ``mutants``, open in the ordinary run (25 of 30 caught against 26)
+   ``tps_slice_respin``    SIGNOFF FAIL  29             ``mutants``, as the base
+   ``tps_top``             SIGNOFF FAIL  29             ``levels``, its slice's release report being FAIL
+   ``tps_top_respin``      SIGNOFF FAIL  30             ``levels``, as the base
+   ======================  ============  =============  ==================================================================
+
 Run S10's build was judged by ``signoff run --release`` after record runs
-renewed the tops' rows (``closure_s10.rst`` section 3.4). Release 1.1 is
+renewed the tops' rows (the record Hold Buffers of the Top and Run S10, section 3.4). Release 1.1 is
 not named on it, because S10's ``make signoff`` failed the spare check,
 which was corrected after the run. The table gives those release runs.
 
@@ -143,7 +166,7 @@ A release is named on the databases of one run. Release 1.0.1 is named on
 run S9's. Each configuration's row of ``signoff.csv`` was recorded first by
 an ordinary ``signoff run --record`` on S9's build, and ``signoff run
 --release`` then ran on each configuration. The record runs are in
-``closure_s9.rst`` section 3, with the one whose routing check was killed for
+the record Hand-off Constraints, Final Report and Run S9, section 3, with the one whose routing check was killed for
 want of memory. The table gives the release runs of release 1.0.1.
 
 .. table:: Release runs of release 1.0.1 on run S9

@@ -66,7 +66,7 @@ libraries, in which the clock arcs of the ``ICGx*`` cells have lost their
 ``when : "(ENA) + (!ENA * SE)"`` conditions; that is the only difference
 between the files. ``shift_ss.sdc`` of S8's top read in ``sta`` against such
 a copy gave sign-off's figures exactly (+809.627 ps, +31.972 ps, no endpoint
-untimed). ``doc/integration.rst`` section 9.1 tells the chip team.
+untimed). Integration Notes, section 9.1 tells the chip team.
 
 1.3 Register-port read data
 ---------------------------

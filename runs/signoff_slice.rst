@@ -93,7 +93,7 @@ clusters up to 24 um apart from an SDFHx1 output, and on a few gates at TT
 and FF. The 29 ports without a buffer are inputs such as ``now`` that feed
 logic directly, because placement inserts no port buffers. Both need a
 change in placement and a new run; neither was made in this pass. The
-mutant survivors are those of ``runs/bench_and_mutants.rst``.
+mutant survivors are those of the record Bench, Mutants, Coverage and Four-State.
 
 5 Not run
 =========

@@ -17,14 +17,16 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-Release 1.1 (tag `release-1.1`) carries run S11: one `make -j2 signoff` of
-`9ee04cf` from an empty build folder, which passed every step in 15,228 s. It is not signed off;
-only SIGNOFF PASS from the `signoff` command counts. The slices are OPEN on
+Release 1.1 (tag `release-1.1`, records on `9ee04cf`) carries run S11: one
+`make -j2 signoff` of `9ee04cf` from an empty build folder, which passed
+every step in 15,228 s. It is not signed off; only SIGNOFF PASS from the
+`signoff` command counts, and its release runs fail on the open items
+(Implementation Runs, section 2). The slices are OPEN on
 their mutants and each top's `levels` stays open with its slice. The rows
 of `signoff/pending` are open: `tps_slice:mutants` (25 of 30 caught against
 26; the five survivors are argued unreachable), `tps_slice_respin:mutants`,
 and `respin` (both changes pass their checks; neither respin is signed
-off). Release 1.0.1 (`release-1.0.1`, run S9) stays buildable.
+off). Release 1.0.1 keeps its tag `release-1.0.1` (run S9).
 
 Release 1.1 against 1.0.1, at the top (record Release 1.1 and Run S11):
 

@@ -152,8 +152,9 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
 define level_backend
 # Only a level with partitions sources the clock balance
-$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl $(if $(2),flow/clock_balance.tcl flow/scan_chains.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/cts_mirror.tcl $(if $(2),flow/clock_balance.tcl flow/scan_chains.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
+	$$(call openroad_stage,$(1),flow/cts_mirror.tcl,cts_mirror,$(2))
 
 $(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
 	$$(call openroad_stage,$(1),flow/global_route.tcl,global_route,$(2))
@@ -188,7 +189,7 @@ $(BUILD)/$(1)/views/$(1).lef: $$(call md5,$(BUILD)/$(1)/final.odb flow/views.tcl
 
 $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1).lef
 
-$(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.py) $(4)
+$(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.py flow/gds_fixed_dates.py) $(4)
 	@echo "$(1): gds"
 	@$$(PYTHON_EXE) flow/klayout_tech.py $(BUILD)/$(1)/klayout.lyt $$(KIT_LEF) $(3)
 	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/final.def \
@@ -196,6 +197,7 @@ $(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.p
 	    -rd tech_file=$(BUILD)/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/gds.log; echo "$(1): gds failed"; exit 1; }
 	@grep -q "No orphan cells" $(BUILD)/$(1)/gds.log || { tail -20 $(BUILD)/$(1)/gds.log; echo "$(1): gds incomplete"; exit 1; }
+	@$$(PYTHON_EXE) flow/gds_fixed_dates.py $$@ >> $(BUILD)/$(1)/gds.log
 	@echo "$(1): wrote $$@"
 endef
 
@@ -335,7 +337,8 @@ signoff: views-slice final-slice final-top views-top respin-slice
 	    "xcheck|bash tools/xcheck.sh" || failed=1; \
 	$(STEPS) $(BUILD)/signoff_steps/handoff \
 	    "handoff_sdc|$(SUBMAKE) check-handoff-sdc" \
-	    "handoff_sdc_bad|$(SUBMAKE) check-handoff-sdc-bad" || failed=1; \
+	    "handoff_sdc_bad|$(SUBMAKE) check-handoff-sdc-bad" \
+	    "handoff_manifest_bad|$(SUBMAKE) check-handoff-manifest-bad" || failed=1; \
 	exit $$failed
 
 # The respin on the base just built: both changes, their gate count and
@@ -488,7 +491,7 @@ $(RESPIN)/$(1)/views/$(1).lef: $$(call md5,$(RESPIN)/$(1)/final.odb eco/views.tc
 
 $(RESPIN)/$(1)/views/$(1)_ss.lib $(RESPIN)/$(1)/views/$(1)_tt.lib $(RESPIN)/$(1)/views/$(1)_ff.lib: $(RESPIN)/$(1)/views/$(1).lef
 
-$(RESPIN)/$(1)/final.gds: $$(call md5,$(RESPIN)/$(1)/final.odb flow/klayout_tech.py) $(5)
+$(RESPIN)/$(1)/final.gds: $$(call md5,$(RESPIN)/$(1)/final.odb flow/klayout_tech.py flow/gds_fixed_dates.py) $(5)
 	@echo "$(1) respin: gds"
 	@$$(PYTHON_EXE) flow/klayout_tech.py $(RESPIN)/$(1)/klayout.lyt $$(KIT_LEF) $(word 1,$(4))
 	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=$(1) -rd in_def=$(RESPIN)/$(1)/final.def \
@@ -496,6 +499,7 @@ $(RESPIN)/$(1)/final.gds: $$(call md5,$(RESPIN)/$(1)/final.odb flow/klayout_tech
 	    -rd tech_file=$(RESPIN)/$(1)/klayout.lyt -r $$(FLOW_HOME)/util/def2stream.py > $(RESPIN)/$(1)/gds.log 2>&1 \
 	    || { tail -20 $(RESPIN)/$(1)/gds.log; echo "$(1) respin: gds failed"; exit 1; }
 	@grep -q "No orphan cells" $(RESPIN)/$(1)/gds.log || { tail -20 $(RESPIN)/$(1)/gds.log; echo "$(1) respin: gds incomplete"; exit 1; }
+	@$$(PYTHON_EXE) flow/gds_fixed_dates.py $$@ >> $(RESPIN)/$(1)/gds.log
 	@echo "$(1) respin: wrote $$@"
 endef
 
@@ -601,7 +605,6 @@ define handoff_level
 	@cp $(3)/final.odb $(3)/final.v $(3)/final.gds $(3)/final.spef $(HANDOFF)/$(1)/$(2)/
 	@cp $(3)/views/$(2).lef $(3)/views/$(2)_ss.lib $(3)/views/$(2)_tt.lib $(3)/views/$(2)_ff.lib $(HANDOFF)/$(1)/$(2)/
 	@cp $(3)/handoff_sdc/*.sdc $(HANDOFF)/$(1)/$(2)/
-	@cd $(HANDOFF)/$(1)/$(2) && md5sum * > MANIFEST.md5
 	@echo "handoff: $(HANDOFF)/$(1)/$(2)"
 endef
 
@@ -613,6 +616,18 @@ handoff: views-slice final-top views-top respin-slice respin-top $(FINAL_REPORTS
 	@rm -rf $(HANDOFF)/respin/eco
 	@mkdir -p $(HANDOFF)/respin/eco
 	@cp eco/README.rst eco/*.patch eco/*.tcl $(HANDOFF)/respin/eco/
+	@python3 tools/handoff_manifest.py write $(HANDOFF) $(HANDOFF)/MANIFEST.sha256
+
+# A rebuild's hand-off against the manifest of the release build, committed
+# as runs/handoff.sha256; the self-test changes one file of a linked copy
+HANDOFF_MANIFEST ?= runs/handoff.sha256
+
+.PHONY: check-handoff-manifest check-handoff-manifest-bad
+check-handoff-manifest:
+	python3 tools/handoff_manifest.py compare $(HANDOFF) $(HANDOFF_MANIFEST)
+
+check-handoff-manifest-bad:
+	python3 tools/handoff_manifest.py --self-test $(HANDOFF) build/handoff_manifest_bad
 
 # Each hand-off SDC must time its level as the committed constraints do, and
 # a copy with one budget changed must fail the compare

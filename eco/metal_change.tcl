@@ -498,8 +498,7 @@ proc route_changed_nets {drc_report} {
 proc write_respin {} {
     global out_dir platform_dir
     file mkdir $out_dir
-    write_db $out_dir/final.odb.partial
-    file rename -force $out_dir/final.odb.partial $out_dir/final.odb
+    save_stage final
     write_def $out_dir/final.def
 
     set physical_only {}
@@ -512,5 +511,5 @@ proc write_respin {} {
 
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/final.spef
+    write_parasitics $out_dir/final.spef
 }

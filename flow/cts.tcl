@@ -178,20 +178,6 @@ repair_timing -setup -setup_margin 10 -max_passes 50
 repair_hold -hold_margin 15 -setup_margin 0
 detailed_placement
 check_placement
-optimize_mirroring
-check_placement
 
-global_connect
-check_macros
-check_supplies
-check_constrained
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
-
-estimate_parasitics -placement
-source flow/stage_report.tcl
-stage_report cts
-
-save_stage cts
+# Mirroring follows in a session of its own (flow/cts_mirror.tcl)
+save_stage cts_tree

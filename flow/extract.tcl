@@ -12,4 +12,4 @@ read_physical
 read_db $out_dir/$stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$stage.spef
+write_parasitics $out_dir/$stage.spef

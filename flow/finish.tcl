@@ -54,4 +54,4 @@ write_sdc -no_timestamp $out_dir/final_flow_margins.sdc
 # The kit has one set of extraction rules, used for both corners
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_parasitics $out_dir/final.spef

@@ -23,8 +23,21 @@ set channel [open $::env(SDC_OUT) w]
 puts $channel "# $design, [file rootname [file tail $::env(SDC_SOURCE)]] mode, [dict get {slow SS typical TT fast FF} $corner] corner"
 puts $channel "# Written by flow/handoff_sdc.tcl from [file tail $::env(SDC_SOURCE)] on the final database and its parasitics."
 puts $channel "# Times in ps and loads in fF, the units of the cell libraries."
+# The writer lists the derates of library cells in an order of its own that
+# changes from session to session; they are sorted within each group, which
+# leaves the constraints as they were
 set source [open $body]
-puts -nonewline $channel [read $source]
+set derates {}
+while {[gets $source line] >= 0} {
+    if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+        lappend derates $line
+        continue
+    }
+    foreach derate [lsort $derates] { puts $channel $derate }
+    set derates {}
+    puts $channel $line
+}
+foreach derate [lsort $derates] { puts $channel $derate }
 close $source
 close $channel
 file delete $body

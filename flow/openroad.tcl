@@ -212,8 +212,38 @@ proc constant_from_block {pin_name} {
     return 1
 }
 
+# The SPEF writer stamps the hour of writing into the header, so the date is
+# written fixed to let two builds of one commit give the same file
+proc write_parasitics {file} {
+    write_spef $file.partial
+    set source [open $file.partial]
+    set target [open $file w]
+    fconfigure $source -translation binary
+    fconfigure $target -translation binary
+    set dated 0
+    while {!$dated && [gets $source line] >= 0} {
+        if {[string match {\*DATE *} $line]} {
+            set line {*DATE "00:00:00 Thursday January 1, 1970"}
+            set dated 1
+        }
+        puts $target $line
+    }
+    if {!$dated} { error "no *DATE line in the header of $file" }
+    fcopy $source $target
+    close $source
+    close $target
+    file delete $file.partial
+}
+
+# The pin access points that the router and the resizer leave in the
+# database come in an order that changes from run to run, with every other
+# byte equal. They are taken out, lowest first, before the database is
+# written; the next stage that routes finds them again.
 proc save_stage {stage} {
     global out_dir
+    set block [ord::get_db_block]
+    foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    foreach inst [$block getInsts] { $inst setPinAccessIdx -1 }
     write_db $out_dir/$stage.odb.partial
     file rename -force $out_dir/$stage.odb.partial $out_dir/$stage.odb
 }

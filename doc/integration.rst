@@ -577,6 +577,10 @@ slice.
                              carry the base's open items.
    release                   Release 1.1 is named on S11 without sign-off. Its release runs       S11
                              fail what the ordinary runs leave open (section 13.1).
+   rebuild                   The present flow wrote the same databases from one input in          probes
+                             repeated stage runs (record Repeatable Builds). The release build
+                             of release 1.1.1, its committed manifest ``runs/handoff.sha256``
+                             and a second build held to it are still to run.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -677,6 +681,7 @@ The table gives the targets that build and judge whole levels.
                                        GDS XOR, the project's checks on the respin and the hand-off
    ``handoff``                         both revisions of both levels in ``build/handoff``
    ``check-handoff-sdc``               hand-off SDC against the committed constraints (section 9.1)
+   ``check-handoff-manifest``          a build's hand-off against the release's manifest (section 14.5)
    ``respin-src``                      the patched copy of the sources in ``build/respin_src``
    ``ci``                              the checks of CI (section 15.2)
    ``check-pacing-bad``                the pacing assertions' bad builds, outside CI
@@ -694,7 +699,7 @@ database and writes its own under ``build/flow/LEVEL/``, in this order:
 #. floorplan
 #. global placement, with spares and scan stitching
 #. placement
-#. clock tree
+#. clock tree, then cell mirroring in a session of its own
 #. global route
 #. detailed route
 #. the change stage on extracted parasitics (at the top, its routing in a
@@ -713,6 +718,10 @@ top's input registers. A stage reruns only when the content of an input
 changes. ``NUM_THREADS`` sets the thread count of every stage (default 8,
 the count of runs S2, S4 and S5). The top reads the routed slice's views.
 
+Stage databases are written without the router's pin access points, whose
+order changes from run to run; every routing stage builds them again. The
+SPEF and GDS are written with fixed dates (record Repeatable Builds).
+
 14.4 Sign-off Run
 -----------------
 
@@ -721,13 +730,33 @@ the sign-off steps side by side, at most ``STEPS_JOBS`` (default 3) at a
 time (``tools/steps.sh``), with logs in ``build/flow/signoff_steps``. The
 steps run both levels' configurations (the slice's first, because the top's
 reads its report), the project's checks and ``make signoff-respin``.
-Once they end, ``make check-handoff-sdc`` and its bad copy run. A respin
+Once they end, ``make check-handoff-sdc`` and its bad copy run, and the
+self-test of the hand-off manifest. A respin
 configuration's first run records its row of ``runs/signoff.csv``
 (``RESPIN_RECORD=--record``).
 
 The run takes hours (run S11 took 15,228 s), so it runs outside CI. Two top
 sign-offs side by side need about 30 GB of memory at their DRC. In runs S7
 and S8 more work beside them ran the machine's 47 GB out.
+
+14.5 Rebuilding and the Manifest
+--------------------------------
+
+A release's hand-off must be rebuilt exactly from its tagged commit, since
+the respin's database must match the base masks below metal. ``make
+handoff`` writes ``build/handoff/MANIFEST.sha256``, with one SHA-256
+checksum per hand-off file, and the manifest of the release build is
+committed as ``runs/handoff.sha256``. To check a rebuild, chip integration
+checks out the release's tag, points ``build/`` at an empty folder and runs
+these commands with the same tools and thread count as the release build::
+
+    make -j2 handoff NUM_THREADS=8
+    make check-handoff-manifest
+
+The compare prints PASS with the count of files, or names each file that
+differs, is missing or is not listed, and fails. ``make
+check-handoff-manifest-bad`` shows the compare failing on a copy with one
+changed file. The manifest checks no property of the design.
 
 15 Checks
 =========

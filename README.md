@@ -28,6 +28,11 @@ of `signoff/pending` are open: `tps_slice:mutants` (25 of 30 caught against
 and `respin` (both changes pass their checks; neither respin is signed
 off). Release 1.0.1 keeps its tag `release-1.0.1` (run S9).
 
+The flow after release 1.1 makes builds repeat: the top's mirroring runs
+in a session of its own, and databases, SPEF and GDS are written without
+the parts that changed from run to run (record Repeatable Builds). Its
+release build and manifest are still to run.
+
 Release 1.1 against 1.0.1, at the top (record Release 1.1 and Run S11):
 
 | Top | S9, 1.0.1 | S11, 1.1 |
@@ -78,3 +83,4 @@ Building and signing off both revisions takes about four hours:
 
     make -j2 signoff NUM_THREADS=8
     make handoff
+    make check-handoff-manifest

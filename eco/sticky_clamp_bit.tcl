@@ -11,6 +11,10 @@ read_db $base_dir/final.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M5 -clock M4-M5
 
+# The base's database is saved without pin access points, and the router
+# below takes them from the database, so they are found before any change
+pin_access
+
 # ------------------------------------------------------------------------------
 # Nets of the change
 # ------------------------------------------------------------------------------

@@ -70,7 +70,8 @@ while it ran (15,228 s, exit 0), the run of release 1.1. Its slice equals
 S9's and S10's; its top differs from S10's from the clock-tree stage on.
 The record Repeatable Builds repeats single stages of S11 from its
 databases, traces where the top stopped repeating, and gives the fixes of
-the flow that followed release 1.1.
+the flow that followed release 1.1, with trial builds B1 and B2 of one
+commit compared file by file.
 S10 is in the record Hold Buffers of the Top and Run S10: one ``make -j2 signoff`` of d86bf3e in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (12,671 s). T1 to T3 are the three attempts at the top's

@@ -58,11 +58,17 @@ the stages do, mirrored 4,626 cells in each of five runs::
     read_db only, 6 runs:           [INFO DPL-0020] Mirrored 4625 instances
     libraries, then read_db, 5 runs: [INFO DPL-0020] Mirrored 4626 instances
 
-The mirroring therefore depends on neither the thread count nor the
-address randomisation, but on what the session did before it. After the
+The whole stage as it was, with the database written after each command,
+was then run four times at one thread. All four mirrored 4,625 cells and
+wrote run 1's database::
+
+    whole stage, 1 thread, 4 runs:  [INFO DPL-0020] Mirrored 4625 instances
+
+The mirroring therefore depends on neither its input nor the address
+randomisation, but on what the session did before it: after the
 multi-threaded timing and repair of the clock-tree stage it gave either
-result, and after the same single-threaded reading it gave the same result
-every time. The mirrored set is a greedy choice whose order follows the
+result, and after the same single-threaded commands it gave the same
+result every time. The mirrored set is a greedy choice whose order follows the
 session's memory layout; the 4,626th mirror raises the wire length by
 0.3 um. The tool's source is not on this machine, so the container that
 sets the order was not named.
@@ -81,7 +87,9 @@ Two builds of the split stage from S11's placement and three more runs of
 the mirroring session from one ``cts_tree.odb`` each mirrored 4,626
 cells, and both builds wrote ``8cdcd3d5``, which is S10's ``cts.odb``.
 The tree took 105 s and the mirroring session 80 s, against 160 s for the
-whole stage in S11, so the split costs about 25 s.
+whole stage in S11, so the split costs about 25 s. The stage at one thread
+also repeats, but took 452 to 476 s on a loaded machine where the split
+took 151 s and 117 s in the trial builds, so the split was kept.
 
 2 Pin access points
 ===================
@@ -122,6 +130,17 @@ its database through ``save_stage`` too. With that done, both pairs above
 (the two global-route runs and S10's and S11's routed slices) gave
 byte-identical databases.
 
+The respin's change scripts route with ``-no_pin_access`` and take the
+access points from the base's database, because the router's own pass had
+crashed on the held nets' pins. On the first trial builds with access
+points removed, the slice's respin stopped on an assertion::
+
+    Assertion '__n < this->size()' failed.
+     8# drt::io::GuideProcessor::coverPins(drt::frNet*, ...)
+
+Both change scripts now call ``pin_access`` right after reading the base's
+database, before any change, as the global-route stage does.
+
 3 Dates and orders in the hand-off files
 ========================================
 
@@ -145,7 +164,66 @@ Three hand-off files changed between builds without any change of design.
 4 Two builds of one commit
 ==========================
 
-Not yet run to the end; see section 8.
+Trial builds B1 and B2 are two clones of ``b5fc05e``, each with its own
+empty build folder, started together with ``make -j2 handoff
+NUM_THREADS=8``. Both stopped at the respin slice on the assertion of
+section 2; the fix was committed as ``07c864c`` and both builds were
+started again in the same folders, where make reran only the stages whose
+inputs had changed. To keep the machine's memory, B2's respin slice was
+stopped once more beside two top routings and its make restarted at
+``-j1``, and B2's top routing was held while B1 went on.
+
+The table gives the MD5 digests (first twelve characters) of every stage
+output that both builds had written when this record was last updated.
+Every one is equal.
+
+==========================================  ============  ============
+File                                        B1            B2
+==========================================  ============  ============
+tps_slice synth.v                           5b6714b7aefc  5b6714b7aefc
+tps_slice floorplan.odb                     4c96d9b4f004  4c96d9b4f004
+tps_slice global_place.odb                  abfd4ff7ef42  abfd4ff7ef42
+tps_slice place.odb                         1e315b48fec8  1e315b48fec8
+tps_slice cts_tree.odb                      93af79eaf56d  93af79eaf56d
+tps_slice cts.odb                           b5889a7333f3  b5889a7333f3
+tps_slice global_route.odb                  ceca43212b01  ceca43212b01
+tps_slice route.odb                         919c50f0533c  919c50f0533c
+tps_slice route.spef                        d032f3cf70e1  d032f3cf70e1
+tps_slice eco.odb                           03e6b8c6be54  03e6b8c6be54
+tps_slice final.odb                         2548780d3de3  2548780d3de3
+tps_slice final.def                         19df43694a52  19df43694a52
+tps_slice final.v                           1ce889170472  1ce889170472
+tps_slice final.spef                        72d2ea174625  72d2ea174625
+tps_slice final.gds                         81eed785fede  81eed785fede
+tps_slice final_flow_margins.sdc            41ec68e02724  41ec68e02724
+tps_slice tps_slice.lef                     4052720699ed  4052720699ed
+tps_slice tps_slice_ss.lib                  f3b1cb28c839  f3b1cb28c839
+tps_slice tps_slice_tt.lib                  8c84500073b5  8c84500073b5
+tps_slice tps_slice_ff.lib                  1941577b9ece  1941577b9ece
+tps_slice func_ss.sdc (hand-off)            cf35ced9dd8b  cf35ced9dd8b
+tps_slice func_tt.sdc (hand-off)            597e800f8fee  597e800f8fee
+tps_slice func_ff.sdc (hand-off)            9d0d78318bb2  9d0d78318bb2
+tps_slice shift_ss.sdc (hand-off)           a2895e9d144a  a2895e9d144a
+tps_slice shift_tt.sdc (hand-off)           1883bb10a8e7  1883bb10a8e7
+tps_slice shift_ff.sdc (hand-off)           79fac0ef8d29  79fac0ef8d29
+tps_top synth.v                             d300c02721a2  d300c02721a2
+tps_top floorplan.odb                       0822c08b37a0  0822c08b37a0
+tps_top global_place.odb                    c8a292d32a8f  c8a292d32a8f
+tps_top place.odb                           c89fc347aebf  c89fc347aebf
+tps_top cts_tree.odb                        49ffda4b6986  49ffda4b6986
+tps_top cts.odb                             60da76ee544a  60da76ee544a
+tps_top global_route.odb                    feb5fafc7ef4  feb5fafc7ef4
+==========================================  ============  ============
+
+The slice's netlist, LEF, placement, tree and routed database before the
+change stage are S11's (its route SPEF equals S11's once the date line is
+left out). Its change stage routes the 9 cells that it sizes with the
+router's own pin access, now on a database without access points, and
+its final DEF differs from S11's in 671 of 727,473 lines, all of them wiring. The
+slice's sign-off figures barely move: setup at SS +13.523 ps (S11
++13.521), hold at FF +5.063 ps (+5.063). The changed slice views move the
+top's placement, so the top's layout from placement on is neither S10's
+nor S11's; both builds mirrored 4,626 cells.
 
 5 Hand-off manifest
 ===================
@@ -236,7 +314,9 @@ whose purpose is that the layout repeats.
 8 Not done or unchecked
 =======================
 
-* The two whole builds of section 4 had not finished when this record was
-  written.
+* The two trial builds of section 4 had not finished when this record was
+  last updated; the top's routing, the respin and the hand-off of both
+  builds are still to compare. The release build and its second build are
+  to show the whole hand-off equal.
 * The cause inside ``optimize_mirroring`` and inside the router's pin
   access was inferred from repeats, not read in the tool's source.

@@ -445,7 +445,7 @@ respin-synth: $(RESPIN)/tps_slice/synth.v $(RESPIN)/tps_top/synth.v
 # cells, routes only the changed nets, in metal and vias, and writes the
 # database, DEF, netlist and parasitics. The views and the GDS are made as
 # for the base, and the top reads the respin slice's.
-RESPIN_SCRIPTS := eco/metal_change.tcl eco/route_rounds.tcl eco/check_routing.tcl
+RESPIN_SCRIPTS := eco/metal_change.tcl eco/route_rounds.tcl eco/check_routing.tcl eco/pin_access.tcl
 RESPIN_SDCS    := $(foreach level,tps_slice tps_top,$(foreach mode,func shift,$(RESPIN_SRC)/constraints/$(level)/$(mode).sdc))
 
 $(RESPIN_SDCS): $(RESPIN_SRC)/.applied

@@ -66,6 +66,10 @@ proc markers {report} {
 
 file mkdir $out_dir
 file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt
+
+# Every round starts from the base with its pin access points
+file delete -force $out_dir/base_access.odb
+if {![run $out_dir/pin_access.log eco/pin_access.tcl]} { error "pin access of the base failed" }
 for {set round 1} {$round <= $rounds} {incr round} {
     foreach file {routed_nets.txt check_scope.txt check_box.txt check_respin.rpt check_base.rpt respin_drc.rpt final.odb} {
         file delete -force $out_dir/$file

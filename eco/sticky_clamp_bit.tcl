@@ -7,13 +7,9 @@ source flow/openroad.tcl
 source eco/metal_change.tcl
 
 read_timing slow
-read_db $base_dir/final.odb
+read_db $out_dir/base_access.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M5 -clock M4-M5
-
-# The base's database is saved without pin access points, and the router
-# below takes them from the database, so they are found before any change
-pin_access
 
 # ------------------------------------------------------------------------------
 # Nets of the change

@@ -138,8 +138,15 @@ points removed, the slice's respin stopped on an assertion::
     Assertion '__n < this->size()' failed.
      8# drt::io::GuideProcessor::coverPins(drt::frNet*, ...)
 
-Both change scripts now call ``pin_access`` right after reading the base's
-database, before any change, as the global-route stage does.
+With ``pin_access`` called in the change session right after reading the
+base's database, the router of the first round ran for 68 minutes and also
+routed the held clock nets::
+
+    Error: sticky_clamp_bit.tcl, 155 net clk_core was routed while held
+
+The base's access points are now found by ``eco/pin_access.tcl`` in a
+session of its own before the first round, and every round reads the
+database that it writes.
 
 3 Dates and orders in the hand-off files
 ========================================

@@ -220,6 +220,8 @@ tps_top place.odb                           c89fc347aebf  c89fc347aebf
 tps_top cts_tree.odb                        49ffda4b6986  49ffda4b6986
 tps_top cts.odb                             60da76ee544a  60da76ee544a
 tps_top global_route.odb                    feb5fafc7ef4  feb5fafc7ef4
+tps_top route.odb                           d4d9411852c4  d4d9411852c4
+tps_top route.spef                          b44d00e31adb  b44d00e31adb
 ==========================================  ============  ============
 
 The slice's netlist, LEF, placement, tree and routed database before the
@@ -231,6 +233,23 @@ slice's sign-off figures barely move: setup at SS +13.523 ps (S11
 +13.521), hold at FF +5.063 ps (+5.063). The changed slice views move the
 top's placement, so the top's layout from placement on is neither S10's
 nor S11's; both builds mirrored 4,626 cells.
+
+B1's top, read by the flow's final report as sign-off reads it, against
+S11's:
+
+==============================  ==================  ==================
+Top                             S11                 B1
+==============================  ==================  ==================
+Cells placed / hold buffers     18,467 / 459        18,473 / 465
+Cell area, utilization          3,081.3 um2, 70.1%  3,081.9 um2, 70.1%
+Setup SS / hold FF              +8.423 / +4.797 ps  +14.912 / +8.459 ps
+SLVT share                      3.2%                3.3%
+==============================  ==================  ==================
+
+These are flow figures of a trial build, not sign-off; the release build
+is to be signed off. B1's respin slice used 5 spare cells and routed 11
+nets, and its routing check against the base was clean after 3 rounds
+(S11: 5 spare cells, 4 rounds).
 
 5 Hand-off manifest
 ===================

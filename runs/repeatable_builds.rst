@@ -249,7 +249,17 @@ SLVT share                      3.2%                3.3%
 These are flow figures of a trial build, not sign-off; the release build
 is to be signed off. B1's respin slice used 5 spare cells and routed 11
 nets, and its routing check against the base was clean after 3 rounds
-(S11: 5 spare cells, 4 rounds).
+(S11: 5 spare cells, 4 rounds). The respin top used 2 spare cells
+(``spare_33_16`` and ``spare_34_16``, as in S11) and was clean after 3
+rounds (S11: 2), at +14.912 ps setup and +8.436 ps hold. ``make
+check-respin`` on B1 passed: no cell added, removed, resized or moved at
+either level, and the GDS XOR outside metal and via empty at both, with
+both self-tests rejecting their bad inputs. B1's hand-off holds 67 files,
+and its manifest's self-test failed the changed copy as it must::
+
+    self-test: respin/eco/pin_access.tcl changed by one byte
+    differs  respin/eco/pin_access.tcl
+    PASS self-test: the compare failed on respin/eco/pin_access.tcl alone
 
 5 Hand-off manifest
 ===================

@@ -577,10 +577,10 @@ slice.
                              carry the base's open items.
    release                   Release 1.1 is named on S11 without sign-off. Its release runs       S11
                              fail what the ordinary runs leave open (section 13.1).
-   rebuild                   The present flow wrote the same databases from one input in          probes
-                             repeated stage runs (record Repeatable Builds). The release build
-                             of release 1.1.1, its committed manifest ``runs/handoff.sha256``
-                             and a second build held to it are still to run.
+   rebuild                   Two trial builds of the present flow gave the same 67 hand-off       B1, B2
+                             files (record Repeatable Builds). The release build of release
+                             1.1.1, its committed manifest ``runs/handoff.sha256`` and a second
+                             build held to it are still to run.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.

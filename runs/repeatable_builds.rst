@@ -174,55 +174,97 @@ Three hand-off files changed between builds without any change of design.
 Trial builds B1 and B2 are two clones of ``b5fc05e``, each with its own
 empty build folder, started together with ``make -j2 handoff
 NUM_THREADS=8``. Both stopped at the respin slice on the assertion of
-section 2; the fix was committed as ``07c864c`` and both builds were
-started again in the same folders, where make reran only the stages whose
-inputs had changed. To keep the machine's memory, B2's respin slice was
+section 2. The two fixes of section 2 were committed as ``07c864c`` and
+``1949f7c``, and both builds were started again in the same folders at
+``1949f7c``, where make reran only the stages whose inputs had changed:
+the respin and the hand-off (the base stages' scripts were unchanged). To keep the machine's memory, B2's respin slice was
 stopped once more beside two top routings and its make restarted at
 ``-j1``, and B2's top routing was held while B1 went on.
 
-The table gives the MD5 digests (first twelve characters) of every stage
-output that both builds had written when this record was last updated.
-Every one is equal.
+Both builds ran to the end (B2's last make exited 0 after 5,330 s). B2's
+hand-off was compared with B1's manifest by the project's compare::
 
-==========================================  ============  ============
-File                                        B1            B2
-==========================================  ============  ============
-tps_slice synth.v                           5b6714b7aefc  5b6714b7aefc
-tps_slice floorplan.odb                     4c96d9b4f004  4c96d9b4f004
-tps_slice global_place.odb                  abfd4ff7ef42  abfd4ff7ef42
-tps_slice place.odb                         1e315b48fec8  1e315b48fec8
-tps_slice cts_tree.odb                      93af79eaf56d  93af79eaf56d
-tps_slice cts.odb                           b5889a7333f3  b5889a7333f3
-tps_slice global_route.odb                  ceca43212b01  ceca43212b01
-tps_slice route.odb                         919c50f0533c  919c50f0533c
-tps_slice route.spef                        d032f3cf70e1  d032f3cf70e1
-tps_slice eco.odb                           03e6b8c6be54  03e6b8c6be54
-tps_slice final.odb                         2548780d3de3  2548780d3de3
-tps_slice final.def                         19df43694a52  19df43694a52
-tps_slice final.v                           1ce889170472  1ce889170472
-tps_slice final.spef                        72d2ea174625  72d2ea174625
-tps_slice final.gds                         81eed785fede  81eed785fede
-tps_slice final_flow_margins.sdc            41ec68e02724  41ec68e02724
-tps_slice tps_slice.lef                     4052720699ed  4052720699ed
-tps_slice tps_slice_ss.lib                  f3b1cb28c839  f3b1cb28c839
-tps_slice tps_slice_tt.lib                  8c84500073b5  8c84500073b5
-tps_slice tps_slice_ff.lib                  1941577b9ece  1941577b9ece
-tps_slice func_ss.sdc (hand-off)            cf35ced9dd8b  cf35ced9dd8b
-tps_slice func_tt.sdc (hand-off)            597e800f8fee  597e800f8fee
-tps_slice func_ff.sdc (hand-off)            9d0d78318bb2  9d0d78318bb2
-tps_slice shift_ss.sdc (hand-off)           a2895e9d144a  a2895e9d144a
-tps_slice shift_tt.sdc (hand-off)           1883bb10a8e7  1883bb10a8e7
-tps_slice shift_ff.sdc (hand-off)           79fac0ef8d29  79fac0ef8d29
-tps_top synth.v                             d300c02721a2  d300c02721a2
-tps_top floorplan.odb                       0822c08b37a0  0822c08b37a0
-tps_top global_place.odb                    c8a292d32a8f  c8a292d32a8f
-tps_top place.odb                           c89fc347aebf  c89fc347aebf
-tps_top cts_tree.odb                        49ffda4b6986  49ffda4b6986
-tps_top cts.odb                             60da76ee544a  60da76ee544a
-tps_top global_route.odb                    feb5fafc7ef4  feb5fafc7ef4
-tps_top route.odb                           d4d9411852c4  d4d9411852c4
-tps_top route.spef                          b44d00e31adb  b44d00e31adb
-==========================================  ============  ============
+    PASS /var/cache/rb_build/handoff: 67 files equal to /var/cache/ra_build/handoff/MANIFEST.sha256
+
+The two manifests are byte-identical. The hand-off files of both builds,
+side by side (SHA-256, first sixteen characters)::
+
+    ff653b55f40591e3  ff653b55f40591e3  equal   base/tps_slice/final.gds
+    562af0b4793fd580  562af0b4793fd580  equal   base/tps_slice/final.odb
+    a0e4a64b17fc0624  a0e4a64b17fc0624  equal   base/tps_slice/final.spef
+    ac23f1c14fa744a4  ac23f1c14fa744a4  equal   base/tps_slice/final.v
+    af5577efd2c7ec43  af5577efd2c7ec43  equal   base/tps_slice/func_ff.sdc
+    ba1a57bc0d4df35a  ba1a57bc0d4df35a  equal   base/tps_slice/func_ss.sdc
+    69ac3df4b2f3e539  69ac3df4b2f3e539  equal   base/tps_slice/func_tt.sdc
+    ce733c4068aa0ce5  ce733c4068aa0ce5  equal   base/tps_slice/shift_ff.sdc
+    eabd821384185c29  eabd821384185c29  equal   base/tps_slice/shift_ss.sdc
+    a29c9525f0d33a80  a29c9525f0d33a80  equal   base/tps_slice/shift_tt.sdc
+    a4a6bd688cc51dfe  a4a6bd688cc51dfe  equal   base/tps_slice/tps_slice.lef
+    498e791d682199bc  498e791d682199bc  equal   base/tps_slice/tps_slice_ff.lib
+    cf699b7b14ee5ad8  cf699b7b14ee5ad8  equal   base/tps_slice/tps_slice_ss.lib
+    1ca110ba84214ab5  1ca110ba84214ab5  equal   base/tps_slice/tps_slice_tt.lib
+    d712444ec62e16e6  d712444ec62e16e6  equal   base/tps_top/final.gds
+    8585523332fa527d  8585523332fa527d  equal   base/tps_top/final.odb
+    0ff974a7e3da5289  0ff974a7e3da5289  equal   base/tps_top/final.spef
+    0ae2465de8d9aa28  0ae2465de8d9aa28  equal   base/tps_top/final.v
+    28ca990447bbff4e  28ca990447bbff4e  equal   base/tps_top/func_ff.sdc
+    ccb90f1b346dd6cb  ccb90f1b346dd6cb  equal   base/tps_top/func_ss.sdc
+    e78da18c115553af  e78da18c115553af  equal   base/tps_top/func_tt.sdc
+    a01394f4d82cd670  a01394f4d82cd670  equal   base/tps_top/shift_ff.sdc
+    f30485e9f743f644  f30485e9f743f644  equal   base/tps_top/shift_ss.sdc
+    0c74dc5016a80b36  0c74dc5016a80b36  equal   base/tps_top/shift_tt.sdc
+    8f6c442f4ec36741  8f6c442f4ec36741  equal   base/tps_top/tps_top.lef
+    e86466105ad7cda4  e86466105ad7cda4  equal   base/tps_top/tps_top_ff.lib
+    19dfa73ea1f41f84  19dfa73ea1f41f84  equal   base/tps_top/tps_top_ss.lib
+    d5dd600dcc319b8d  d5dd600dcc319b8d  equal   base/tps_top/tps_top_tt.lib
+    de04603c549214e0  de04603c549214e0  equal   respin/eco/README.rst
+    548443bead208189  548443bead208189  equal   respin/eco/check_routing.tcl
+    25171409bc8c2549  25171409bc8c2549  equal   respin/eco/credit_stall_at_two.patch
+    0199d2aa37024579  0199d2aa37024579  equal   respin/eco/credit_stall_at_two.tcl
+    0be84d8fe7a29976  0be84d8fe7a29976  equal   respin/eco/metal_change.tcl
+    5224604794dd9b24  5224604794dd9b24  equal   respin/eco/pin_access.tcl
+    027395dde2885691  027395dde2885691  equal   respin/eco/report_timing.tcl
+    2beb70d606743507  2beb70d606743507  equal   respin/eco/route_rounds.tcl
+    a04b8f62bfc60980  a04b8f62bfc60980  equal   respin/eco/sticky_clamp_bit.patch
+    e5d0c6e8f55540c2  e5d0c6e8f55540c2  equal   respin/eco/sticky_clamp_bit.tcl
+    2e05183b753e89c0  2e05183b753e89c0  equal   respin/eco/views.tcl
+    569033b545e07377  569033b545e07377  equal   respin/tps_slice/final.gds
+    8fb4275f7f5db749  8fb4275f7f5db749  equal   respin/tps_slice/final.odb
+    43e721bfcd5a8146  43e721bfcd5a8146  equal   respin/tps_slice/final.spef
+    554e0fee795b5cbe  554e0fee795b5cbe  equal   respin/tps_slice/final.v
+    472fff4cd118c3aa  472fff4cd118c3aa  equal   respin/tps_slice/func_ff.sdc
+    ba1a57bc0d4df35a  ba1a57bc0d4df35a  equal   respin/tps_slice/func_ss.sdc
+    652820ede4878609  652820ede4878609  equal   respin/tps_slice/func_tt.sdc
+    32cb495615ab92cd  32cb495615ab92cd  equal   respin/tps_slice/shift_ff.sdc
+    41825138d6755892  41825138d6755892  equal   respin/tps_slice/shift_ss.sdc
+    54b194e95d3dc97e  54b194e95d3dc97e  equal   respin/tps_slice/shift_tt.sdc
+    a4a6bd688cc51dfe  a4a6bd688cc51dfe  equal   respin/tps_slice/tps_slice.lef
+    01c0fe706934d57c  01c0fe706934d57c  equal   respin/tps_slice/tps_slice_ff.lib
+    4fcef4b22b9d05f0  4fcef4b22b9d05f0  equal   respin/tps_slice/tps_slice_ss.lib
+    e7caf25e93c8b8ce  e7caf25e93c8b8ce  equal   respin/tps_slice/tps_slice_tt.lib
+    9def52803fef3622  9def52803fef3622  equal   respin/tps_top/final.gds
+    2850380a7dd9ec54  2850380a7dd9ec54  equal   respin/tps_top/final.odb
+    2c4e03da9b025814  2c4e03da9b025814  equal   respin/tps_top/final.spef
+    1dcd886ab4958157  1dcd886ab4958157  equal   respin/tps_top/final.v
+    1f49d1426e6808b1  1f49d1426e6808b1  equal   respin/tps_top/func_ff.sdc
+    fee85b996b9ca5ad  fee85b996b9ca5ad  equal   respin/tps_top/func_ss.sdc
+    88159b6284f298e8  88159b6284f298e8  equal   respin/tps_top/func_tt.sdc
+    1dc7c56521f3c520  1dc7c56521f3c520  equal   respin/tps_top/shift_ff.sdc
+    b6032fe58030007f  b6032fe58030007f  equal   respin/tps_top/shift_ss.sdc
+    58396d71da7f1b8a  58396d71da7f1b8a  equal   respin/tps_top/shift_tt.sdc
+    8f6c442f4ec36741  8f6c442f4ec36741  equal   respin/tps_top/tps_top.lef
+    79f026261bb1d83b  79f026261bb1d83b  equal   respin/tps_top/tps_top_ff.lib
+    3a70f3afa6879d72  3a70f3afa6879d72  equal   respin/tps_top/tps_top_ss.lib
+    c722cf3931ce52e6  c722cf3931ce52e6  equal   respin/tps_top/tps_top_tt.lib
+
+Every other stage output of the two build folders (databases after each
+stage, netlists, DEF, SPEF, LEF, Liberty, GDS and the respin's base
+database with access points) was compared by MD5: 141 of 142 are equal.
+The one that differs is the top's ``final_flow_margins.sdc``, the finish
+stage's copy of the constraints with the flow's hold margin, which is
+neither a database nor a hand-off file: its two derate lines of
+``fakeregfile_64x64`` stand in another order, as in section 3, because the
+sort was added to the hand-off SDC only.
 
 The slice's netlist, LEF, placement, tree and routed database before the
 change stage are S11's (its route SPEF equals S11's once the date line is
@@ -350,9 +392,14 @@ whose purpose is that the layout repeats.
 8 Not done or unchecked
 =======================
 
-* The two trial builds of section 4 had not finished when this record was
-  last updated; the top's routing, the respin and the hand-off of both
-  builds are still to compare. The release build and its second build are
-  to show the whole hand-off equal.
+* The trial builds were not uninterrupted: both were restarted in their
+  folders once after the respin fix, and B2 once more for memory, with one
+  of its routings held for an hour. The release build and its second build
+  are still to run from one commit without a stop.
+* The top's ``final_flow_margins.sdc`` still differs between builds in
+  the order of two derate lines.
+* B1's change stage at the top printed ``GRT-0304 Fail to restore routing
+  segments from guides for net rate_data[12]`` for a new hold buffer,
+  which S11 did not; the routing stage after it routes every net again.
 * The cause inside ``optimize_mirroring`` and inside the router's pin
   access was inferred from repeats, not read in the tool's source.

@@ -30,8 +30,9 @@ off). Release 1.0.1 keeps its tag `release-1.0.1` (run S9).
 
 The flow after release 1.1 makes builds repeat: the top's mirroring runs
 in a session of its own, and databases, SPEF and GDS are written without
-the parts that changed from run to run (record Repeatable Builds). Its
-release build and manifest are still to run.
+the parts that changed from run to run (record Repeatable Builds). Two
+trial builds of one commit gave the same 67 hand-off files; the release
+build and its manifest are still to run.
 
 Release 1.1 against 1.0.1, at the top (record Release 1.1 and Run S11):
 

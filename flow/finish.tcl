@@ -43,7 +43,7 @@ write_verilog -remove_cells $physical_only $out_dir/final.v
 
 # The constraints as this session read them, ahead of the parasitics and with
 # the flow's hold margin; the hand-off SDC comes from flow/handoff_sdc.tcl
-write_sdc -no_timestamp $out_dir/final_flow_margins.sdc
+write_constraints $out_dir/final_flow_margins.sdc 4
 
 # ------------------------------------------------------------------------------
 # Parasitics

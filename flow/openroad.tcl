@@ -235,6 +235,31 @@ proc write_parasitics {file} {
     file delete $file.partial
 }
 
+# The SDC writer lists the derates of library cells in an order of its own
+# that changes from session to session. They are sorted within each run of
+# such lines, which leaves the constraints as they were. The header lines,
+# if any, go first; the digits are the writer's own option.
+proc write_constraints {file digits {header {}}} {
+    write_sdc -no_timestamp -digits $digits $file.partial
+    set source [open $file.partial]
+    set target [open $file w]
+    foreach line $header { puts $target $line }
+    set derates {}
+    while {[gets $source line] >= 0} {
+        if {[string match {set_timing_derate * \[get_lib_cells *} $line]} {
+            lappend derates $line
+            continue
+        }
+        foreach derate [lsort $derates] { puts $target $derate }
+        set derates {}
+        puts $target $line
+    }
+    foreach derate [lsort $derates] { puts $target $derate }
+    close $source
+    close $target
+    file delete $file.partial
+}
+
 # The pin access points that the router and the resizer leave in the
 # database come in an order that changes from run to run, with every other
 # byte equal. They are taken out, lowest first, before the database is

@@ -21,16 +21,16 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. The figures below come from run S11, the run of
-release 1.1: one ``make -j2 signoff`` of commit 9ee04cf in a new clone
+Nothing is signed off yet. The figures below come from run A, the run of
+release 1.1.1: one ``make -j2 signoff`` of commit 3df893e in a new clone
 with an empty build folder, at 8 threads and alone on the machine, which
-the record Release 1.1 and Run S11 describes. It built both levels of both
-revisions to GDS, ran the whole sign-off and the project's own checks on
-each, took 15,228 s and exited 0. S11's slice is the slice of runs S8 to
-S10: its netlist, DEF and views are byte-identical to S9's, and its GDS
-differs only in the dates that the writer stamps. Its top is built by the
-flow of run S10 and differs from S10's top from the clock tree on, so where
-a table names S8, S9 or S10, the figure is the slice's or an earlier top's.
+the record Release 1.1.1, Runs A and B describes. It built both levels of
+both revisions to GDS, ran the whole sign-off and the project's own checks
+on each, took 12,898 s and exited 0. Run A's slice has the netlist, cells
+and placement of the slice of runs S8 to S11; its change stage's wiring
+differs from theirs (record Repeatable Builds, section 4), and the top's
+layout differs from S11's from placement on. Where a table names an
+earlier run, the figure is that run's.
 
 The RTL is frozen at ``3751566``. Later RTL commits add simulation-only
 assertions, and every netlist is byte-identical to the freeze's.
@@ -72,16 +72,16 @@ against the corrected plan.
 .. table:: Cells placed
 
    ============  ===============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9   Runs S10, S11
+   Level         Corrected plan   Runs S8 and S9   Run A
    ============  ===============  ===============  ===============
    slice         20,600           20,435           20,435
-   top           18,500           21,081           18,467
-   block         183,000          184,561          181,947
+   top           18,500           21,081           18,473
+   block         183,000          184,561          181,953
    ============  ===============  ===============  ===============
 
 The top's share holds about 2,400 repeaters on nets over 100 um, which run
 S4 showed to need them. Its hold buffers fell from 3,014 in S9 to 459 in
-S10 and S11, when the scan chains were ordered by clock leaf and the kit's hold
+S10 and S11 (465 in run A), when the scan chains were ordered by clock leaf and the kit's hold
 buffers (``HB4xp67``) took the place of ``BUFx2``. The design is neither
 padded nor cut to meet the first estimate.
 
@@ -200,25 +200,25 @@ The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
 within 5% of the period (55.6 ps). The chip balances its own launching and
 capturing registers to the block's insertion delay, which the timing views
-carry. The table gives the mean arrival at the top's registers in run S11,
+carry. The table gives the mean arrival at the top's registers in run A,
 as sign-off measured it.
 
-.. table:: Mean clock arrival at the top's registers, run S11
+.. table:: Mean clock arrival at the top's registers, run A
 
    =============  ==========  ==========  ==========
    Clock          SS          TT          FF
    =============  ==========  ==========  ==========
-   ``clk_core``   517.6 ps    381.4 ps    305.3 ps
-   ``clk_csr``    202.0 ps    143.0 ps    110.6 ps
+   ``clk_core``   517.8 ps    381.5 ps    305.3 ps
+   ``clk_csr``    204.3 ps    144.6 ps    111.8 ps
    =============  ==========  ==========  ==========
 
-In run S11 every partition's clock pin plus its insertion delay lies within
-15.4 ps of the target at SS and 9.8 ps at FF, and all 3,421 of the top's
+In run A every partition's clock pin plus its insertion delay lies within
+12.0 ps of the target at SS and 7.6 ps at FF, and all 3,421 of the top's
 registers lie within the window at both corners. The farthest is a register
-of the port 1 arbiter's offer queue, 39.4 ps from the target at SS, and the
+of the port 1 arbiter's offer queue, 38.4 ps from the target at SS, and the
 farthest port register a pass-through register at the west end of the
-spine, 29.9 ps at SS and 33.4 ps at FF. In runs S8 and S9 the farthest stood
-50.7 ps from the target, and in S10 37.8 ps.
+spine, 31.6 ps at SS and 34.9 ps at FF. In runs S8 and S9 the farthest stood
+50.7 ps from the target, in S10 37.8 ps and in S11 39.4 ps.
 
 The top's clock tree is balanced after it is built
 (``flow/clock_balance.tcl``), with a clock buffer of its own for each
@@ -362,7 +362,10 @@ late, and 10% on the register files, whose model is typical only.
 Parasitics come from one extraction of the routed block, since the kit has
 one set of rules. Each Liberty view is written by ``write_timing_model`` in a
 session that holds its corner alone, without a driving cell on the inputs,
-so the chip's own driver is counted once. The table gives the views of each
+so the chip's own driver is counted once. Up to release 1.1 the top's
+views carried a ``BUFx2`` driver on every input, which added about 19 ps
+to each clock-to-output arc at FF; views of those releases should be
+replaced (record Release 1.1.1, Runs A and B, section 2). The table gives the views of each
 revision and level, which ``make`` builds into ``build/handoff/REVISION/LEVEL/``
 (``make handoff``).
 
@@ -434,25 +437,25 @@ handed off.
 9.2 Slack
 ---------
 
-The latest timing is that of run S11, in the table below. The slice's
-figures equal those of runs S8 to S10. The top's figures come from its
+The latest timing is that of run A, in the table below. The slice's
+figures are within 0.002 ps of those of runs S8 to S11. The top's figures come from its
 timing with the slice's views, and flat timing reads both levels' netlists
 and parasitics together.
 
-.. table:: Slack, run S11
+.. table:: Slack, run A
 
    ============  ======================  ======================  =======
    Level         Setup (SS)              Hold (FF)               State
    ============  ======================  ======================  =======
    slice, func   +13.5 ps                +5.1 ps                 met
-   slice, shift  +5,024.3 ps             +5.1 ps                 met
-   top, func     +8.423 ps               +4.797 ps               met
-   top, shift    +805.8 ps               +4.797 ps               met
-   flat, func    +8.4 ps                 +4.8 ps                 met
-   flat, shift   +804.7 ps               +4.8 ps                 met
+   slice, shift  +5,024.2 ps             +5.1 ps                 met
+   top, func     +14.912 ps              +8.459 ps               met
+   top, shift    +812.3 ps               +8.459 ps               met
+   flat, func    +13.5 ps                +5.1 ps                 met
+   flat, shift   +804.6 ps               +5.1 ps                 met
    ============  ======================  ======================  =======
 
-Flat timing's worst setup and hold slack are the top's. At both
+Flat timing's worst setup and hold slack are the slice's. At both
 levels SS gives the least setup slack of the three corners and FF the least
 hold slack. The respin's figures differ from these by at most 0.4 ps.
 
@@ -525,11 +528,11 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run S11 ran sign-off on each level of both
+The block is not signed off. Run A ran sign-off on each level of both
 revisions, and no configuration ended SIGNOFF PASS. The table gives each
 verdict and the checks that kept it from passing.
 
-.. table:: Sign-off verdicts, run S11
+.. table:: Sign-off verdicts, run A
 
    ======================  ==============  =============  ==============================
    Configuration           Verdict         Checks passed  Open
@@ -546,7 +549,7 @@ four on the rows of ``runs/signoff.csv``. The check ``levels`` of each top
 stays open because its slice's report says OPEN, so the slice's mutant bar
 is the one item of the design between the block and sign-off.
 
-The project's own checks passed on S11 for both revisions: flat timing, the
+The project's own checks passed on run A for both revisions: flat timing, the
 clock target check, the spare check and its bad input, the scan shift
 simulation, the four-state simulation after reset, the floorplan check, the
 compare of the hand-off SDC with the committed constraints (24 of 24 within
@@ -565,22 +568,23 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     S11
+   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     A
                              logic against at least 14. The five survivors (7, 11, 23, 25 and
                              27) are argued unreachable, and four of them come from redundant
                              logic that the specification lists as known weaknesses. The
                              respin slice draws the same survivors, and both tops' check
                              ``levels`` stays open with them.
-   respin                    Both changes are made and routed, with 5 spare cells and 4 routing   S11
-                             rounds in the slice and 2 spare cells and 2 rounds at the top. The
+   respin                    Both changes are made and routed, with 5 spare cells and 3 routing   A
+                             rounds in the slice and 2 spare cells and 3 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   release                   Release 1.1 is named on S11 without sign-off. Its release runs       S11
-                             fail what the ordinary runs leave open (section 13.1).
-   rebuild                   Two trial builds of the present flow gave the same 67 hand-off       B1, B2
-                             files (record Repeatable Builds). The release build of release
-                             1.1.1, its committed manifest ``runs/handoff.sha256`` and a second
-                             build held to it are still to run.
+   release                   Release 1.1.1 is to be named on run A once run B matches its         A
+                             manifest; it would carry no sign-off. Run A's release runs fail
+                             what the ordinary runs leave open (section 13.1).
+   rebuild                   Run A's manifest is committed as ``runs/handoff.sha256`` (67         A, B1
+                             files). It equals trial build B1's but for the top's six timing
+                             views, which ``3df893e`` changed. Run B, the second build of
+                             ``3df893e`` held to it, has not run yet.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -593,7 +597,28 @@ A release is a tagged commit with the databases of one run in both
 revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
 No release so far is signed off.
 
-13.1 Release 1.1
+13.1 Release 1.1.1
+------------------
+
+Release 1.1.1 is to be the commit tagged ``release-1.1.1``, with the
+databases of run A, a ``make -j2 signoff`` of ``3df893e``. It is not
+tagged yet: a second build of the same commit (run B) must first give a
+hand-off equal to run A's manifest, ``runs/handoff.sha256``. Its flow
+rebuilds exactly (record Repeatable Builds), and its top's timing views are
+written without the input driver (section 9). Its top places 18,473 cells
+with 465 hold buffers; setup at SS is +14.912 ps and hold at FF +8.459 ps
+(release 1.1: +8.423 and +4.797 ps). The record Release 1.1.1, Runs A and
+B compares the two.
+
+The rows of ``runs/signoff.csv`` come from record runs on run A's build in
+which no check was killed, and run A's own runs passed ``record`` against
+the earlier rows. ``signoff run --release`` then ran on each of the four
+configurations, each with its own ``--out``. All four ended SIGNOFF FAIL,
+the slices on ``mutants`` and the tops on ``levels`` alone, as the ordinary
+runs left them open. Implementation Runs, section 2 gives the verdicts.
+
+
+13.2 Release 1.1
 ----------------
 
 Release 1.1 is the commit tagged ``release-1.1``, with the databases of run
@@ -615,7 +640,7 @@ A release run fails every item that the ordinary run leaves open on a row of
 ``signoff/pending``. What keeps release 1.1 from sign-off is therefore the
 slice's mutant bar alone.
 
-13.2 Release 1.0.1
+13.3 Release 1.0.1
 ------------------
 
 Release 1.0.1 is the commit tagged ``release-1.0.1``, with the databases of
@@ -635,7 +660,7 @@ slice's mutant bar alone. The five survivors left are argued unreachable
 within the specification, and neither the design nor the bench's
 specification is changed to remove them.
 
-13.3 Release 1.0
+13.4 Release 1.0
 ----------------
 
 Release 1.0 is ``40303ee``, tagged ``release-1.0``, with the databases of run
@@ -735,9 +760,11 @@ self-test of the hand-off manifest. A respin
 configuration's first run records its row of ``runs/signoff.csv``
 (``RESPIN_RECORD=--record``).
 
-The run takes hours (run S11 took 15,228 s), so it runs outside CI. Two top
-sign-offs side by side need about 30 GB of memory at their DRC. In runs S7
-and S8 more work beside them ran the machine's 47 GB out.
+The run takes hours (run A took 12,898 s), so it runs outside CI. Two top
+sign-offs side by side need about 30 GB of memory at their DRC, and up to
+41 GB in their first checks (logged in run A's record runs). In runs S7 and
+S8, and in the first attempt at run A's record runs, more work beside them
+ran the machine's 47 GB out.
 
 14.5 Rebuilding and the Manifest
 --------------------------------
@@ -746,7 +773,8 @@ A release's hand-off must be rebuilt exactly from its tagged commit, since
 the respin's database must match the base masks below metal. ``make
 handoff`` writes ``build/handoff/MANIFEST.sha256``, with one SHA-256
 checksum per hand-off file, and the manifest of the release build is
-committed as ``runs/handoff.sha256``. To check a rebuild, chip integration
+committed as ``runs/handoff.sha256``. The committed manifest is run A's,
+of commit ``3df893e`` (67 files). To check a rebuild, chip integration
 checks out the release's tag, points ``build/`` at an empty folder and runs
 these commands with the same tools and thread count as the release build::
 

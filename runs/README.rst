@@ -62,8 +62,17 @@ lines and the diagnosis.
    S10  top    d86bf3e    sign-off       +8.19 (sign-off)   0.0       +7.8   0 / 0     3,081      Hold Buffers of the Top and Run S10
    S11  slice  9ee04cf    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Release 1.1 and Run S11
    S11  top    9ee04cf    sign-off       +8.42 (sign-off)   0.0       +4.8   0 / 0     3,081      Release 1.1 and Run S11
+   A    slice  3df893e    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Release 1.1.1, Runs A and B
+   A    top    3df893e    sign-off       +14.91 (sign-off)  0.0       +8.5   0 / 0     3,082      Release 1.1.1, Runs A and B
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
+A is in the record Release 1.1.1, Runs A and B: one ``make -j2 signoff``
+of 3df893e in a new clone with an empty build folder, alone on the machine
+and without an edit while it ran (12,898 s, exit 0), the release build of
+release 1.1.1. Every stage output equals that of trial build B1 (record
+Repeatable Builds, section 4) except the top's timing views, which now
+leave out the input driver, and the flow-margin SDC, whose derates now
+stand sorted. Its hand-off manifest is committed as ``handoff.sha256``.
 S11 is in the record Release 1.1 and Run S11: one ``make -j2 signoff`` of 9ee04cf in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (15,228 s, exit 0), the run of release 1.1. Its slice equals
@@ -131,6 +140,23 @@ clock balance), with the sign-off configuration of later commits.
 
 2 Release Runs
 ==============
+
+Release 1.1.1 is to be named on run A's databases once run B has matched
+run A's hand-off manifest. Each configuration's row of ``signoff.csv`` was
+renewed by a record run on run A's build, and ``signoff run --release``
+then ran on each configuration into a folder of its own (record Release
+1.1.1, Runs A and B, section 5).
+
+.. table:: Release runs on run A's build
+
+   ======================  ============  =============  ==========================================  ======
+   Configuration           Verdict       Checks passed  Failed                                      Time
+   ======================  ============  =============  ==========================================  ======
+   ``tps_slice``           SIGNOFF FAIL  28             mutants, 25 of 30 (at least 26)             918 s
+   ``tps_slice_respin``    SIGNOFF FAIL  29             mutants, as the base                        1319 s
+   ``tps_top``             SIGNOFF FAIL  29             levels: the slice's release report is FAIL  2580 s
+   ``tps_top_respin``      SIGNOFF FAIL  30             levels: the respin slice's report is OPEN   2613 s
+   ======================  ============  =============  ==========================================  ======
 
 Release 1.1 is named on run S11's databases. Each configuration's row of
 ``signoff.csv`` comes from a record run in which no check was killed (the

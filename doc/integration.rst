@@ -26,7 +26,8 @@ release 1.1.1: one ``make -j2 signoff`` of commit 3df893e in a new clone
 with an empty build folder, at 8 threads and alone on the machine, which
 the record Release 1.1.1, Runs A and B describes. It built both levels of
 both revisions to GDS, ran the whole sign-off and the project's own checks
-on each, took 12,898 s and exited 0. Run A's slice has the netlist, cells
+on each, took 12,898 s and exited 0. A second build of the same commit,
+run B, gave the same hand-off file for file (section 14.5). Run A's slice has the netlist, cells
 and placement of the slice of runs S8 to S11; its change stage's wiring
 differs from theirs (record Repeatable Builds, section 4), and the top's
 layout differs from S11's from placement on. Where a table names an
@@ -578,13 +579,9 @@ slice.
                              rounds in the slice and 2 spare cells and 3 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs
                              carry the base's open items.
-   release                   Release 1.1.1 is to be named on run A once run B matches its         A
-                             manifest; it would carry no sign-off. Run A's release runs fail
-                             what the ordinary runs leave open (section 13.1).
-   rebuild                   Run A's manifest is committed as ``runs/handoff.sha256`` (67         A, B1
-                             files). It equals trial build B1's but for the top's six timing
-                             views, which ``3df893e`` changed. Run B, the second build of
-                             ``3df893e`` held to it, has not run yet.
+   release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
+                             and no sign-off. Run A's release runs fail what the ordinary runs
+                             leave open (section 13.1).
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -600,15 +597,17 @@ No release so far is signed off.
 13.1 Release 1.1.1
 ------------------
 
-Release 1.1.1 is to be the commit tagged ``release-1.1.1``, with the
-databases of run A, a ``make -j2 signoff`` of ``3df893e``. It is not
-tagged yet: a second build of the same commit (run B) must first give a
-hand-off equal to run A's manifest, ``runs/handoff.sha256``. Its flow
-rebuilds exactly (record Repeatable Builds), and its top's timing views are
-written without the input driver (section 9). Its top places 18,473 cells
-with 465 hold buffers; setup at SS is +14.912 ps and hold at FF +8.459 ps
-(release 1.1: +8.423 and +4.797 ps). The record Release 1.1.1, Runs A and
-B compares the two.
+Release 1.1.1 is the commit tagged ``release-1.1.1``, with the databases
+of run A, a ``make -j2 signoff`` of ``3df893e``. The commit adds only
+records to ``3df893e``. A second build of ``3df893e`` (run B), from
+another empty build folder at the same 8 threads, gave a hand-off equal to
+run A's manifest, ``runs/handoff.sha256``, in all 67 files, and every stage
+output that both builds write was byte-identical. Its flow rebuilds
+exactly (record Repeatable Builds), and its top's timing views are written
+without the input driver (section 9). Its top places 18,473 cells with 465
+hold buffers; setup at SS is +14.912 ps and hold at FF +8.459 ps (release
+1.1: +8.423 and +4.797 ps). The record Release 1.1.1, Runs A and B compares
+the two releases and the two builds.
 
 The rows of ``runs/signoff.csv`` come from record runs on run A's build in
 which no check was killed, and run A's own runs passed ``record`` against
@@ -616,7 +615,6 @@ the earlier rows. ``signoff run --release`` then ran on each of the four
 configurations, each with its own ``--out``. All four ended SIGNOFF FAIL,
 the slices on ``mutants`` and the tops on ``levels`` alone, as the ordinary
 runs left them open. Implementation Runs, section 2 gives the verdicts.
-
 
 13.2 Release 1.1
 ----------------
@@ -782,7 +780,9 @@ these commands with the same tools and thread count as the release build::
     make check-handoff-manifest
 
 The compare prints PASS with the count of files, or names each file that
-differs, is missing or is not listed, and fails. ``make
+differs, is missing or is not listed, and fails. Run B did this for
+release 1.1.1 (``make -j2 handoff NUM_THREADS=8``, 11,920 s on this
+machine) and passed with 67 files. ``make
 check-handoff-manifest-bad`` shows the compare failing on a copy with one
 changed file. The manifest checks no property of the design.
 

@@ -64,6 +64,8 @@ lines and the diagnosis.
    S11  top    9ee04cf    sign-off       +8.42 (sign-off)   0.0       +4.8   0 / 0     3,081      Release 1.1 and Run S11
    A    slice  3df893e    sign-off       +13.5 (sign-off)   0.0       +5.1   0 / 0     2,623      Release 1.1.1, Runs A and B
    A    top    3df893e    sign-off       +14.91 (sign-off)  0.0       +8.5   0 / 0     3,082      Release 1.1.1, Runs A and B
+   B    slice  3df893e    hand-off       +13.52 (flow)      0.0       +5.1   0 / 0     2,623      Release 1.1.1, Runs A and B
+   B    top    3df893e    hand-off       +14.91 (flow)      0.0       +3.5   0 / 0     3,082      Release 1.1.1, Runs A and B
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
 A is in the record Release 1.1.1, Runs A and B: one ``make -j2 signoff``
@@ -73,6 +75,13 @@ release 1.1.1. Every stage output equals that of trial build B1 (record
 Repeatable Builds, section 4) except the top's timing views, which now
 leave out the input driver, and the flow-margin SDC, whose derates now
 stand sorted. Its hand-off manifest is committed as ``handoff.sha256``.
+B, in the same record, is the second build of 3df893e: ``make -j2 handoff
+NUM_THREADS=8`` from another empty build folder, alone on the machine
+(11,920 s, exit 0). Its hand-off equals run A's manifest in all 67 files,
+and its 142 stage outputs are byte-identical to run A's. It ran no
+sign-off; its rows give the flow's final report, whose hold at FF keeps
+the flow's port hold margin at the top (run A's sign-off reads +8.5 ps on
+the same database).
 S11 is in the record Release 1.1 and Run S11: one ``make -j2 signoff`` of 9ee04cf in a new
 clone with an empty build folder, alone on the machine and without an edit
 while it ran (15,228 s, exit 0), the run of release 1.1. Its slice equals
@@ -141,11 +150,11 @@ clock balance), with the sign-off configuration of later commits.
 2 Release Runs
 ==============
 
-Release 1.1.1 is to be named on run A's databases once run B has matched
-run A's hand-off manifest. Each configuration's row of ``signoff.csv`` was
-renewed by a record run on run A's build, and ``signoff run --release``
-then ran on each configuration into a folder of its own (record Release
-1.1.1, Runs A and B, section 5).
+Release 1.1.1, tagged ``release-1.1.1``, carries run A's databases; run
+B, a second build of the same commit, matched run A's hand-off manifest.
+Each configuration's row of ``signoff.csv`` was renewed by a record run on
+run A's build, and ``signoff run --release`` then ran on each configuration
+into a folder of its own (record Release 1.1.1, Runs A and B, section 5).
 
 .. table:: Release runs on run A's build
 

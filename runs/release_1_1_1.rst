@@ -12,9 +12,9 @@ Release 1.1.1, Runs A and B
 
 Run A is one ``make -j2 signoff NUM_THREADS=8`` of ``3df893e`` in a new
 clone with an empty build folder, alone on the machine and with no edit
-while it ran. It started at 20:37 UTC, took 12,898 s and exited 0: every
-step passed. Its build folder is ``/var/cache/r13a_build``, linked as
-``build`` in the clone ``/work/r13a``.
+while it ran. It started at 20:37 UTC on 26 December 2026, took 12,898 s
+and exited 0: every step passed. Its build folder is
+``/var/cache/r13a_build``, linked as ``build`` in the clone ``/work/r13a``.
 
 ``3df893e`` holds the flow of the trial builds B1 and B2 (``1949f7c``,
 record Repeatable Builds, section 4) with two later changes, both in
@@ -261,23 +261,120 @@ release run took longer than S11's (669 s) because it shared the machine.
 6 Run B
 =======
 
-Run B, a second build of ``3df893e`` from another empty build folder at 8
-threads through the hand-off of both levels and both revisions, has not
-run. Run A and its record and release runs took the session's time, and
-run B's build (about 3.5 hours) would not have ended before the session's
-stop, which ends every run. Until it has run and its hand-off has passed
-``make check-handoff-manifest`` against ``runs/handoff.sha256``, release
-1.1.1 is not tagged.
+Run B is a second build of ``3df893e``: a new clone (``/work/r14b``) with
+another empty build folder (``/var/cache/r14b_build``), built with ``make
+-j2 handoff NUM_THREADS=8`` through the hand-off of both levels and both
+revisions. It started at 02:50 UTC on 27 December 2026 (run A: 20:37 UTC on
+26 December), with nothing else running, took 11,920 s and exited 0.
+Nothing was edited while it ran; the only other work on the machine was one
+read-only checksum pass over its build folder at ``nice 19``, about two
+hours in. Its routing stages took longer than run A's (the top's detailed
+routing 2,041 s against 1,640 s), with the same results.
 
-What stands for repeatability meanwhile is the record Repeatable Builds
-(B1 and B2, one commit, 67 equal hand-off files) and section 1.1 above:
-run A, built from a later commit whose changes touch only the views and
-the SDC writers, equals B1 in every other stage output.
+Run B's hand-off passed the project's compare against the committed
+manifest of run A::
+
+    $ make check-handoff-manifest HANDOFF_MANIFEST=/work/main/runs/handoff.sha256
+    PASS build/handoff: 67 files equal to /work/main/runs/handoff.sha256
+
+(The clone of ``3df893e`` has no ``runs/handoff.sha256`` yet, since the
+manifest was committed after it, so the compare was pointed at the
+committed file of ``main``.) Run B's own ``MANIFEST.sha256`` is byte-identical to
+``runs/handoff.sha256``. The hand-off files of both builds, side by side
+(SHA-256, first sixteen characters; run A, then run B)::
+
+    ff653b55f40591e3  ff653b55f40591e3  equal   base/tps_slice/final.gds
+    562af0b4793fd580  562af0b4793fd580  equal   base/tps_slice/final.odb
+    a0e4a64b17fc0624  a0e4a64b17fc0624  equal   base/tps_slice/final.spef
+    ac23f1c14fa744a4  ac23f1c14fa744a4  equal   base/tps_slice/final.v
+    af5577efd2c7ec43  af5577efd2c7ec43  equal   base/tps_slice/func_ff.sdc
+    ba1a57bc0d4df35a  ba1a57bc0d4df35a  equal   base/tps_slice/func_ss.sdc
+    69ac3df4b2f3e539  69ac3df4b2f3e539  equal   base/tps_slice/func_tt.sdc
+    ce733c4068aa0ce5  ce733c4068aa0ce5  equal   base/tps_slice/shift_ff.sdc
+    eabd821384185c29  eabd821384185c29  equal   base/tps_slice/shift_ss.sdc
+    a29c9525f0d33a80  a29c9525f0d33a80  equal   base/tps_slice/shift_tt.sdc
+    a4a6bd688cc51dfe  a4a6bd688cc51dfe  equal   base/tps_slice/tps_slice.lef
+    498e791d682199bc  498e791d682199bc  equal   base/tps_slice/tps_slice_ff.lib
+    cf699b7b14ee5ad8  cf699b7b14ee5ad8  equal   base/tps_slice/tps_slice_ss.lib
+    1ca110ba84214ab5  1ca110ba84214ab5  equal   base/tps_slice/tps_slice_tt.lib
+    d712444ec62e16e6  d712444ec62e16e6  equal   base/tps_top/final.gds
+    8585523332fa527d  8585523332fa527d  equal   base/tps_top/final.odb
+    0ff974a7e3da5289  0ff974a7e3da5289  equal   base/tps_top/final.spef
+    0ae2465de8d9aa28  0ae2465de8d9aa28  equal   base/tps_top/final.v
+    28ca990447bbff4e  28ca990447bbff4e  equal   base/tps_top/func_ff.sdc
+    ccb90f1b346dd6cb  ccb90f1b346dd6cb  equal   base/tps_top/func_ss.sdc
+    e78da18c115553af  e78da18c115553af  equal   base/tps_top/func_tt.sdc
+    a01394f4d82cd670  a01394f4d82cd670  equal   base/tps_top/shift_ff.sdc
+    f30485e9f743f644  f30485e9f743f644  equal   base/tps_top/shift_ss.sdc
+    0c74dc5016a80b36  0c74dc5016a80b36  equal   base/tps_top/shift_tt.sdc
+    8f6c442f4ec36741  8f6c442f4ec36741  equal   base/tps_top/tps_top.lef
+    c1c84ec27754835c  c1c84ec27754835c  equal   base/tps_top/tps_top_ff.lib
+    f47bce9ce4ac5386  f47bce9ce4ac5386  equal   base/tps_top/tps_top_ss.lib
+    36501674aed5fe24  36501674aed5fe24  equal   base/tps_top/tps_top_tt.lib
+    de04603c549214e0  de04603c549214e0  equal   respin/eco/README.rst
+    548443bead208189  548443bead208189  equal   respin/eco/check_routing.tcl
+    25171409bc8c2549  25171409bc8c2549  equal   respin/eco/credit_stall_at_two.patch
+    0199d2aa37024579  0199d2aa37024579  equal   respin/eco/credit_stall_at_two.tcl
+    0be84d8fe7a29976  0be84d8fe7a29976  equal   respin/eco/metal_change.tcl
+    5224604794dd9b24  5224604794dd9b24  equal   respin/eco/pin_access.tcl
+    027395dde2885691  027395dde2885691  equal   respin/eco/report_timing.tcl
+    2beb70d606743507  2beb70d606743507  equal   respin/eco/route_rounds.tcl
+    a04b8f62bfc60980  a04b8f62bfc60980  equal   respin/eco/sticky_clamp_bit.patch
+    e5d0c6e8f55540c2  e5d0c6e8f55540c2  equal   respin/eco/sticky_clamp_bit.tcl
+    2e05183b753e89c0  2e05183b753e89c0  equal   respin/eco/views.tcl
+    569033b545e07377  569033b545e07377  equal   respin/tps_slice/final.gds
+    8fb4275f7f5db749  8fb4275f7f5db749  equal   respin/tps_slice/final.odb
+    43e721bfcd5a8146  43e721bfcd5a8146  equal   respin/tps_slice/final.spef
+    554e0fee795b5cbe  554e0fee795b5cbe  equal   respin/tps_slice/final.v
+    472fff4cd118c3aa  472fff4cd118c3aa  equal   respin/tps_slice/func_ff.sdc
+    ba1a57bc0d4df35a  ba1a57bc0d4df35a  equal   respin/tps_slice/func_ss.sdc
+    652820ede4878609  652820ede4878609  equal   respin/tps_slice/func_tt.sdc
+    32cb495615ab92cd  32cb495615ab92cd  equal   respin/tps_slice/shift_ff.sdc
+    41825138d6755892  41825138d6755892  equal   respin/tps_slice/shift_ss.sdc
+    54b194e95d3dc97e  54b194e95d3dc97e  equal   respin/tps_slice/shift_tt.sdc
+    a4a6bd688cc51dfe  a4a6bd688cc51dfe  equal   respin/tps_slice/tps_slice.lef
+    01c0fe706934d57c  01c0fe706934d57c  equal   respin/tps_slice/tps_slice_ff.lib
+    4fcef4b22b9d05f0  4fcef4b22b9d05f0  equal   respin/tps_slice/tps_slice_ss.lib
+    e7caf25e93c8b8ce  e7caf25e93c8b8ce  equal   respin/tps_slice/tps_slice_tt.lib
+    9def52803fef3622  9def52803fef3622  equal   respin/tps_top/final.gds
+    2850380a7dd9ec54  2850380a7dd9ec54  equal   respin/tps_top/final.odb
+    2c4e03da9b025814  2c4e03da9b025814  equal   respin/tps_top/final.spef
+    1dcd886ab4958157  1dcd886ab4958157  equal   respin/tps_top/final.v
+    1f49d1426e6808b1  1f49d1426e6808b1  equal   respin/tps_top/func_ff.sdc
+    fee85b996b9ca5ad  fee85b996b9ca5ad  equal   respin/tps_top/func_ss.sdc
+    88159b6284f298e8  88159b6284f298e8  equal   respin/tps_top/func_tt.sdc
+    1dc7c56521f3c520  1dc7c56521f3c520  equal   respin/tps_top/shift_ff.sdc
+    b6032fe58030007f  b6032fe58030007f  equal   respin/tps_top/shift_ss.sdc
+    58396d71da7f1b8a  58396d71da7f1b8a  equal   respin/tps_top/shift_tt.sdc
+    8f6c442f4ec36741  8f6c442f4ec36741  equal   respin/tps_top/tps_top.lef
+    2ecbd2d6f2d521b9  2ecbd2d6f2d521b9  equal   respin/tps_top/tps_top_ff.lib
+    f53f94bdec67615e  f53f94bdec67615e  equal   respin/tps_top/tps_top_ss.lib
+    de004ff14ff76009  de004ff14ff76009  equal   respin/tps_top/tps_top_tt.lib
+
+Every stage output was then compared by MD5, as in section 1.1. 142 files
+stand in both build folders, and all 142 are equal: the databases after
+every stage of the slice and the top (nine each), the respin's databases
+at both levels, the netlists, DEF, SPEF, GDS, LEF and Liberty views of
+both levels and revisions, both ``final_flow_margins.sdc`` files with
+their sorted derates, every hand-off SDC, and the manifest. The 40 files
+that stand only in run A's folder are those that ``make signoff`` writes
+and ``make handoff`` does not: the inputs and outputs of flat timing, the
+clock check and the scan-shift simulation in both revisions, the scan and
+GDS XOR self-tests' scratch files, and the respin's synthesis for
+sign-off (``flow/respin/*/synth.v``).
+
+So two builds of one commit from empty folders at 8 threads give the same
+hand-off, file for file, at both levels and in both revisions, and the
+flow-margin SDC that differed between B1 and B2 now repeats.
+
+Release 1.1.1 is tagged ``release-1.1.1`` on the commit that adds this
+record to the records of run A. That commit changes no flow, script,
+constraint or RTL file of ``3df893e``: it adds records, the committed
+manifest, the rows of ``runs/signoff.csv``, the pictures and documents.
 
 7 Not done
 ==========
 
-* Run B has not run, and release 1.1.1 is not tagged (section 6).
 * No configuration is signed off. The slice's mutant bar stays at 25 of 30
   against 26, with the survivors 7, 11, 23, 25 and 27; the bench is locked
   and was not changed.
@@ -285,6 +382,13 @@ the SDC writers, equals B1 in every other stage output.
   (section 2). They are not rebuilt under those tags; the tags keep their
   flow.
 * The GDS XOR's self-test copy ``moved_cell.gds`` still carries klayout's
-  dates of writing. It is not a hand-off file and is not in the manifest.
+  dates of writing. It is not a hand-off file and is not in the manifest,
+  and run B did not write it.
 * The top's SS and TT views were not compared with B1's arc by arc; only
   the FF view was (section 2). All six differ from B1's by checksum.
+* Run B ran ``make handoff``, not ``make signoff``. The outputs of the
+  sign-off steps that only ``make signoff`` writes (flat timing, clock
+  check, scan shift, the self-tests) stand in run A alone and were not
+  repeated.
+* Both builds ran on this one machine with the same installed tools. A
+  rebuild on another machine, or with other tool versions, was not tried.

@@ -395,11 +395,13 @@ whose purpose is that the layout repeats.
 * The trial builds were not uninterrupted: both were restarted in their
   folders once after the respin fix, and B2 once more for memory, with one
   of its routings held for an hour. The release build (run A) has since
-  run from one commit without a stop; its second build (run B) has not
-  (record Release 1.1.1, Runs A and B).
+  run from one commit without a stop, and so has its second build (run
+  B), whose hand-off and stage outputs equal run A's (record Release
+  1.1.1, Runs A and B, section 6).
 * The top's ``final_flow_margins.sdc`` differed between B1 and B2 in the
   order of two derate lines. ``3df893e`` sorts them as in the hand-off
-  SDC; a second build of that commit has not yet shown the file equal.
+  SDC, and runs A and B of that commit wrote the file byte-identical at
+  both levels (record Release 1.1.1, Runs A and B, section 6).
 * B1's change stage at the top printed ``GRT-0304 Fail to restore routing
   segments from guides for net rate_data[12]`` for a new hold buffer,
   which S11 did not; the routing stage after it routes every net again.

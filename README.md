@@ -17,28 +17,32 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-Run A is the release build of release 1.1.1: one `make -j2 signoff` of
-`3df893e` from an empty build folder, alone on the machine, which passed
-every step in 12,898 s (record Release 1.1.1, Runs A and B). It is not
-signed off; only SIGNOFF PASS from the `signoff` command counts. The slices
-are OPEN on their mutants and each top's `levels` stays open with its
-slice. The rows of `signoff/pending` are open: `tps_slice:mutants` (25 of
-30 caught against 26; the five survivors are argued unreachable),
-`tps_slice_respin:mutants`, and `respin` (both changes pass their checks;
-neither respin is signed off). Its record runs renewed every row of `runs/signoff.csv`, and its four
-`signoff run --release` runs fail only on those open items (Implementation
-Runs, section 2).
+Release 1.1.1 is tagged `release-1.1.1`. Run A is its release build: one
+`make -j2 signoff` of `3df893e` from an empty build folder, alone on the
+machine, which passed every step in 12,898 s. Run B, a second build of
+`3df893e` from another empty folder at the same 8 threads, gave a hand-off
+equal to run A's committed manifest, `runs/handoff.sha256`, in all 67
+files, and all 142 stage outputs that the two builds share are
+byte-identical (record Release 1.1.1, Runs A and B). The tagged commit adds
+only records to `3df893e`.
 
-The flow now rebuilds exactly: the top's mirroring runs in a session of
-its own, and databases, SPEF, SDC and GDS are written without the parts that
-changed from run to run (record Repeatable Builds). Run A's hand-off
-manifest is committed as `runs/handoff.sha256`. Run A equals trial build B1
-in every database, netlist, DEF, SPEF and GDS of both levels and both
-revisions; the top's timing views differ, since they now leave out the
-input driver (about 19 ps in each clock-to-output arc at FF). Run B,
-the second build of `3df893e` held to that manifest, has not run yet, so
-release 1.1.1 is not tagged. Release 1.1 keeps its tag `release-1.1` (run
-S11) and release 1.0.1 its tag `release-1.0.1` (run S9).
+Release 1.1.1 is not signed off; only SIGNOFF PASS from the `signoff`
+command counts. The slices are OPEN on their mutants and each top's
+`levels` stays open with its slice. The rows of `signoff/pending` are open:
+`tps_slice:mutants` (25 of 30 caught against 26; the five survivors are
+argued unreachable), `tps_slice_respin:mutants`, and `respin` (both changes
+pass their checks; neither respin is signed off). Run A's record runs
+renewed every row of `runs/signoff.csv`, and its four `signoff run
+--release` runs fail only on those open items (Implementation Runs,
+section 2).
+
+The flow rebuilds exactly: the top's mirroring runs in a session of its
+own, and databases, SPEF, SDC and GDS are written without the parts that
+changed from run to run (record Repeatable Builds). The top's timing views
+now leave out the input driver (about 19 ps in each clock-to-output arc at
+FF), so they differ from those of earlier releases. Release 1.1 keeps its
+tag `release-1.1` (run S11) and release 1.0.1 its tag `release-1.0.1` (run
+S9).
 
 Run A against release 1.1, at the top (record Release 1.1.1, Runs A and B):
 
@@ -78,6 +82,7 @@ Figures of run A; the check behind each is in Integration Notes, 15.1.
 | Respin: gates, XOR | ≤ 30 each; empty | 5 and 2 spares; empty | met |
 | Respin sign-off | SIGNOFF PASS | as the base | open |
 | Hand-off SDC | as committed | 24 of 24 within 0.5 ps | met |
+| Rebuild from the commit | hand-off equal to the manifest | run B: 67 of 67 files equal | met |
 | Cells, slice / top | 20,600 / ≤ 18,500 | 20,435 / 18,473 | met |
 
 ## Build and test

@@ -594,6 +594,26 @@ A release is a tagged commit with the databases of one run in both
 revisions. ``make handoff`` gathers them in ``build/handoff`` (section 9).
 No release so far is signed off.
 
+.. table:: Release tags
+
+   =================  ============================================  =====  =========================
+   Tag                Commit                                        Run    Built from
+   =================  ============================================  =====  =========================
+   ``release-1.1.1``  ``32af18e29599ed90e07664f673f00563cb614e9e``  A      ``3df893e``
+   ``release-1.1``    ``4fe37dc69a93fde7bd1b6764195739181ee1fd86``  S11    ``9ee04cf``
+   ``release-1.0.1``  ``b890c5d9f15eaaf7947c61752e4e20a9d496ed13``  S9     ``6aab603``
+   ``release-1.0``    ``40303ee0feefb725a79840d664e9f5d15cb22433``  S8     ``a6b481f``
+   =================  ============================================  =====  =========================
+
+Each tagged commit adds only records to the commit its run was built from.
+A checkout that has lost its tags gets them back with ``git tag -a NAME
+COMMIT`` from this table. The tags ``release-1.0`` to ``release-1.1`` were
+missing from the checkout of 27 December 2026: ``release-1.0`` and ``release-1.0.1``
+were fetched back, as the same tag objects, from an earlier clone that
+kept them, and ``release-1.1`` was made again on ``4fe37dc``, the last
+commit of run S11's records, as its first tag object was not found on the
+machine.
+
 13.1 Release 1.1.1
 ------------------
 

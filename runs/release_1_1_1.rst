@@ -372,6 +372,20 @@ record to the records of run A. That commit changes no flow, script,
 constraint or RTL file of ``3df893e``: it adds records, the committed
 manifest, the rows of ``runs/signoff.csv``, the pictures and documents.
 
+6.1 Tags
+--------
+
+The checkout in which run B was recorded held no tags: ``release-1.0``,
+``release-1.0.1`` and ``release-1.1`` were gone, with no remote to fetch
+them from. ``release-1.0`` (``40303ee``) and ``release-1.0.1``
+(``b890c5d``) were fetched back as the same annotated tag objects from a
+clone made for CI on 26 December, which still held them. That clone was
+made before ``release-1.1`` was tagged, and no other copy of that tag was
+found, so ``release-1.1`` was made again on ``4fe37dc``, the last commit of
+run S11's records, which adds only records to ``9ee04cf``. The
+Integration Notes, section 13, now list each tag with its full commit, so
+that a checkout without tags can make them again.
+
 7 Not done
 ==========
 
@@ -390,5 +404,8 @@ manifest, the rows of ``runs/signoff.csv``, the pictures and documents.
   sign-off steps that only ``make signoff`` writes (flat timing, clock
   check, scan shift, the self-tests) stand in run A alone and were not
   repeated.
+* Release 1.1 was not rebuilt from its re-made tag. The tag names a
+  commit that adds only records to ``9ee04cf``, from which run S11 was
+  built.
 * Both builds ran on this one machine with the same installed tools. A
   rebuild on another machine, or with other tool versions, was not tried.

@@ -31,10 +31,10 @@ PLACE_DENSITY   ?= 0.60
 IMAGE_WIDTH     := 800
 
 # Floorplan targets held by the floorplan check
-SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.0 --pin-edge '*=north' \
+SLICE_CHECK := --utilization 40:60 --keep-out 1.0 --channel 9.0 --channel-max 12.0 --pin-edge '*=north' \
                --orientation 'fakeregfile_*=R0' --top-layer M5 --chains 4 --slvt-max 25
-TOP_CHECK   := --utilization 60:80 --keep-out 0 --pin-edge 'pt_in*=west' --pin-edge 'pt_out*=east' \
-               --pin-edge 'dep*=south' --pin-edge '*=north' \
+TOP_CHECK   := --utilization 60:80 --keep-out 0 --channel-max 12.0 --pin-edge 'pt_in*=west' \
+               --pin-edge 'pt_out*=east' --pin-edge 'dep*=south' --pin-edge '*=north' \
                --orientation 'u_slice[0246]=MX' --orientation 'u_slice[1357]=R0' --top-layer M7 \
                --slvt-max 25
 
@@ -237,16 +237,40 @@ check-floorplan: $(SLICE)/place.odb
 
 # The check must reject a slice floorplan with known faults
 check-floorplan-bad:
+	@mkdir -p $(BUILD)
 	@if $(CHECK_FLOORPLAN) --def tests/cases/bad_slice_floorplan.def $(SLICE_CHECK) \
 	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
 	    cat $(BUILD)/check_floorplan_bad.log; echo "bad floorplan passed the check"; exit 1; \
 	fi
-	@for check in utilization keep-out channels 'pin edges' orientation layers slvt; do \
+	@for check in utilization keep-out channels 'channel width' 'pin edges' orientation layers slvt; do \
 	    grep -q "^FAIL $$check" $(BUILD)/check_floorplan_bad.log \
 	      || { cat $(BUILD)/check_floorplan_bad.log; echo "check $$check missed its fault"; exit 1; }; \
 	done
 	@grep FAIL $(BUILD)/check_floorplan_bad.log
 	@echo "bad floorplan rejected"
+
+# The top's geometry from flow/floorplan_top.tcl must pass the channel item,
+# and a column channel of 14 um must fail it. A DEF holds no core area or
+# routing limit, so utilization and layers fail on both cases and every other
+# item must pass on the good one.
+TOP_CASE     := $(CHECK_FLOORPLAN) --lef tests/cases/tps_slice_outline.lef $(TOP_CHECK) --def
+TOP_GOOD_LOG := $(BUILD)/check_floorplan_top_good.log
+TOP_BAD_LOG  := $(BUILD)/check_floorplan_top_bad.log
+
+.PHONY: check-floorplan-top-bad
+check-floorplan-top-bad:
+	@mkdir -p $(BUILD)
+	@$(TOP_CASE) tests/cases/good_top_floorplan.def > $(TOP_GOOD_LOG) 2>&1 || true
+	@grep -q "^PASS channel width" $(TOP_GOOD_LOG) && grep -q "^floorplan check" $(TOP_GOOD_LOG) \
+	  && awk '/^FAIL/ && !/^FAIL (utilization|layers) / { bad = 1 } END { exit bad }' $(TOP_GOOD_LOG) \
+	  || { cat $(TOP_GOOD_LOG); echo "good top floorplan failed the check"; exit 1; }
+	@if $(TOP_CASE) tests/cases/bad_top_floorplan.def > $(TOP_BAD_LOG) 2>&1; then \
+	    cat $(TOP_BAD_LOG); echo "bad top floorplan passed the check"; exit 1; \
+	fi
+	@grep -q "^FAIL channel width" $(TOP_BAD_LOG) \
+	  || { cat $(TOP_BAD_LOG); echo "check channel width missed its fault"; exit 1; }
+	@grep -h "channel width" $(TOP_GOOD_LOG) $(TOP_BAD_LOG)
+	@echo "bad top channel rejected"
 
 # ------------------------------------------------------------------------------
 # Project checks of the finished levels
@@ -663,6 +687,7 @@ ci-function:
 ci-flow: $(SLICE)/place.odb
 	$(CHECK_FLOORPLAN) --odb $(SLICE)/place.odb $(SLICE_CHECK)
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-floorplan-top-bad
 	$(CHECK_SPARES) --odb $(SLICE)/place.odb
 	$(MAKE) check-spares-bad
 	$(SCAN_SHIFT) $(SLICE)/place.odb --out $(CI)/scan_shift/tps_slice

@@ -819,10 +819,10 @@ figure.
 
 .. table:: Project checks
 
-   ==================================  ===================================================================
+   ==================================  ====================================================================================
    Check                               Targets
-   ==================================  ===================================================================
-   ``tools/check_floorplan.py``        floorplan, utilization, channels, SLVT share and scan targets
+   ==================================  ====================================================================================
+   ``tools/check_floorplan.py``        floorplan, utilization, plain channels of at most 12 um, SLVT share and scan targets
    ``tools/check_spares.py``           spare kit
    ``tools/scan_shift.py``             shift through every chain
    ``tools/flat_timing.tcl``           flat setup and hold across the hierarchy (``make flat-timing``)
@@ -832,7 +832,13 @@ figure.
    ``tools/xor_gds.py``                the respin's GDS XOR outside metal and via
    ``make check-handoff-sdc``          hand-off SDC against the committed constraints
    ``make check-pacing-bad``           the cycle-exact pacing bounds, on bad builds
-   ==================================  ===================================================================
+   ==================================  ====================================================================================
+
+A plain channel is a gap between facing edges of two hard macros, or of a
+hard macro and the die edge, that holds no other macro and that no row runs
+out of. The floorplan check holds the gaps between a slice's register files
+and the top's column channels and edge margins to at most 12 um, but not the
+logic region above the register files or the spine.
 
 The throughput figures come from the testbench's ``workload`` run at both
 levels, and the remaining targets from sign-off.

@@ -23,6 +23,19 @@ KIT_LEFS = [
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
+CHANNEL_HELP = """\
+A plain channel is the gap between two facing edges of hard macros, or of a
+hard macro and the die edge, over the length on which the edges face each
+other, with no other macro in it. In a slice these are the gaps between
+neighbouring register files, between the end register files and the west and
+east die edges, and below the register files. At the top they are the
+channels between the partition columns and the margins between the
+partitions and the die edges. A gap that a row runs through and out of, past
+the ends of the facing edges, opens into the placement region and is not a
+channel. The logic region above the register files of a slice and the spine
+of the top are told apart in this way.
+"""
+
 failures = []
 
 
@@ -135,6 +148,89 @@ def check_channels(block, width):
                 blocked.append(f"{macro.getName()} channel holds {other.getName()}")
     report(not blocked, "channels", f"{len(macros)} macros, {width:g} um on the pin side" +
            (f": {', '.join(blocked)}" if blocked else ""))
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def facing_gaps(boxes, outline, low_edge, high_edge):
+    # Gaps from east faces to west faces, over the length that both share;
+    # the outline's west and east edges face every macro
+    x1, y1, x2, y2 = outline
+    west_sides = [(low_edge, (x1, y1, x1, y2))] + boxes
+    east_sides = boxes + [(high_edge, (x2, y1, x2, y2))]
+    gaps = []
+    for name_a, a in west_sides:
+        for name_b, b in east_sides:
+            low, high = max(a[1], b[1]), min(a[3], b[3])
+            if b[0] <= a[2] or high <= low:
+                continue
+            gap = (a[2], low, b[0], high)
+            if any(overlap(box, gap) for _, box in boxes):
+                continue
+            gaps.append((name_a, name_b, gap, b[0] - a[2]))
+    return gaps
+
+
+def free_stretches(row, boxes):
+    # Stretches of a row left clear by the macros that it meets
+    start, end = row[0], row[2]
+    cuts = sorted((box[0], box[2]) for box in boxes if overlap(box, row))
+    stretches = []
+    for low, high in cuts:
+        if low > start:
+            stretches.append((start, low))
+        start = max(start, high)
+    if start < end:
+        stretches.append((start, end))
+    return stretches
+
+
+def check_channel_widths(block, limit):
+    unit = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    boxes = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            box = inst.getBBox()
+            boxes.append((inst.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    rows = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in (row.getBBox() for row in block.getRows())]
+    if not boxes or not rows or die.dx() <= 0 or die.dy() <= 0:
+        report(False, "channel width", f"{len(boxes)} macros, {len(rows)} rows, "
+               f"die {die.dx() / unit:g} x {die.dy() / unit:g} um: nothing to measure")
+        return
+    outline = (die.xMin(), die.yMin(), die.xMax(), die.yMax())
+
+    # South and north faces are found as west and east ones on the layout
+    # mirrored about its diagonal
+    def mirror(box):
+        return (box[1], box[0], box[3], box[2])
+    gaps = sorted(facing_gaps(boxes, outline, "west edge", "east edge"), key=lambda entry: entry[2])
+    mirrored = [(name, mirror(box)) for name, box in boxes]
+    for name_a, name_b, gap, width in sorted(facing_gaps(mirrored, mirror(outline), "south edge", "north edge"),
+                                             key=lambda entry: entry[2]):
+        gaps.append((name_a, name_b, mirror(gap), width))
+
+    # A gap that a row runs through and out of opens into the placement region
+    macro_boxes = [box for _, box in boxes]
+    channels = []
+    for name_a, name_b, gap, width in gaps:
+        open_ended = any(start < gap[2] and gap[0] < end and (start < gap[0] or end > gap[2])
+                         for row in rows if overlap(row, gap)
+                         for start, end in free_stretches(row, macro_boxes))
+        if not open_ended:
+            channels.append((width, name_a, name_b))
+    if not channels:
+        report(False, "channel width", f"{len(boxes)} macros: no channel found")
+        return
+
+    for width, name_a, name_b in channels:
+        print(f"{'':5}{'channel':<14} {width / unit:8.3f} um  {name_a} to {name_b}")
+    widest = max(channels)
+    report(widest[0] <= round(limit * unit), "channel width",
+           f"{len(channels)} channels, widest {widest[0] / unit:.3f} um ({widest[1]} to {widest[2]}), "
+           f"at most {limit:g} um")
 
 
 def check_pin_edges(block, pairs):
@@ -299,7 +395,8 @@ def check_chains(block, expected):
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="floorplan targets of a placed level")
+    parser = argparse.ArgumentParser(description="floorplan targets of a placed level", epilog=CHANNEL_HELP,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
@@ -307,6 +404,7 @@ def main():
     parser.add_argument("--utilization", required=True, help="LOW:HIGH in percent")
     parser.add_argument("--keep-out", type=float, required=True, help="um around every hard macro")
     parser.add_argument("--channel", type=float, help="um free on each macro's pin side")
+    parser.add_argument("--channel-max", type=float, help="um, widest plain channel (see below)")
     parser.add_argument("--pin-edge", action="append", default=[], help="PATTERN=EDGE, first match wins")
     parser.add_argument("--orientation", action="append", default=[], help="PATTERN=ORIENT for macros")
     parser.add_argument("--top-layer", required=True)
@@ -321,6 +419,8 @@ def main():
     check_keep_out(block, arguments.keep_out)
     if arguments.channel is not None:
         check_channels(block, arguments.channel)
+    if arguments.channel_max is not None:
+        check_channel_widths(block, arguments.channel_max)
     if arguments.pin_edge:
         check_pin_edges(block, pattern_pairs(arguments.pin_edge))
     if arguments.orientation:

@@ -3,8 +3,8 @@
 # Slice floorplan with faults the floorplan check must find
 # ------------------------------------------------------------------------------
 # Faults: utilization far below range, u_next mirrored, u_tail inside the keep-out of
-# u_head and its channel, an SLVT buffer beside u_state0 and no other cell, db_valid on the
-# south edge, now[0] on M6.
+# u_head and its channel, a 19.5 um channel between u_tail and u_state2, an SLVT buffer
+# beside u_state0 and no other cell, db_valid on the south edge, now[0] on M6.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

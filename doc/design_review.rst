@@ -38,7 +38,7 @@ their ``+test`` argument.
    R6     During a credit stall a flow is selected every interval while its offers wait,   high         A slice selects only while it holds a token, one reserved credit, so a           bench ``credit``
           and the copies leave back to back when credit returns.                                        departure follows its selection within 38 cycles.
    R7     A horizon test on eligible times replaced a mid-interval eligible time by now,   high         No horizon test; a scrub moves eligible times that lie behind now up to now,     bench ``slow``
-          and an idle flow near 2^32 cycles waited 111 us.                                              visiting every flow within 2^29 cycles.
+          and an idle flow near 2^32 cycles waited 111 us.                                              visiting every flow at the rate that ``SLICEk_SCRUB`` sets.
    R8     A clock gate closed during a synchronous reset leaves its registers unreset.     high         Gates are open while their domain is in reset, and the minimum reset length      bench ``resets``
                                                                                                         counts the synchroniser, the boundary registers and one gated edge.
    R9     A credit stall of seconds leaves the pointer 2.7e9 cycles behind now, which      high         The pointer advances with now, splicing the rest of its slot ahead of the        bench ``wrap``

@@ -181,21 +181,23 @@ register files' typical-only model (section 10) and is an estimate.
 5 Clocks
 ========
 
-The block has two clocks, asynchronous to each other, which enter at the
-north centre on M7. The table gives them by mode.
+The block has two clocks, which enter at the north centre on M7. The table
+gives them by mode.
 
 .. table:: Clocks
 
-   =============  ============  ============  ========================================================
-   Pin            ``func``      ``shift``     Use
-   =============  ============  ============  ========================================================
-   ``clk_core``   1.111 ns      10 ns         every unit but the register port's ``clk_csr`` side
-   ``clk_csr``    10 ns         10 ns         the register port's request and acknowledge side
-   =============  ============  ============  ========================================================
+   =============  ============  =======================  ========================================================
+   Pin            ``func``      ``shift`` and capture    Use
+   =============  ============  =======================  ========================================================
+   ``clk_core``   1.111 ns      10 ns, in phase          every unit but the register port's ``clk_csr`` side
+   ``clk_csr``    10 ns         10 ns, in phase          the register port's request and acknowledge side
+   =============  ============  =======================  ========================================================
 
-Both clocks carry an uncertainty of 33 ps for setup and 8 ps for hold. The
-only crossings are inside the register port, through two-stage
-synchronisers, so the chip needs no phase relation between the two clocks.
+Both clocks carry an uncertainty of 33 ps for setup and 8 ps for hold. In
+``func`` the only crossings are inside the register port, through two-stage
+synchronisers, so the clocks need no phase relation. In ``shift`` and capture
+both clocks must be driven in phase from one source, because chains 2, 4 and
+6 cross between them through lockup latches (section 8).
 
 The block's clock trees start at its pins. The top's registers, the slices'
 registers and the registers beside each partition share one latency target,
@@ -299,17 +301,18 @@ corner, with that register's clock pin as reference (section 9.1).
 The block has two modes, ``func`` and ``shift``. The shift constraints leave
 ``scan_en`` free, so they also time capture, which runs in the test mode
 with ``scan_en`` low at the shift period. The tester holds both resets
-inactive through shift and capture. The table gives the settings.
+inactive through shift and capture and drives both clocks in phase from one
+source (section 5). The table gives the settings.
 
 .. table:: Modes
 
-   ==========  =============  ===========  ===================  =========================================
-   Mode        ``scan_mode``  ``scan_en``  Clocks               Use
-   ==========  =============  ===========  ===================  =========================================
-   ``func``    0              0            1.111 ns and 10 ns   normal operation
-   ``shift``   1              1            both 10 ns           load and unload the chains
-   capture     1              0            both 10 ns           one or more capture cycles between shifts
-   ==========  =============  ===========  ===================  =========================================
+   ==========  =============  ===========  =========================  =========================================
+   Mode        ``scan_mode``  ``scan_en``  Clocks                     Use
+   ==========  =============  ===========  =========================  =========================================
+   ``func``    0              0            1.111 ns and 10 ns         normal operation
+   ``shift``   1              1            both 10 ns, in phase       load and unload the chains
+   capture     1              0            both 10 ns, in phase       one or more capture cycles between shifts
+   ==========  =============  ===========  =========================  =========================================
 
 Every functional flip-flop is on a chain, except the first stage of each of
 the four synchronisers in the top (two reset synchronisers and the

@@ -31,14 +31,14 @@ domain.
 
 .. table:: Clocks and resets
 
-   ==============  ==========  =================================================
+   ==============  ==========  =====================================================================
    Port            Value       Description
-   ==============  ==========  =================================================
+   ==============  ==========  =====================================================================
    ``clk_core``    1.111 ns    core clock of every unit except the register port
-   ``clk_csr``     10 ns       register port clock, asynchronous to ``clk_core``
+   ``clk_csr``     10 ns       register port clock, asynchronous to ``clk_core`` except in ``shift``
    ``rst_core_n``  active low  asynchronous assertion, synchronised inside
    ``rst_csr_n``   active low  asynchronous assertion, synchronised inside
-   ==============  ==========  =================================================
+   ==============  ==========  =====================================================================
 
 2.1 Minimum reset length
 ------------------------
@@ -55,9 +55,9 @@ margin for the synchroniser's sampling phase. After a core reset the core side
 of the register port waits 15 cycles before it performs an access, so that an
 acknowledge cut short by the reset has left the ``clk_csr`` synchroniser
 (section 9.4). The register-port reset
-must outlast the core side of an access that is in progress (at most 12 core
-cycles, 13.3 ns) and the two-stage synchroniser of the acknowledge, which 40 ns
-covers.
+must outlast the core side of an access that is in progress (at most 8 core
+cycles, 8.9 ns, after the first edge at which the reset acts) and the
+two-stage synchroniser of the acknowledge, which 40 ns covers.
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -74,10 +74,17 @@ A register-port reset alone clears the ``clk_csr`` side of the register port.
 finishes any access in progress, and the port accepts the next request only
 once the core side has dropped its acknowledge.
 
-No port accepts a transfer while the logic behind it is in reset. During a core
-reset and the flow-state initialisation that follows it ``db_ready`` and
-``rate_ready`` are low, ``dep0_valid`` and ``dep1_valid`` are low and credit
-pulses are ignored. During a register-port reset ``csr_ack`` is low.
+No port accepts a transfer while the logic behind it is in reset. During a
+register-port reset ``csr_ack`` is low. A core reset acts at the ``clk_core``
+edges from the fourth one at which ``rst_core_n`` is low to the third one at
+which it is high again. From the first of them on, through the reset and the
+flow-state initialisation that follows it, ``db_ready``, ``rate_ready``,
+``dep0_valid`` and ``dep1_valid`` are low. A doorbell or rate update
+transferred before that edge is lost.
+
+Credit pulses are ignored until a write to ``CREDITP`` loads the counter, which
+can happen during the initialisation. A pulse while the core reset acts sets
+nothing.
 
 3 Top-Level Ports
 =================
@@ -142,6 +149,9 @@ are both high. Its data is ``db_data = {flow[11:0], arm}``.
 nearly full, during a core reset and until every slice has initialised its flow
 state, which takes at most 160 cycles after ``rst_core_n`` is released. Doorbells
 for one flow take effect in the order in which they were transferred.
+
+A slice applies a doorbell with one maintenance operation on the flow, in the
+cycles that section 5.1 gives for a rate update.
 
 5 Rate Update Interface
 =======================
@@ -233,8 +243,8 @@ is disabled. A write to ``CREDITP`` loads the counter and enables it. Software
 must load it only after the DMA engine has returned or discarded every credit
 of earlier departures, so after a core reset the counter never holds more
 credits than the DMA engine has room for. A pulse that arrives while the counter
-is disabled sets ``STATUS.CREDIT_IGNOREDP``, and a pulse that would take the
-counter past 255 sets ``STATUS.CREDIT_OVERFLOWP`` and is lost.
+is disabled after the reset sets ``STATUS.CREDIT_IGNOREDP``, and a pulse that
+would take the counter past 255 sets ``STATUS.CREDIT_OVERFLOWP`` and is lost.
 
 The port stops granting tokens when its counter reaches 0 remaining credits.
 
@@ -252,18 +262,28 @@ Here *now* is taken at the granularity of the wheel: it is the start of the
 once the time has reached the wheel slot that holds *e*, so a due departure is
 selected at the earliest 15 cycles before *e*. A flow that is never late
 therefore keeps its interval exactly over the long run, and two of its
-departures are selected at least interval - 30 cycles apart. Early departures are made only by
-work-conserving flows, only while their slice has nothing due, and only while
+departures are selected at least interval - 30 cycles apart. Flows due in the
+same wheel slot may leave in any order. A disarmed flow never departs. The
+departure of a selected flow appears on its port at most 40 cycles after the
+selection.
+
+Each slice drains its wheel slot by slot, and its pointer is the start of the
+slot being drained. Half-turns are half the wheel, 2,048 cycles (1,024 with 128
+wheel slots), counted from time 0. Early departures are made only by
+work-conserving flows whose eligible time lies at most 64 half-turns after the
+pointer's half-turn, only while their slice has nothing due, and only while
 every slice of the same port that requests a token for due work already has
 two on their way and the port's offer queues are nearly empty, so due work
-keeps its credits and early work uses what is left. A disarmed flow never
-departs. The departure of a selected flow appears on its port at most 40 cycles
-after the selection.
+keeps its credits and early work uses what is left. While these conditions hold
+and the port holds a credit, the work-conserving flow at the head of the
+slice's first nonempty wheel slot from the pointer leaves early.
 
-Times compare modulo 2^32. Eligible times further than 135,168 cycles ahead of
-the slice's pointer (67,584 with 128 wheel slots) are clamped to the last coarse
-slot. Such a flow is re-examined when its coarse slot spills and departs at its
-own eligible time.
+Times compare modulo 2^32. An eligible time whose half-turn lies more than 65
+half-turns after the pointer's is clamped to the last coarse slot. The clamp
+therefore starts between 133,136 and 135,168 cycles ahead of the pointer, by
+the pointer's place in its half-turn (66,576 to 67,584 with 128 wheel slots).
+Such a flow is re-examined when its coarse slot spills and departs at its own
+eligible time.
 
 7 Pass-Through
 ==============
@@ -276,9 +296,9 @@ undefined for two cycles after the clock starts.
 ======
 
 In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
-10 ns. Chain *k* enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. It
-passes the top's own segment and then the four chains of slice *k*. Functional
-outputs are not defined in ``shift``.
+10 ns, in phase from one source. Chain *k* enters at ``scan_in[k]`` and leaves
+at ``scan_out[k]``. It passes the top's own segment and then the four chains of
+slice *k*. Functional outputs are not defined in ``shift``.
 
 9 Register Port
 ===============
@@ -331,7 +351,8 @@ during the register-port reset, and it holds the word of the later one.
 
 A request is synchronised into the core domain, performed there and
 acknowledged through a synchroniser back to ``clk_csr``. An access takes at most
-6 ``clk_csr`` cycles from the rise of ``csr_req`` to the rise of ``csr_ack``.
+6 ``clk_csr`` cycles from the rise of ``csr_req``, or from the last edge at which
+a register-port reset acts if that is later, to the rise of ``csr_ack``.
 
 9.3 Addresses
 -------------
@@ -394,8 +415,8 @@ and before the first doorbell.
 10.4 STATUS
 -----------
 
-Every bit is set by its event and cleared by writing 1 to it. When a write of 1
-meets the event in the same cycle, the bit stays set.
+Every bit is set by its event, cleared by writing 1 to it, and 0 after a core
+reset. When a write of 1 meets the event in the same cycle, the bit stays set.
 
 .. table:: STATUS fields
 
@@ -430,14 +451,28 @@ Bits 0 to 3 follow the rule of ``STATUS``.
 
 .. table:: SLICEk_SCRUB fields
 
-   ======  =============  ======  =======  ================================================
+   ======  =============  ======  =======  =================================================================
    Bits    Field          Access  Reset    Description
-   ======  =============  ======  =======  ================================================
-   19:0    ``INTERVAL``   RW      0x10000  cycles between scrub steps; 0 acts as 1
-   ======  =============  ======  =======  ================================================
+   ======  =============  ======  =======  =================================================================
+   19:0    ``INTERVAL``   RW      0x10000  cycles from a scrub step to the request of the next; 0 acts as 1
+   ======  =============  ======  =======  =================================================================
 
 The scrub visits one flow per step and every flow once per pass of 512 steps.
-A pass therefore takes at most 2^29 cycles.
+Counted from the cycle after a step, the next step is requested after
+``INTERVAL`` cycles, and it takes the first maintenance cycle (section 5.1) that
+no other operation takes. With no other maintenance work waiting, a step
+therefore follows the previous one after ``INTERVAL`` + 1 cycles for an odd
+``INTERVAL`` and ``INTERVAL`` + 2 for an even one, and each operation that takes
+the cycle first adds 2. Prefetches and the pointer's advance come first,
+requests take turns with the scrub, and the spill of a coarse slot comes before
+it. A write applies to the step being counted, which is requested at once if its
+count has already reached the new value.
+
+In a slice that holds no flows and receives no requests and no ``TIME`` write, a
+step waits at most for one advance and the start of one spill, so a pass takes
+at most 512 x (``INTERVAL`` + 6) cycles, 2^29 + 2,048 at the largest
+``INTERVAL``. Under load a step can also wait for the whole spill of a coarse
+slot, and the specification gives no bound on a pass under load.
 
 11 Requests That Meet
 =====================

@@ -46,18 +46,21 @@ every request two cycles after the top's unit issues it.
 
 .. table:: Clocks by mode
 
-   ========  ============  ===========  ==================================================
+   ========  ============  ===========  ================================================================
    Mode      ``clk_core``  ``clk_csr``  Use
-   ========  ============  ===========  ==================================================
+   ========  ============  ===========  ================================================================
    func      1.111 ns      10 ns        normal operation; the clocks are asynchronous
-   shift     10 ns         10 ns        scan shift with ``scan_mode`` and ``scan_en`` at 1
-   ========  ============  ===========  ==================================================
+   shift     10 ns         10 ns        scan shift with ``scan_mode`` and ``scan_en`` at 1, and capture;
+                                        the clocks in phase from one source
+   ========  ============  ===========  ================================================================
 
-The only crossings are inside ``tps_csr``: the request into the core domain
-and the acknowledge back, each through a two-stage synchroniser
+In ``func`` the only crossings are inside ``tps_csr``: the request into the
+core domain and the acknowledge back, each through a two-stage synchroniser
 (``tps_sync``), and the address, data and read data words, which are held
 stable before the synchronised signal that qualifies them rises. Their
-paths are bounded to one core period.
+paths are bounded to one core period. In ``shift`` and capture the scan
+chains also cross between the clocks through lockup latches (section 7),
+so both clocks must then be driven in phase from one source.
 
 The core clock enters at the north centre. The tree builder places the
 trunk in the spine, and its branches reach the clock pin of each partition
@@ -102,7 +105,12 @@ partition and the slice's input register. One more edge clears the registers
 behind a clock gate, and the slice then spends 128 cycles writing its flow
 state. The core side of the register port waits 15 cycles after a core reset
 before it starts an access, so that an acknowledge cut short by the reset has
-left the ``clk_csr`` synchroniser. The minimum lengths below cover these.
+left the ``clk_csr`` synchroniser. A register-port reset drops the request at
+the first edge at which it acts. The request synchroniser passes the fall
+within 3 core edges, one of them for its sampling phase, and a slice access
+that started in the cycle before still takes its 5 cycles to the slice and
+back, so the core side has finished and dropped its acknowledge at most 8 core
+cycles (8.9 ns) after that edge. The minimum lengths below cover these.
 
 .. table:: Minimum reset lengths
 
@@ -110,7 +118,7 @@ left the ``clk_csr`` synchroniser. The minimum lengths below cover these.
    Reset            Minimum                      Set by
    ===============  ===========================  =========================================================
    ``rst_core_n``   16 ``clk_core`` cycles       5 edges to the slice, 1 gated edge, margin for the synchroniser's sampling phase
-   ``rst_csr_n``    4 ``clk_csr`` cycles         2 synchroniser edges, and the core side of an access in progress (at most 9 core cycles) finishing and dropping its acknowledge
+   ``rst_csr_n``    4 ``clk_csr`` cycles         2 synchroniser edges, and the core side of an access in progress (at most 8 core cycles, 8.9 ns, after the first edge at which the reset acts) finishing and dropping its acknowledge
    ===============  ===========================  =========================================================
 
 2.5 Reset of one domain alone
@@ -296,14 +304,14 @@ slot *c* holds the half-turns whose index modulo 64 is *c*.
 
 .. table:: Horizons
 
-   =====================  ===================  ===================
-   Quantity               256 wheel slots      128 wheel slots
-   =====================  ===================  ===================
-   wheel span             4,096 cycles         2,048 cycles
-   half-turn              2,048 cycles         1,024 cycles
-   coarse reach           66 half-turns        66 half-turns
-   horizon from pointer   135,168 cycles       67,584 cycles
-   =====================  ===================  ===================
+   =====================  =========================  =========================
+   Quantity               256 wheel slots            128 wheel slots
+   =====================  =========================  =========================
+   wheel span             4,096 cycles               2,048 cycles
+   half-turn              2,048 cycles               1,024 cycles
+   coarse reach           66 half-turns              66 half-turns
+   clamp from pointer     133,136 to 135,168 cycles  66,576 to 67,584 cycles
+   =====================  =========================  =========================
 
 The pointer *P* is the absolute number of the slot being drained. It never
 passes now. An eligible time is placed as follows, where *h* is its half-turn
@@ -316,6 +324,12 @@ index and *hp* the pointer's.
 * Otherwise it goes to coarse slot h mod 64, and if h > hp + 65 it is
   clamped to hp + 65.
 
+The first clamped time is the start of half-turn hp + 66, 66 x 2,048 =
+135,168 cycles after the start of the pointer's half-turn. The pointer's slot
+starts 0 to 127 x 16 = 2,032 cycles into that half-turn, so the clamp starts
+133,136 to 135,168 cycles ahead of the pointer (66,576 to 67,584 with 128
+wheel slots).
+
 The wheel therefore holds the pointer's half-turn and the next one. When the
 pointer enters half-turn *hp*, coarse slot hp + 1 spills into the half just
 vacated, so a spilled flow enters the wheel at least a half-turn before it is
@@ -325,8 +339,9 @@ A slot is due once now has reached it. The pointer trails now by at most one
 slot plus the latency of an advance, so the front slot is due when its offset
 from the pointer is at most that of now.
 
-Eligible times compare modulo 2^32. The scrub (section 5.9) keeps every
-eligible time within 2^31 cycles of now, so the compare is exact.
+Eligible times compare modulo 2^32. The scrub (section 5.9) moves every
+eligible time that lies behind now up to now once per pass, so the compare is
+exact while a pass takes less than 2^31 cycles.
 
 5.3 Front and second slot
 -------------------------
@@ -469,11 +484,29 @@ which requests and upkeep share those that prefetch and advance leave.
 5.9 Scrub
 ---------
 
-A scrub step is issued every ``SLICEk_SCRUB.INTERVAL`` cycles (20 bits) and
-visits the next flow in order. If the flow's eligible time lies behind now,
-it is set to now. A pass visits all 512 flows, so it takes at most
-512 x (2^20 - 1) cycles, less than 2^29, and no eligible time falls more than
-2^31 cycles behind now.
+A scrub step visits the next flow in order. If the flow's eligible time lies
+behind now, it is set to now. A pass visits all 512 flows.
+
+The scrub counter runs from the cycle after a step, and once it reaches
+``SLICEk_SCRUB.INTERVAL`` (20 bits, 0 acting as 1) it requests the next step.
+The request takes the first M cycle that no other operation takes. M
+operations issue in odd cycles, so with nothing else waiting a step follows
+the previous one after INTERVAL + 1 cycles for an odd INTERVAL and
+INTERVAL + 2 for an even one. Each operation that takes that cycle first adds
+2 cycles. Prefetches and advances come first, requests take turns with
+upkeep, and within upkeep spill starts and spill steps come before the scrub.
+The empty issue slot after a departure from a slot other than the pointer's
+(section 5.5) also adds 2. The counter is compared with the register, so a
+write applies to the step being counted.
+
+In a slice that holds no flows and receives no requests and no ``TIME``
+write, a step meets at most one advance and one spill start, because an
+advance is in flight for the 6 cycles after its issue and a spill start comes
+once per half-turn. A pass then takes at most 512 x (INTERVAL + 6) cycles,
+2^29 + 2,048 at the largest INTERVAL, about a quarter of the 2^31 cycles that
+section 5.2 allows. Under load a step can also wait for a whole spill walk,
+and the design has no rule that limits the number of walks that a step waits
+for, so this specification gives no bound on a pass under load.
 
 5.10 Tokens
 -----------
@@ -493,8 +526,10 @@ that is not work-conserving, waits for its own slot. An early departure whose
 new eligible time lies beyond the wheel is placed in the wheel's last slot,
 so the flow can leave early again while the port has spare capacity; when
 the pointer reaches a flow whose eligible time is still ahead, the flow is
-placed again without a departure. An early departure may not take a flow
-past the coarse horizon.
+placed again without a departure. An early departure is made only while the
+flow's eligible time lies at most 64 half-turns after the pointer's
+half-turn. Its new eligible time can lie past the coarse horizon, and the
+flow is then clamped (section 5.2) when it is placed again.
 
 5.11 Known weaknesses
 ---------------------

@@ -176,8 +176,8 @@ def scrub_pass_cycles(interval):
     """Cycles of one scrub pass.
 
     A step follows INTERVAL + 1 cycles after the last one (0 acting as 1) and
-    waits for the next maintenance cycle, which gives the stated 2^29 cycles at
-    the largest INTERVAL.
+    waits for the next maintenance cycle. With no other maintenance operation
+    in its way a pass takes 2^29 cycles at the largest INTERVAL.
     """
     step = max(1, interval) + 1
     step = -(-step // FRAME_CYCLES) * FRAME_CYCLES

@@ -68,6 +68,8 @@ at 0 and both credit counters are cleared and disabled (section 6.3). The
 register port is not reset. An access that is waiting for the core is completed
 after the core reset ends. An access whose core side had already completed but
 whose acknowledge had not yet reached ``csr_ack`` may be performed a second time.
+An access whose acknowledge has reached ``csr_ack`` is not performed again,
+however long the master then holds ``csr_req``.
 
 A register-port reset alone clears the ``clk_csr`` side of the register port.
 ``csr_ack`` is low during the reset, the core side sees the request fall and
@@ -184,8 +186,9 @@ in cycle *t* + 4, and it starts in the first maintenance cycle *m* that meets
 both of these conditions:
 
 * *m* >= *t* + 4;
-* *m* >= *s* + 7, where *s* is the flow's last selection before cycle *t* + 4,
-  so that the departure has written the flow's state before the update starts.
+* *m* >= *s* + 7, where *s* is the flow's last selection before the update
+  starts, so that the departure has written the flow's state before the update
+  starts.
 
 Requests that wait ahead of the update in the slice's queues can take that cycle
 first, and so can the slice's own operations: a prefetch or the pointer's
@@ -195,9 +198,13 @@ the update is therefore held back by at most two maintenance cycles.
 
 The flow is not selected while its update is first in the queue or in progress,
 until cycle *m* + 7. A flow that is due is selected in cycle *m* + 7, and that
-selection uses the new interval. With credit on its port and no other offer
-waiting, a departure appears at the port 7 cycles after its selection, so each
-of these cycles can be read at the ports.
+selection uses the new interval. So that requests for one flow that follow each
+other without a gap cannot stop its slot, the hold has one exception: in cycle
+*m'* + 7 after another doorbell, rate update or scrub step for the flow, started
+in *m'*, the flow can be selected although the update is then first in the
+queue, and that selection is the update's *s*. With credit on its port and no
+other offer waiting, a departure appears at the port 7 cycles after its
+selection, so each of these cycles can be read at the ports.
 
 The table gives examples for a flow that is always due and alone on its port,
 with the update transferred in cycle 100.
@@ -247,6 +254,15 @@ is disabled after the reset sets ``STATUS.CREDIT_IGNOREDP``, and a pulse that
 would take the counter past 255 sets ``STATUS.CREDIT_OVERFLOWP`` and is lost.
 
 The port stops granting tokens when its counter reaches 0 remaining credits.
+
+A load also settles the tokens that the port granted before it and that have
+neither departed nor come back. Until each of them has, the port grants no
+token, a departure against one of them takes a credit from the counter and
+waits while the counter holds none, and a token that comes back adds nothing.
+So a port loaded with *n* credits issues at most *n* departures from the load
+on, plus one for each credit pulse after it. ``COUNT`` reads the loaded value
+less those departures, plus the pulses counted since the load. In the cycle of
+the load the port grants no token and issues no departure.
 
 6.4 Departure rule
 ------------------
@@ -319,10 +335,8 @@ the edge at which ``csr_ack`` rises, for a write as well as for a read, and it
 holds that word until the next rise of ``csr_ack``. The word that a write
 loads is not specified. Because ``rst_csr_n`` passes a two-stage synchroniser,
 the register-port reset acts at the ``clk_csr`` edges from the third one at
-which ``rst_csr_n`` is low to the second one at which it is high again. At
-every edge at which it acts, ``csr_rdata`` is loaded with the word of the last
-access that the core side has completed. That is the word already held, unless
-the reset cut short an access whose core side completed.
+which ``rst_csr_n`` is low to the second one at which it is high again. While
+it acts, neither ``csr_rdata`` nor the request word is loaded.
 
 The word on ``csr_rdata`` while ``csr_ack`` is low is given in the following
 table.
@@ -334,17 +348,13 @@ table.
    ==============================================================  =======================================================
    after a read                                                    the data of that read
    after a write                                                   the word loaded with the write's acknowledge
-   during and after a core reset alone                             unchanged
-   register-port reset alone or with a core reset, while idle      unchanged
-   register-port reset alone, in an access                         unchanged, or replaced once by the word of that access
-   both resets, in an access                                       unchanged, or replaced by the word of that access
+   during and after a core reset, a register-port reset or both    unchanged
    after power-up, or once ``scan_mode`` was high                  undefined until the next rise of ``csr_ack``
    ==============================================================  =======================================================
 
 When the two resets meet an access, its core side can perform it once before
 the core reset and again after it, because the request is still seen until the
-register-port reset drops it (section 2.2). ``csr_rdata`` can then change twice
-during the register-port reset, and it holds the word of the later one.
+register-port reset drops it (section 2.2). Neither changes ``csr_rdata``.
 
 9.2 Latency
 -----------
@@ -405,12 +415,12 @@ and before the first doorbell.
 
 .. table:: CREDITP fields
 
-   ======  ===============  ======  =======================================
+   ======  ===============  ======  ================================================================================
    Bits    Field            Access  Description
-   ======  ===============  ======  =======================================
-   7:0     ``COUNT``        RW      credits held; a write loads the counter
+   ======  ===============  ======  ================================================================================
+   7:0     ``COUNT``        RW      credits held, neither reserved nor used; a write loads the counter (section 6.3)
    8       ``ENABLED``      RO      set by a write, cleared by a core reset
-   ======  ===============  ======  =======================================
+   ======  ===============  ======  ================================================================================
 
 10.4 STATUS
 -----------
@@ -512,8 +522,9 @@ remaining credits, instead of zero (section 6.3). A token is granted only in a
 cycle that starts with at least three credits in the counter, so every grant
 leaves at least two. The two credits stay in reserve for the stage that the
 next stepping of the DMA engine adds to its credit return. The counter is
-loaded and read as in the base, so a port loaded with *n* credits can have at
-most *n* - 2 departures outstanding.
+loaded and read as in the base, and a departure against a token granted before
+the last load waits while the counter holds two or fewer. So a port loaded with
+*n* credits can have at most *n* - 2 departures outstanding.
 
 The table gives the departures of a port whose DMA engine returns no credit,
 for each value written to ``CREDITP``.

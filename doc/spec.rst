@@ -83,10 +83,14 @@ after synthesis. A gate passes the clock while its functional enable is
 high, while its domain is in reset, and while ``test_enable`` is high, which
 ``scan_mode`` drives. Because scan flip-flops have no asynchronous reset,
 every reset is synchronous, and a gate that closed during reset would leave
-its registers unreset. The one exception is the gate in front of the read
-data register of the register port, which stays closed during a core reset
-so that an acknowledge cut short by the reset cannot hand out a cleared
-value.
+its registers unreset. The exceptions are four gates of the register port,
+whose registers have no reset and stay closed during a reset. The read data
+gate of the core side stays closed during a core reset, so that an
+acknowledge cut short by the reset cannot hand out a cleared value. The
+request word gate and the ``csr_rdata`` gate of the ``clk_csr`` side and the
+access word gate of the core side sample the other clock domain, so each
+opens only on its own qualifier: the accepted request, the synchronised
+acknowledge and the synchronised request.
 
 2.3 Reset synchronisers
 -----------------------
@@ -445,7 +449,7 @@ every cycle and no operation issues.
    ===============================================================  ==================================================================
    Hazard                                                           Rule
    ===============================================================  ==================================================================
-   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write; D holds the front's flow while a queued request for it waits
+   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write; D holds the front's flow while a queued request for it waits, except in the cycle after an M operation on that flow has written its state
    two appends to one slot in flight                                the commit takes the tail from the front or second register, from the commit of the previous cycle, or from the memory, in that order
    append to the slot being drained or reached by the pointer       the commit resolves a pointer-slot append against the pointer at commit time and links it to the front's tail register; the last-flow test of a departure in the same cycle sees the commit
    departure of F while an append links after F                     the next pointer that the departure reads is taken from the commit when the commit links after F in the same cycle
@@ -633,6 +637,13 @@ separate signal on the counter's bits so that the respin can move the stall
 to two remaining credits. The departure register takes one offer a cycle,
 round robin among the non-empty queues.
 
+A ``CREDITP`` load sets a reload flag, which stays set until no entry is
+reserved. While it is set the arbiter grants no token, a departure needs the
+same credit test as a grant and takes its credit from the counter, and a
+returned token is not added. Tokens and offers granted before the load are
+thereby charged to the loaded count, because software cannot see them and so
+cannot wait for them.
+
 6.3 Time base
 -------------
 
@@ -649,7 +660,9 @@ which is synchronised into the core domain. The core side performs the access
 once for each rising request, places read data in a register and raises its
 acknowledge, which is synchronised back. ``csr_ack`` rises with the
 synchronised acknowledge while the request is pending and captures
-``csr_rdata`` in that cycle. A slice register is reached over the ``cfg_``
+``csr_rdata`` in that cycle. The request register falls in the same cycle,
+and a new request is accepted only once ``csr_ack`` has fallen, so an access
+that a core reset meets after its acknowledge is not started again. A slice register is reached over the ``cfg_``
 bus, whose read data return two cycles after ``cfg_valid`` reaches the
 slice's pin. For ``SLICEk_STATUS`` the top places the slice port
 ``cfg_status_rsvd`` at bit 2.

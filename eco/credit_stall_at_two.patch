@@ -123,16 +123,15 @@
      for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
 --- a/tb/tps_tb.sv
 +++ b/tb/tps_tb.sv
-@@ -38,6 +38,9 @@
-   // Selection to departure at the port
+@@ -39,7 +39,7 @@
    localparam int  SELECT_TO_DEPART   = 38;
  
-+  // A port stops granting tokens at two remaining credits
+   // Remaining credits at which a port stops granting tokens
+-  localparam int  CREDIT_RESERVE     = 0;
 +  localparam int  CREDIT_RESERVE     = 2;
-+
+ 
    // Assumed bounds: a credit pulse at the pin to the selection that its token
    // allows (pin register, counter, both registers at the partition edge, the
-   // slice's token count, the wait for an even cycle), transfer to effect in a
 @@ -374,8 +377,8 @@
  
      if (credit_on[p]) begin
@@ -194,7 +193,7 @@
        "resets":   fork test_resets(); join
 --- a/tb/tps_tb_stall.svh
 +++ b/tb/tps_tb_stall.svh
-@@ -0,0 +1,115 @@
+@@ -0,0 +1,128 @@
 +// ------------------------------------------------------------------------------
 +// tps_tb_stall.svh
 +// Respin testbench cases: departure stall at two credits
@@ -226,14 +225,19 @@
 +  // that it meets the load, the grant that takes the counter to two, and the
 +  // stall that follows. Returns are held: every pulse that counts gives one
 +  // departure more, and the counter ends at two whatever the pulse's cycle.
++  // A pulse whose token is still out at the load is charged to the load.
 +  task automatic stall_pulse_sweep(input int p);
 +    logic [31:0] data;
 +    longint      previous;
 +    longint      pulse_cycle;
 +    int          made;
 +    int          lost;
++    int          first_lost;
++    int          last_lost;
 +
-+    lost = 0;
++    lost       = 0;
++    first_lost = -1;
++    last_lost  = -1;
 +    for (int k = 0; k < 64; k++) begin
 +      previous = port_deps[p];
 +      fork
@@ -254,17 +258,25 @@
 +        fail($sformatf("port %0d: pulse %0d cycles into a load of 3 left CREDIT%0d at %08h", p, k, p, data));
 +      if (made == 1) begin
 +        lost++;
++        if (first_lost < 0)
++          first_lost = k;
++        last_lost = k;
 +        if (pulse_cycle > csr_ack_cycle)
 +          fail($sformatf("port %0d: pulse after the acknowledge of a load lost (offset %0d)", p, k));
 +      end else if (made != 2) begin
 +        fail($sformatf("port %0d: load of 3 and one pulse %0d cycles into it made %0d departures", p, k, made));
 +      end
 +    end
-+    // Only a pulse in the cycle of the load is lost to it, which one step
-+    // reaches, or two across a change of the synchroniser's sampling phase
-+    $display("stall: port %0d, %0d of 64 pulses taken by the load", p, lost);
-+    if (lost > 2)
++    // A pulse is lost to the load in the load's cycle, or while the token it
++    // allowed is on its way to a departure: one run of offsets, at most the
++    // pulse-to-selection and selection-to-port cycles, the load's own cycle
++    // and one more across a change of the synchroniser's sampling phase
++    $display("stall: port %0d, %0d of 64 pulses taken by the load (offsets %0d to %0d)", p, lost,
++             first_lost, last_lost);
++    if (lost > CREDIT_TO_SELECT + SELECT_TO_PORT + 2)
 +      fail($sformatf("port %0d: %0d pulses lost to loads", p, lost));
++    if (lost > 0 && last_lost - first_lost + 1 != lost)
++      fail($sformatf("port %0d: pulses lost at offsets %0d to %0d, not in one run", p, first_lost, last_lost));
 +  endtask
 +
 +  task automatic test_stall();

@@ -57,6 +57,13 @@ def test_update_waits_for_the_selection_in_flight():
     assert m.update_start(101, 40) == (105, 112)
 
 
+def test_update_behind_another_for_the_flow():
+    # updates transferred in 100 and 101: the flow is selected between them
+    first = m.update_start(100, 96)
+    assert first == (105, 112)
+    assert m.update_start(101, first[1]) == (119, 126)
+
+
 # ------------------------------------------------------------------------------
 # Rates and spacing
 # ------------------------------------------------------------------------------

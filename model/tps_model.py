@@ -187,13 +187,16 @@ def scrub_pass_cycles(interval):
 def update_start(transfer, last_selection):
     """Start of a rate update in its slice, and the flow's next selection.
 
-    last_selection is the flow's last selection before the update reaches the
-    slice. The update starts in a maintenance cycle, at odd distance from every
+    last_selection is the flow's last selection before the update starts. The
+    update starts in a maintenance cycle, at odd distance from every
     selection, once it has arrived and once that selection has written the
     flow's state. The flow is held from the arrival until the update has
-    written its own, and is selected again at once if it is due. The pointer's
-    advance or a spill start can take the cycle first and delay both by a
-    frame each.
+    written its own, and is selected again at once if it is due. An update
+    queued behind another request for the same flow does not hold it in the
+    cycle after that request has written the state, so the flow can be
+    selected between the two, and that selection is then the update's
+    last_selection. The pointer's advance or a spill start can take the
+    cycle first and delay both by a frame each.
     """
     start = max(transfer + UPDATE_ARRIVAL, last_selection + OPERATION_CYCLES)
     if (start - last_selection) % FRAME_CYCLES == 0:

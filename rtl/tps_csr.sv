@@ -93,7 +93,9 @@ module tps_csr
 
   // After a reset of this side the port waits for the core's acknowledge to be
   // low, so that an access of the core still in flight cannot answer a new one.
-  assign accept       = csr_req & ~request & ~settling;
+  // The request falls when its acknowledge is taken, so that a core reset
+  // cannot start the same access again while the master still holds csr_req.
+  assign accept       = csr_req & ~request & ~settling & ~csr_ack;
   assign complete     = request & ~csr_ack & acknowledge_sync;
   assign release_port = csr_ack & ~csr_req;
 
@@ -105,7 +107,7 @@ module tps_csr
     end else begin
       if (accept) begin
         request <= 1'b1;
-      end else if (release_port) begin
+      end else if (complete) begin
         request <= 1'b0;
       end
 
@@ -123,11 +125,14 @@ module tps_csr
     end
   end
 
-  // Request word, captured with the rise of the request
+  // Request word, captured with the rise of the request. This gate, the read
+  // data gate here and the access gate of the core side stay closed during a
+  // reset, because their registers have no reset and sample the other clock
+  // domain.
   tps_clock_gate u_request_gate (
     .clk          (clk_csr),
     .enable       (accept),
-    .reset_active (~csr_rst_n),
+    .reset_active (1'b0),
     .test_enable  (scan_mode),
     .gated_clk    (request_clock)
   );
@@ -142,7 +147,7 @@ module tps_csr
   tps_clock_gate u_response_gate (
     .clk          (clk_csr),
     .enable       (complete),
-    .reset_active (~csr_rst_n),
+    .reset_active (1'b0),
     .test_enable  (scan_mode),
     .gated_clk    (response_clock)
   );
@@ -222,7 +227,7 @@ module tps_csr
   tps_clock_gate u_access_gate (
     .clk          (clk_core),
     .enable       (start),
-    .reset_active (~core_rst_n),
+    .reset_active (1'b0),
     .test_enable  (scan_mode),
     .gated_clk    (access_clock)
   );

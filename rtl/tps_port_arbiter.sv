@@ -42,6 +42,9 @@ module tps_port_arbiter
   logic [SUM_WIDTH-1:0]                             credit_spent;
   logic [SUM_WIDTH-1:0]                             credit_sum;
   logic                                             credit_saturated;
+  logic                                             reloading;
+  logic                                             reserved_any;
+  logic                                             credit_taken;
 
   logic [SLICES_PER_PORT-1:0][COUNT_WIDTH-1:0]      outstanding;
   logic [SLICES_PER_PORT-1:0]                       room;
@@ -63,6 +66,8 @@ module tps_port_arbiter
   logic [LOCAL_WIDTH-1:0]                           depart_last;
   logic [LOCAL_WIDTH-1:0]                           depart_slice;
   logic                                             depart_found;
+  logic                                             depart_allowed;
+  logic                                             depart_go;
   logic [SLICES_PER_PORT-1:0]                       departed;
 
   // ----------------------------------------------------------------------------
@@ -130,7 +135,9 @@ module tps_port_arbiter
     end
   end
 
-  assign granted = token_found & credit_ok;
+  // No token is granted in the cycle of a load or while tokens of an
+  // earlier load are still out
+  assign granted = token_found & credit_ok & ~credit_load & ~reloading;
   assign token   = SLICES_PER_PORT'(granted) << token_slice;
 
   always_ff @(posedge clk) begin
@@ -153,10 +160,13 @@ module tps_port_arbiter
   end
 
   // The grant only selects between two sums formed in parallel, to keep it off
-  // the adder.
-  assign credit_gain      = SUM_WIDTH'(credit_count) + SUM_WIDTH'(returned) + SUM_WIDTH'(credit_pulse);
+  // the adder. A departure of a token granted before the last load takes its
+  // credit from the loaded count, and a token of that load given back adds
+  // nothing.
+  assign credit_taken     = granted | (reloading & depart_go);
+  assign credit_gain      = SUM_WIDTH'(credit_count) + SUM_WIDTH'(reloading ? 3'd0 : returned) + SUM_WIDTH'(credit_pulse);
   assign credit_spent     = credit_gain - 1'b1;
-  assign credit_sum       = granted ? credit_spent : credit_gain;
+  assign credit_sum       = credit_taken ? credit_spent : credit_gain;
   assign credit_saturated = |credit_sum[SUM_WIDTH-1:CREDIT_WIDTH];
 
   // A register write wins over a pulse, a grant and returns in the same cycle
@@ -169,6 +179,24 @@ module tps_port_arbiter
       credit_enabled <= 1'b1;
     end else if (credit_enabled) begin
       credit_count   <= credit_saturated ? {CREDIT_WIDTH{1'b1}} : credit_sum[CREDIT_WIDTH-1:0];
+    end
+  end
+
+  // Tokens reserved before a load
+  always_comb begin
+    reserved_any = 1'b0;
+    for (int slice = 0; slice < SLICES_PER_PORT; slice++) begin
+      reserved_any = reserved_any | (outstanding[slice] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reloading <= 1'b0;
+    end else if (credit_load) begin
+      reloading <= 1'b1;
+    end else if (!reserved_any) begin
+      reloading <= 1'b0;
     end
   end
 
@@ -255,7 +283,11 @@ module tps_port_arbiter
     end
   end
 
-  assign departed = SLICES_PER_PORT'(depart_found) << depart_slice;
+  // Until the tokens of an earlier load are settled, each departure needs a
+  // credit of the counter
+  assign depart_allowed = ~credit_load & (~reloading | credit_ok);
+  assign depart_go      = depart_found & depart_allowed;
+  assign departed       = SLICES_PER_PORT'(depart_go) << depart_slice;
 
   // Departure register
   always_ff @(posedge clk) begin
@@ -264,8 +296,8 @@ module tps_port_arbiter
       dep_valid   <= 1'b0;
       dep_flow    <= '0;
     end else begin
-      dep_valid <= depart_found;
-      if (depart_found) begin
+      dep_valid <= depart_go;
+      if (depart_go) begin
         depart_last <= depart_slice;
         dep_flow    <= {1'(PORT), depart_slice, head[depart_slice]};
       end

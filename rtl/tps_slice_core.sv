@@ -385,12 +385,22 @@ module tps_slice_core (
     logic        commit_to_front;
     logic        m_work_pending;
     logic        m_waits_for_head;
+    logic        head_turn;
 
     // A request for the flow at the head would otherwise wait while that flow
     // cycles through the D pipeline, blocking its queue, so D holds that flow.
-    assign m_waits_for_head = (db_not_empty && db_head[9:1] == front.head)
-                              || (rate_not_empty && rate_head[32:24] == front.head)
-                              || (scrub_pending && scrub_flow == front.head);
+    // Requests for one flow can follow each other without a gap and would hold
+    // its slot for good, so the head is not held in the cycle after an M
+    // operation on it has written its state.
+    assign m_waits_for_head = ((db_not_empty && db_head[9:1] == front.head)
+                               || (rate_not_empty && rate_head[32:24] == front.head)
+                               || (scrub_pending && scrub_flow == front.head))
+                              && !head_turn;
+
+    // registered, so that the D issue waits for no compare of its own
+    always_ff @(posedge clk) begin
+        head_turn <= m_stage[6].uses_flow && m_stage[6].flow == front.head;
+    end
 
     // the pointer may trail now by a slot until its advance commits
     assign pointer_loaded = front.valid && (front.slot == pointer_slot);

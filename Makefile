@@ -347,10 +347,14 @@ SIGNOFF_OUT := build/signoff
 STEPS       := bash tools/steps.sh
 SUBMAKE     := $(MAKE) --no-print-directory
 
+# After a change that moves the layout, the first sign-off renews the rows of
+# runs/signoff.csv (SIGNOFF_RECORD=--record RESPIN_RECORD=--record)
+SIGNOFF_RECORD ?=
+
 .PHONY: signoff
 signoff: views-slice final-slice final-top views-top respin-slice
 	@failed=0; $(STEPS) $(BUILD)/signoff_steps \
-	    "levels|failed=0; $(SIGNOFF) run signoff/tps_slice.toml --out $(SIGNOFF_OUT)/tps_slice || failed=1; $(SIGNOFF) run signoff/tps_top.toml --out $(SIGNOFF_OUT)/tps_top || failed=1; exit \$$failed" \
+	    "levels|failed=0; $(SIGNOFF) run signoff/tps_slice.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tps_slice || failed=1; $(SIGNOFF) run signoff/tps_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tps_top || failed=1; exit \$$failed" \
 	    "respin|$(SUBMAKE) signoff-respin" \
 	    "flat_timing|$(SUBMAKE) flat-timing" \
 	    "check_clocks|$(SUBMAKE) check-clocks" \

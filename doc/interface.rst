@@ -186,25 +186,30 @@ in cycle *t* + 4, and it starts in the first maintenance cycle *m* that meets
 both of these conditions:
 
 * *m* >= *t* + 4;
-* *m* >= *s* + 7, where *s* is the flow's last selection before the update
-  starts, so that the departure has written the flow's state before the update
-  starts.
+* *m* >= *s* + 7, where *s* is the flow's last selection before cycle *m*, so
+  that the departure has written the flow's state before the update starts.
 
 Requests that wait ahead of the update in the slice's queues can take that cycle
 first, and so can the slice's own operations: a prefetch or the pointer's
 advance (once per wheel slot), and a spill or scrub step, which takes turns
-with requests. For a flow alone in its slice with no other request waiting,
+with requests. A departure that writes a slot's new head leaves the next
+maintenance cycle empty. For a flow alone in its slice with no other request waiting,
 the update is therefore held back by at most two maintenance cycles.
 
 The flow is not selected while its update is first in the queue or in progress,
 until cycle *m* + 7. A flow that is due is selected in cycle *m* + 7, and that
-selection uses the new interval. So that requests for one flow that follow each
-other without a gap cannot stop its slot, the hold has one exception: in cycle
-*m'* + 7 after another doorbell, rate update or scrub step for the flow, started
-in *m'*, the flow can be selected although the update is then first in the
-queue, and that selection is the update's *s*. With credit on its port and no
-other offer waiting, a departure appears at the port 7 cycles after its
-selection, so each of these cycles can be read at the ports.
+selection uses the new interval. This holds even when a further doorbell or
+rate update for the same flow is first in a queue by then, provided that the
+flow was the head of its slice's first nonempty wheel slot in cycle *m* + 6;
+otherwise the flow waits for the further request as for the first. The
+further request starts after that selection, by the second condition above, so
+a request holds back the flows behind its own in their slot only until it has
+written the flow's state, however closely requests for one flow follow each
+other. For example, with the last selection in cycle 96, rate updates
+transferred in cycles 100 and 101 start in cycles 105 and 119, and the flow is
+selected in cycles 112 and 126. With credit on its port and no other offer
+waiting, a departure appears at the port 7 cycles after its selection, so each
+of these cycles can be read at the ports.
 
 The table gives examples for a flow that is always due and alone on its port,
 with the update transferred in cycle 100.

@@ -449,7 +449,7 @@ every cycle and no operation issues.
    ===============================================================  ==================================================================
    Hazard                                                           Rule
    ===============================================================  ==================================================================
-   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write; D holds the front's flow while a queued request for it waits, except in the cycle after an M operation on that flow has written its state
+   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write; D holds the front's flow while a queued request for it waits, but not in the cycle after an M operation on the front's head has written its state (``head_turn``, registered from M stage 6), so requests for one flow in every frame cannot hold its slot
    two appends to one slot in flight                                the commit takes the tail from the front or second register, from the commit of the previous cycle, or from the memory, in that order
    append to the slot being drained or reached by the pointer       the commit resolves a pointer-slot append against the pointer at commit time and links it to the front's tail register; the last-flow test of a departure in the same cycle sees the commit
    departure of F while an append links after F                     the next pointer that the departure reads is taken from the commit when the commit links after F in the same cycle
@@ -578,15 +578,15 @@ removed. The figures are synthesis estimates, not layout counts.
 
 Each figure is the difference between two runs of the flow's synthesis
 script with the settings of the slice's build (a clock period of 1,111 ps,
-LVT and RVT cells). One run read the frozen RTL and gave 17,862 cells and
-2,332.1 um2, the netlist of run S8. The other read a copy from which only
+LVT and RVT cells). One run read the RTL of commit 3751566 and gave 17,862
+cells and 2,332.1 um2, the netlist of run S8. The other read a copy from which only
 the item was removed, by the smallest edit that keeps the behaviour within
 the interface specification. The gate count is the number of generic gates
 that ABC reports extracting (``Extracted N gates``) in the script's log. The
 rows of M stage 1, of D stages 2 and 4 and of M stages 2, 4 and 6 were
 measured by running ``yosys -c flow/synth.tcl`` (Yosys 0.69) with the
 slice's file list, ``DESIGN=tps_slice``, ``CLOCK_PERIOD_PS=1111`` and
-``SYNTH_VT="LVT RVT"`` on the frozen RTL and on one edited copy for each.
+``SYNTH_VT="LVT RVT"`` on the RTL of 3751566 and on one edited copy for each.
 The edits were these:
 
 - The seven hazard tests of the M issue read a copy of ``busy_valid`` with the
@@ -734,9 +734,10 @@ port buffers and 930 clock cells to them.
 9 RTL Freeze
 ============
 
-The RTL is frozen at commit 3751566, the last RTL change of the first full
-pass (each slice's copy of the reset and time-base registers kept apart in
-synthesis). From the freeze on, CI also runs sign-off's coverage check at
+The RTL is frozen at commit 574155e. The freeze began at 3751566, the last
+RTL change of the first full pass (each slice's copy of the reset and
+time-base registers kept apart in synthesis), and 574155e mends four faults
+seen at the ports, each with a test that fails before it. From the freeze on, CI also runs sign-off's coverage check at
 both levels, and every RTL change must give its reason from a report, a
 review finding or a failing test.
 

@@ -165,9 +165,11 @@ if {$hold < $hold_margin || $electrical_misses > 0} {
 # iterations. In runs S3 and S4 the top's change (209 hold buffers in S4)
 # did not converge that way: one pin without an access point (DRT-1231) on
 # an untouched net, then 583 to 1,828 markers of M1 and M2 spacing over an
-# hour. If the incremental run stops or leaves markers, every signal wire
-# is destroyed and the whole level is routed again on its global routes,
-# which the database keeps for every net.
+# hour. If the incremental run stops or leaves markers, the level is routed
+# again whole by flow/eco_route.tcl in a session of its own. A full route in
+# this session stopped at 110 markers on run S12's slice, clock nets against
+# the rails on M1 and M2 after 21 passes, where the route stage had reached
+# 0; the top had met the same in S3 and S4.
 proc route_markers {file} {
     if {![file exists $file]} { return 0 }
     return [llength [regexp -all -inline {violation type} [exec cat $file]]]
@@ -183,23 +185,10 @@ if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 20 
     set routed [expr {$markers == 0 && [design_is_routed]}]
 }
 if {!$routed} {
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "full detailed routing on the global routes: wires of $destroyed nets destroyed"
-    file delete -force $out_dir/eco_drc.rpt
-    detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
-    set markers [route_markers $out_dir/eco_drc.rpt]
-    puts "full detailed routing: $markers markers"
-    if {$markers > 0} {
-        error "detailed routing of the change left $markers markers"
-    }
+    puts "detailed routing left to flow/eco_route.tcl"
+    global_connect
+    save_stage eco_placed
+    exit
 }
 if {![design_is_routed]} {
     error "nets left unrouted after the engineering change"

@@ -5,6 +5,12 @@
 
 source flow/openroad.tcl
 
+# A slice whose change routed incrementally has nothing left here
+if {![file exists $out_dir/eco_placed.odb]} {
+    puts "change routed in its own stage"
+    exit
+}
+
 set ::clock_tree_built 1
 load_stage eco_placed slow constraints/$design/func.sdc
 set block [ord::get_db_block]

@@ -153,7 +153,8 @@ state, which takes at most 160 cycles after ``rst_core_n`` is released. Doorbell
 for one flow take effect in the order in which they were transferred.
 
 A slice applies a doorbell with one maintenance operation on the flow, in the
-cycles that section 5.1 gives for a rate update.
+cycles that section 5.1 gives for a rate update. A flow that the doorbell
+inserts is selected once it heads its slot and its slice holds a token.
 
 5 Rate Update Interface
 =======================
@@ -189,27 +190,29 @@ both of these conditions:
 * *m* >= *s* + 7, where *s* is the flow's last selection before cycle *m*, so
   that the departure has written the flow's state before the update starts.
 
-Requests that wait ahead of the update in the slice's queues can take that cycle
-first, and so can the slice's own operations: a prefetch or the pointer's
-advance (once per wheel slot), and a spill or scrub step, which takes turns
-with requests. A departure that writes a slot's new head leaves the next
-maintenance cycle empty. For a flow alone in its slice with no other request waiting,
-the update is therefore held back by at most two maintenance cycles.
+Doorbells and rate updates wait in queues of their own, which take turns, so
+the requests ahead of the update in its queue and one request of the other
+queue that has the turn can take that cycle first, and so can the slice's own
+operations: a prefetch or the pointer's advance (once per wheel slot), and a
+spill or scrub step, which takes turns with requests. A departure that writes a
+slot's new head leaves the next maintenance cycle empty. For a flow alone in
+its slice with no other request waiting, the update is therefore held back by
+at most two maintenance cycles.
 
 The flow is not selected while its update is first in the queue or in progress,
-until cycle *m* + 7. A flow that is due is selected in cycle *m* + 7, and that
-selection uses the new interval. This holds even when a further doorbell or
-rate update for the same flow is first in a queue by then, provided that the
-flow was the head of its slice's first nonempty wheel slot in cycle *m* + 6;
-otherwise the flow waits for the further request as for the first. The
-further request starts after that selection, by the second condition above, so
-a request holds back the flows behind its own in their slot only until it has
-written the flow's state, however closely requests for one flow follow each
-other. For example, with the last selection in cycle 96, rate updates
-transferred in cycles 100 and 101 start in cycles 105 and 119, and the flow is
-selected in cycles 112 and 126. With credit on its port and no other offer
-waiting, a departure appears at the port 7 cycles after its selection, so each
-of these cycles can be read at the ports.
+until cycle *m* + 7. A flow that is due, in a slice that holds a token, is
+selected in cycle *m* + 7, and that selection uses the new interval. This holds
+even when a further doorbell or rate update for the same flow is first in a
+queue by then, provided that the flow was the head of its slice's first
+nonempty wheel slot in cycle *m* + 6; otherwise the flow waits for the further
+request as for the first. The further request starts after that selection, by
+the second condition above, so a request holds back the flows behind its own in
+their slot only until it has written the flow's state, however closely requests
+for one flow follow each other. For example, with the last selection in cycle
+96, rate updates transferred in cycles 100 and 101 start in cycles 105 and 119,
+and the flow is selected in cycles 112 and 126. With credit on its port and no
+other offer waiting, a departure appears at the port 7 cycles after its
+selection, so each of these cycles can be read at the ports.
 
 The table gives examples for a flow that is always due and alone on its port,
 with the update transferred in cycle 100.

@@ -175,11 +175,12 @@ $(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold.tcl,eco_hold,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold_route.tcl,eco_hold_route,$(2)))
 
-# A level with partitions mends its last setup and hold misses by threshold swaps
-$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py $(if $(2),flow/setup_swap.tcl flow/hold_swap.tcl))
+# Each level mends its last setup and hold misses by threshold swaps; a
+# level that misses neither is left as the finish stage wrote it
+$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py flow/setup_swap.tcl flow/hold_swap.tcl)
 	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))
-	$(if $(2),$$(call openroad_stage,$(1),flow/setup_swap.tcl,setup_swap,$(2)))
-	$(if $(2),$$(call openroad_stage,$(1),flow/hold_swap.tcl,hold_swap,$(2)))
+	$$(call openroad_stage,$(1),flow/setup_swap.tcl,setup_swap,$(2))
+	$$(call openroad_stage,$(1),flow/hold_swap.tcl,hold_swap,$(2))
 	@$$(OPENROAD) -python flow/layout_image.py $$@ $(BUILD)/$(1)/final.png $$(IMAGE_WIDTH) \
 	    > $(BUILD)/$(1)/final_image.log 2>&1 || { tail -5 $(BUILD)/$(1)/final_image.log; exit 1; }
 

@@ -33,8 +33,12 @@ differs from theirs (record Repeatable Builds, section 4), and the top's
 layout differs from S11's from placement on. Where a table names an
 earlier run, the figure is that run's.
 
-The RTL is frozen at ``3751566``. Later RTL commits add simulation-only
-assertions, and every netlist is byte-identical to the freeze's.
+These figures and the hand-off are those of the RTL of ``3751566``. The RTL
+is now frozen at ``574155e``, which mends four faults seen at the ports
+(interface specification, sections 2.2, 5.1, 6.3 and 9.1). Its layout is not
+complete: run S12 built the slice (record Four Port Faults and Run S12), and
+the top and the respin have not been built from it, so no hand-off of this
+RTL exists yet.
 
 2 Outline
 =========
@@ -572,12 +576,15 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             25 of 30 are caught against at least 26, and 18 of 20 in control     A
-                             logic against at least 14. The five survivors (7, 11, 23, 25 and
-                             27) are argued unreachable, and four of them come from redundant
-                             logic that the specification lists as known weaknesses. The
-                             respin slice draws the same survivors, and both tops' check
-                             ``levels`` stays open with them.
+   layout of 574155e         Run S12 built the slice (setup +3.796 ps at SS, hold +3.655 ps at    S12
+                             FF), whose sign-off fails on 21 pins over the slew limit. The top
+                             and the respin of this RTL have not been built, and the respin
+                             slice's change stopped on a pin without an access point.
+   slice mutants             On the RTL of 574155e 24 of 30 are caught against at least 26, and   CI
+                             18 of 20 in control logic against at least 14. The six survivors
+                             (7, 11, 22, 24, 26 and 31) are argued unreachable, and several
+                             come from redundant logic that the specification lists as known
+                             weaknesses. Both tops' check ``levels`` stays open with them.
    respin                    Both changes are made and routed, with 5 spare cells and 3 routing   A
                              rounds in the slice and 2 spare cells and 3 rounds at the top. The
                              gate count and the GDS XOR pass at both levels, and the sign-offs

@@ -17,73 +17,70 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-Release 1.1.1 is tagged `release-1.1.1`. Run A is its release build: one
-`make -j2 signoff` of `3df893e` from an empty build folder, alone on the
-machine, which passed every step in 12,898 s. Run B, a second build of
-`3df893e` from another empty folder at the same 8 threads, gave a hand-off
-equal to run A's committed manifest, `runs/handoff.sha256`, in all 67
-files, and all 142 stage outputs that the two builds share are
-byte-identical (record Release 1.1.1, Runs A and B). The tagged commit adds
-only records to `3df893e`.
+The RTL on `main` is that of `574155e`. It mends four faults seen at the
+ports: a slice stalled by requests for one flow, a register write repeated
+after a core reset, a credit load exceeded by earlier tokens, and the
+register port's crossing registers loaded during its reset. Each of the
+first three has a bench test that fails on the RTL before the mend (record
+Four Port Faults and Run S12). Its layout is not complete. Run S12 built
+the slice to its final database and views, with two fixes of the slice's
+flow on the way, and the slice's sign-off fails one check: 21 pins over the
+slew limit at SS, left by the whole route of its change. The top, the
+respin and sign-off above the slice were not run. No level of this RTL is
+signed off, and `signoff/pending` lists the items as `tps_slice:electrical`
+and `layout`.
 
-Release 1.1.1 is not signed off; only SIGNOFF PASS from the `signoff`
-command counts. The slices are OPEN on their mutants and each top's
-`levels` stays open with its slice. The rows of `signoff/pending` are open:
-`tps_slice:mutants` (25 of 30 caught against 26; the five survivors are
-argued unreachable), `tps_slice_respin:mutants`, and `respin` (both changes
-pass their checks; neither respin is signed off). Run A's record runs
-renewed every row of `runs/signoff.csv`, and its four `signoff run
---release` runs fail only on those open items (Implementation Runs,
-section 2).
+Release 1.1.1 (tag `release-1.1.1`, RTL of `3751566`) stays the last
+release laid out and signed off as far as it goes. Run A is its release
+build, and run B rebuilt it with a hand-off equal in all 67 files to
+`runs/handoff.sha256` (record Release 1.1.1, Runs A and B). Neither
+release is signed off; only SIGNOFF PASS from the `signoff` command counts.
 
-The flow rebuilds exactly: the top's mirroring runs in a session of its
-own, and databases, SPEF, SDC and GDS are written without the parts that
-changed from run to run (record Repeatable Builds). The top's timing views
-now leave out the input driver (about 19 ps in each clock-to-output arc at
-FF), so they differ from those of earlier releases. Release 1.1 keeps its
-tag `release-1.1` (run S11) and release 1.0.1 its tag `release-1.0.1` (run
-S9).
+The rows of `signoff/pending` are open: `tps_slice:mutants` (24 of 30 on
+the new RTL's draw, against 26; the six survivors are argued unreachable),
+`tps_slice:electrical`, `tps_slice_respin:mutants` (not run on the new
+RTL), `respin` (the slice's change stopped on a pin without an access point
+on the new base) and `layout`.
 
-Run A against release 1.1, at the top (record Release 1.1.1, Runs A and B):
-
-| Top | S11, 1.1 | Run A |
-|---|---|---|
-| Cells placed / hold buffers | 18,467 / 459 | 18,473 / 465 |
-| Cell area, utilization | 3,081.3 um2, 70.10% | 3,081.9 um2, 70.10% |
-| Setup SS / hold FF, sign-off | +8.423 / +4.797 ps | +14.912 / +8.459 ps |
-| Flat timing, func | +8.4 / +4.8 ps | +13.5 / +5.1 ps |
-| Port skew at FF | 38.6 ps | 38.5 ps |
-| Power at TT, spare share | 485.0 mW, 4.49% | 485.1 mW, 4.49% |
+![Routed slice of run S12 on the RTL of 574155e: register files (orange), cells, supply straps and the north pins](runs/tps_slice_final_s12.png)
 
 ## Targets
 
-Figures of run A; the check behind each is in Integration Notes, 15.1.
+The column S12 gives the figures of the RTL of `574155e` (the bench's and
+CI's checks, and run S12's slice); run A's are those of release 1.1.1 on
+the RTL before the mends. The check behind each is in Integration Notes,
+15.1.
 
-| Target | Required | Run A | State |
-|---|---|---|---|
-| Departures per kcycle, port / slice | ≥ 1000 / ≥ 500 | 1000 / 500 | met |
-| Bench and gate-level runs | all pass | all; 24 of 24 each level | met |
-| Coverage, lines and branches | ≥ 90% | top 99.0, 98.0%; slice 98.7, 97.4% | met |
-| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | met |
-| Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | open |
-| Sign-off, slice and top | SIGNOFF PASS | OPEN: mutants; `levels` | open |
-| Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | met |
-| Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | met |
-| Flat timing, func and shift | ≥ 0 | +13.5, +5.1 ps | met |
-| IR drop, slice / top | ≤ 1.5% / ≤ 1% | 0.925% / 0.90% | met |
-| DRC, LVS, routing, slew | clean | pass | met |
-| Clock slew at TT / target | ≤ 60 / ≤ 55.6 ps | 32.4 / 40.6 ps | met |
-| Partition utilization | 54% | 53.9% | met |
-| SLVT share | ≤ 25% | slice 6.3%, top 3.3% | met |
-| Spares: area, reach, flops | 1.5%, 20 um, all | slice 1.59%, top 4.49%; pass | met |
-| Scan shift, four-state | all flops, none unknown | pass | met |
-| Pacing bounds | ≤ 9, ≤ 38 cycles | pass; fail on bad builds | met |
-| Respin: setup, hold | ≥ 0 | slice +13.5, +5.1; top +14.912, +8.436 ps | met |
-| Respin: gates, XOR | ≤ 30 each; empty | 5 and 2 spares; empty | met |
-| Respin sign-off | SIGNOFF PASS | as the base | open |
-| Hand-off SDC | as committed | 24 of 24 within 0.5 ps | met |
-| Rebuild from the commit | hand-off equal to the manifest | run B: 67 of 67 files equal | met |
-| Cells, slice / top | 20,600 / ≤ 18,500 | 20,435 / 18,473 | met |
+| Target | Required | Run A (1.1.1) | S12 (574155e) | State |
+|---|---|---|---|---|
+| Departures per kcycle, port / slice | ≥ 1000 / ≥ 500 | 1000 / 500 | 1000 / 500 | met |
+| Bench runs | all pass | 12 of 12 each level | 12 of 12 each level, respin too | met |
+| Gate-level runs | all pass | 24 of 24 each level | slice 24 of 24; top not run | open |
+| Coverage, lines and branches | ≥ 90% | top 99.0, 98.0%; slice 98.7, 97.4% | top 99.0, 98.0%; slice 98.7, 97.4% | met |
+| Mutants, top | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
+| Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | 24, 18 | open |
+| Sign-off, slice and top | SIGNOFF PASS | OPEN: mutants; `levels` | slice FAIL: electrical, OPEN: mutants; top not run | open |
+| Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | +3.796, +3.655 ps | met at the slice |
+| Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | not built | open |
+| Flat timing, func and shift | ≥ 0 | +13.5, +5.1 ps | not run | open |
+| IR drop, slice / top | ≤ 1.5% / ≤ 1% | 0.925% / 0.90% | slice 0.925%; top not run | open |
+| DRC, LVS, routing, slew | clean | pass | slice: DRC, LVS, routing pass; 21 pins over slew | open |
+| Clock slew at TT / target | ≤ 60 / ≤ 55.6 ps | 32.4 / 40.6 ps | slice 23.9 ps (sign-off's clock_slew_ps); top not run | open |
+| Partition utilization | 54% | 53.9% | 53.8% | met |
+| Plain channels | ≤ 12 um | not measured | slice 9.028 um, top 10.020 um | met |
+| SLVT share | ≤ 25% | slice 6.3%, top 3.3% | slice 8.2% | met at the slice |
+| Spares: area, reach, flops | 1.5%, 20 um, all | slice 1.59%, top 4.49%; pass | slice 1.60%, 18.8 um; pass | met at the slice |
+| Scan shift, four-state | all flops, none unknown | pass | four-state pass; shift not run | open |
+| Pacing bounds | ≤ 9, ≤ 38 cycles | pass; fail on bad builds | bench pass; bad builds not run | met in the bench |
+| Respin: setup, hold | ≥ 0 | slice +13.5, +5.1; top +14.912, +8.436 ps | not built | open |
+| Respin: gates, XOR | ≤ 30 each; empty | 5 and 2 spares; empty | not built | open |
+| Respin sign-off | SIGNOFF PASS | as the base | not run | open |
+| Hand-off SDC | as committed | 24 of 24 within 0.5 ps | not built | open |
+| Rebuild from the commit | hand-off equal to the manifest | run B: 67 of 67 files equal | not built | open |
+| Cells, slice / top | 20,600 / ≤ 18,500 | 20,435 / 18,473 | 20,256 / not built | open |
+
+Run S12's top channel figure is from its top floorplan, which the
+placement keeps; the top was not routed.
 
 ## Build and test
 
@@ -92,7 +89,8 @@ tools of Integration Notes, 14.1. The test command, which `.ci/run` calls:
 
     make ci NUM_THREADS="${NUM_THREADS:-8}"
 
-Building and signing off both revisions takes about four hours:
+Building and signing off both revisions takes about four hours, and more
+when a change route falls back to a full route:
 
     make -j2 signoff NUM_THREADS=8
     make handoff

@@ -25,16 +25,17 @@ first three has a bench test that fails on the RTL before the mend (record
 Four Port Faults and Run S12). Its layout is not complete. Run S12 built
 the slice to its final database and views, with two fixes of the slice's
 flow on the way, and the slice's sign-off fails one check: 21 pins over the
-slew limit at SS, left by the whole route of its change. The top, the
-respin and sign-off above the slice were not run. No level of this RTL is
+slew limit at SS, left by the whole route of its change. The top was
+stopped in detailed routing, and the respin and sign-off above the slice
+were not run. No level of this RTL is
 signed off, and `signoff/pending` lists the items as `tps_slice:electrical`
 and `layout`.
 
 Release 1.1.1 (tag `release-1.1.1`, RTL of `3751566`) stays the last
 release laid out and signed off as far as it goes. Run A is its release
 build, and run B rebuilt it with a hand-off equal in all 67 files to
-`runs/handoff.sha256` (record Release 1.1.1, Runs A and B). Neither
-release is signed off; only SIGNOFF PASS from the `signoff` command counts.
+`runs/handoff.sha256` (record Release 1.1.1, Runs A and B). No release is
+signed off; only SIGNOFF PASS from the `signoff` command counts.
 
 The rows of `signoff/pending` are open: `tps_slice:mutants` (24 of 30 on
 the new RTL's draw, against 26; the six survivors are argued unreachable),

@@ -129,18 +129,37 @@ rule had already made them. The final database was deleted by hand before
 the run was taken up, and the final stage then ran on the change stage's
 database.
 
+2.3 The slice's slew after the whole route
+------------------------------------------
+
+The slice's sign-off on that database failed one check, electrical: 21 pins
+over the 0.32 ns slew limit at SS, the worst ``place4634/A`` at 0.385 ns on
+``state_write_data[6]``, which an OAI22x1 drives into two buffers (section
+5). The change stage repairs slew on the wires of the route stage, and
+``eco_route.tcl`` then laid every wire again with no repair after it.
+``01324cd`` adds ``eco_slew.tcl`` to the slice: on the extracted parasitics
+of the change's route it sizes up or buffers the driver of every slew or
+capacitance miss and routes only their nets again; with no miss, as after
+an incremental change route, it changes nothing. It found 23 misses on
+the extracted wires, changed 9 drivers (7 cells added or resized), and its
+incremental route reached 0 markers in 7 passes. It ran by hand on the
+change stage's database, with the commands of the Makefile's stage, after
+its content stamp was made, so that ``make`` took the new ``eco.odb`` as up
+to date and built the final stage and views from it. The final stage's
+setup swap then found nothing to swap.
+
 .. table:: The slice in run A and run S12
 
    ======================================  ==================  ==================
    Figure                                  A (1.1.1)           S12
    ======================================  ==================  ==================
    RTL                                     3751566             574155e
-   cells placed                            20,435              20,256
-   cell area                               2,623.0 um2         2,617.8 um2
-   utilization                             53.9%               53.8%
+   cells placed                            20,435              20,258
+   cell area                               2,623.0 um2         2,618.1 um2
+   utilization                             53.9%               53.9%
    SLVT share                              6.3%                8.2%
-   setup at SS, sign-off view              +13.523 ps          +3.796 ps
-   hold at FF, sign-off view               +5.063 ps           +3.655 ps
+   setup at SS, sign-off view              +13.523 ps          +3.684 ps
+   hold at FF, sign-off view               +5.063 ps           +3.672 ps
    widest plain channel                    not measured        9.028 um
    spare area, reach                       1.59%, pass         1.60%, 18.8 um
    ======================================  ==================  ==================

@@ -576,8 +576,8 @@ slice.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   layout of 574155e         Run S12 built the slice (setup +3.796 ps at SS, hold +3.655 ps at    S12
-                             FF), whose sign-off fails on 21 pins over the slew limit. The top
+   layout of 574155e         Run S12 built the slice (setup +3.684 ps at SS, hold +3.672 ps at    S12
+                             FF), whose sign-off is open only on its mutants. The top
                              and the respin of this RTL have not been built, and the respin
                              slice's change stopped on a pin without an access point.
    slice mutants             On the RTL of 574155e 24 of 30 are caught against at least 26, and   CI

@@ -66,7 +66,7 @@ lines and the diagnosis.
    A    top    3df893e    sign-off       +14.91 (sign-off)  0.0       +8.5   0 / 0     3,082      Release 1.1.1, Runs A and B
    B    slice  3df893e    hand-off       +13.52 (flow)      0.0       +5.1   0 / 0     2,623      Release 1.1.1, Runs A and B
    B    top    3df893e    hand-off       +14.91 (flow)      0.0       +3.5   0 / 0     3,082      Release 1.1.1, Runs A and B
-   S12  slice  2ad629a    final          +3.80 (sign-off)   0.0       +3.7   0 / 0     2,618      Four Port Faults and Run S12
+   S12  slice  01324cd    final          +3.68 (sign-off)   0.0       +3.7   0 / 0     2,618      Four Port Faults and Run S12
    S12  top    2ad629a    global route   +2.9 (global)      0.0       -4.3   0 / n/a   3,088      Four Port Faults and Run S12
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
@@ -75,10 +75,13 @@ of the RTL of 574155e in a new clone with an empty build folder, started at
 979aaa4. It failed in the slice's change stage, was stopped by hand when the
 slice's final stage missed setup, and was taken up in the same folder after
 each fix of the flow (223a04b, 2ad629a). It failed again on the respin
-slice's change, and the top then went on alone to detailed routing, where
-it was stopped when the session's work was landed. Its slice was finished,
-and the slice's sign-off failed only its slew check, with mutants open. Its
-rows are the first of the RTL of 574155e.
+slice's change, and the top then went on alone to detailed routing. The
+slice's sign-off then failed its slew check; the slice's slew repair after
+a whole change route (01324cd) was run on its change database, the top was
+built again on the repaired slice and stopped when the session's work was
+landed. The slice's sign-off is open only on mutants. Its rows are the
+first of the RTL of 574155e; the top row is from the first top, on the
+slice before the slew repair.
 A is in the record Release 1.1.1, Runs A and B: one ``make -j2 signoff``
 of 3df893e in a new clone with an empty build folder, alone on the machine
 and without an edit while it ran (12,898 s, exit 0), the release build of

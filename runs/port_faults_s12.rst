@@ -257,38 +257,38 @@ section 5.
 5 The slice's sign-off
 ======================
 
-``signoff run signoff/tps_slice.toml --record`` ran on S12's slice from the
-clone at ``2d79df1`` (the bench of ``dff4d67``), beside the top's routing,
-and took about 560 s. It renewed the slice's rows of ``runs/signoff.csv``.
-
-::
+``signoff run signoff/tps_slice.toml --record`` first ran on S12's slice
+before the slew repair, from the clone at ``2d79df1`` (the bench of
+``dff4d67``), beside the top's routing, and took about 560 s::
 
     FAIL  electrical   11 of 13 items passed, 93 s
             fail slew/func/SS: 21 pins over; worst place4634/A 0.3852 ns (at most 0.32), place4633/A 0.3749 ns (at most 0.32)
     OPEN  mutants      1 of 2 items passed, 558 s
     SIGNOFF FAIL tps_slice (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Every other check passed: DRC, LVS, routing, equivalence, crossings, IR
-drop (0.925%), timing in both modes at every corner, gate-level runs (24 of
-24) and coverage. The slew misses come from the whole route of the change:
-the change stage repairs slew on the wires of the route stage, and
-``eco_route.tcl`` then laid 185,517 um of wire against 175,766 um in run A,
-with no repair after it. ``signoff/pending`` lists the miss as
-``tps_slice:electrical``. A repair of slew and capacitance after the
-change's whole route, with the setup swap after it, is the next work on
-the slice.
+Every other check passed. After the repair of section 2.3 a second record
+run on the new final database found no slew or capacitance miss; it failed
+``electrical`` only on the pending row that the first run had made
+necessary (``nothing fails under the pending row tps_slice:electrical:
+remove the row``), which was then removed. Its figures are the slice's rows
+of ``runs/signoff.csv``. An ordinary run followed on the same database with
+the row removed (section 5.1).
 
 .. table:: The slice's sign-off figures in run A and run S12
 
    ==========================  ==============  ==============
    Figure                      A (1.1.1)       S12
    ==========================  ==============  ==============
-   setup slack at SS           +13.523 ps      +3.796 ps
-   hold slack at FF            +5.063 ps       +3.655 ps
-   cell area                   2,622.96 um2    2,617.75 um2
-   wire length                 175,766 um      185,517 um
-   power                       58.503 mW       58.521 mW
+   setup slack at SS           +13.523 ps      +3.684 ps
+   hold slack at FF            +5.063 ps       +3.672 ps
+   cell area                   2,622.96 um2    2,618.06 um2
+   wire length                 175,766 um      185,462 um
+   power                       58.503 mW       58.520 mW
+   IR drop                     0.925%          0.925%
    synthesized cells           17,862          17,666
    timed endpoints             12,493          12,498
-   verdict                     OPEN (mutants)  FAIL (electrical), OPEN (mutants)
+   gate-level runs             24 of 24        24 of 24
    ==========================  ==============  ==============
+
+The whole route of the change lays 5.5% more wire than run A's
+incremental one, and the setup margin is a quarter of run A's.

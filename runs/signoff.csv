@@ -1,18 +1,18 @@
 name,figure,value
 tps_slice,bench_port_departures_per_kcycle,1000
 tps_slice,bench_slice_departures_per_kcycle,500
-tps_slice,cell_area_um2,2617.75
+tps_slice,cell_area_um2,2618.06
 tps_slice,core_area_um2,8460.86
 tps_slice,die_area_um2,8592.55
 tps_slice,excepted_endpoints,0
 tps_slice,exceptions,3
-tps_slice,hold_slack_ns,0.003655
+tps_slice,hold_slack_ns,0.003672
 tps_slice,period_ns,1.111
-tps_slice,power_mw,58.5205
-tps_slice,setup_slack_ns,0.003796
+tps_slice,power_mw,58.5198
+tps_slice,setup_slack_ns,0.003684
 tps_slice,synth_cells,17666
 tps_slice,timed_endpoints,12498
-tps_slice,wire_length_um,185517
+tps_slice,wire_length_um,185462
 tps_slice_respin,bench_port_departures_per_kcycle,1000
 tps_slice_respin,bench_slice_departures_per_kcycle,500
 tps_slice_respin,cell_area_um2,2622.96

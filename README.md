@@ -23,13 +23,12 @@ after a core reset, a credit load exceeded by earlier tokens, and the
 register port's crossing registers loaded during its reset. Each of the
 first three has a bench test that fails on the RTL before the mend (record
 Four Port Faults and Run S12). Its layout is not complete. Run S12 built
-the slice to its final database and views, with two fixes of the slice's
-flow on the way, and the slice's sign-off fails one check: 21 pins over the
-slew limit at SS, left by the whole route of its change. The top was
-stopped in detailed routing, and the respin and sign-off above the slice
-were not run. No level of this RTL is
-signed off, and `signoff/pending` lists the items as `tps_slice:electrical`
-and `layout`.
+the slice to its final database and views, with three fixes of the slice's
+flow on the way, and the slice's sign-off is open only on its mutants. The
+top was rebuilt on that slice and stopped before routing when this work was
+landed, and the respin and sign-off above the slice were not run. No level
+of this RTL is signed off, and `signoff/pending` lists the item as
+`layout`.
 
 Release 1.1.1 (tag `release-1.1.1`, RTL of `3751566`) stays the last
 release laid out and signed off as far as it goes. Run A is its release
@@ -39,7 +38,7 @@ signed off; only SIGNOFF PASS from the `signoff` command counts.
 
 The rows of `signoff/pending` are open: `tps_slice:mutants` (24 of 30 on
 the new RTL's draw, against 26; the six survivors are argued unreachable),
-`tps_slice:electrical`, `tps_slice_respin:mutants` (not run on the new
+`tps_slice_respin:mutants` (not run on the new
 RTL), `respin` (the slice's change stopped on a pin without an access point
 on the new base) and `layout`.
 
@@ -60,14 +59,14 @@ the RTL before the mends. The check behind each is in Integration Notes,
 | Coverage, lines and branches | ≥ 90% | top 99.0, 98.0%; slice 98.7, 97.4% | top 99.0, 98.0%; slice 98.7, 97.4% | met |
 | Mutants, top | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
 | Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | 24, 18 | open |
-| Sign-off, slice and top | SIGNOFF PASS | OPEN: mutants; `levels` | slice FAIL: electrical, OPEN: mutants; top not run | open |
-| Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | +3.796, +3.655 ps | met at the slice |
+| Sign-off, slice and top | SIGNOFF PASS | OPEN: mutants; `levels` | slice OPEN: mutants; top not run | open |
+| Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | +3.684, +3.672 ps | met at the slice |
 | Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | not built | open |
 | Flat timing, func and shift | ≥ 0 | +13.5, +5.1 ps | not run | open |
 | IR drop, slice / top | ≤ 1.5% / ≤ 1% | 0.925% / 0.90% | slice 0.925%; top not run | open |
-| DRC, LVS, routing, slew | clean | pass | slice: DRC, LVS, routing pass; 21 pins over slew | open |
+| DRC, LVS, routing, slew | clean | pass | slice pass; top not run | open |
 | Clock slew at TT / target | ≤ 60 / ≤ 55.6 ps | 32.4 / 40.6 ps | slice 23.9 ps (sign-off's clock_slew_ps); top not run | open |
-| Partition utilization | 54% | 53.9% | 53.8% | met |
+| Partition utilization | 54% | 53.9% | 53.9% | met |
 | Plain channels | ≤ 12 um | not measured | slice 9.028 um, top 10.020 um | met |
 | SLVT share | ≤ 25% | slice 6.3%, top 3.3% | slice 8.2% | met at the slice |
 | Spares: area, reach, flops | 1.5%, 20 um, all | slice 1.59%, top 4.49%; pass | slice 1.60%, 18.8 um; pass | met at the slice |
@@ -78,7 +77,7 @@ the RTL before the mends. The check behind each is in Integration Notes,
 | Respin sign-off | SIGNOFF PASS | as the base | not run | open |
 | Hand-off SDC | as committed | 24 of 24 within 0.5 ps | not built | open |
 | Rebuild from the commit | hand-off equal to the manifest | run B: 67 of 67 files equal | not built | open |
-| Cells, slice / top | 20,600 / ≤ 18,500 | 20,435 / 18,473 | 20,256 / not built | open |
+| Cells, slice / top | 20,600 / ≤ 18,500 | 20,435 / 18,473 | 20,258 / not built | open |
 
 Run S12's top channel figure is from its top floorplan, which the
 placement keeps; the top was not routed.

@@ -292,3 +292,23 @@ the row removed (section 5.1).
 
 The whole route of the change lays 5.5% more wire than run A's
 incremental one, and the setup margin is a quarter of run A's.
+
+5.1 Ordinary run
+----------------
+
+``signoff run signoff/tps_slice.toml`` on the repaired slice, with the
+electrical row removed and the renewed rows committed, gave::
+
+    SIGNOFF OPEN tps_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` and ``electrical`` passed; ``mutants`` is the open row
+``tps_slice:mutants`` (24 of 30). ``.ci/run`` passed from a clean clone of
+``94ccc02`` with an empty HOME in 1,438 s at ``NUM_THREADS=4``, beside the
+top's layout.
+
+The top, built again on the repaired slice, took the floorplan again (52 s)
+and, since its placement, clock tree and global route depend on the
+floorplan database alone, which came out the same, went on from the first
+top's global route into detailed routing, where this session's stop ended
+it. Those stages were timed with the slice's first views; the next run of
+the top should start from its floorplan.

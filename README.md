@@ -25,8 +25,9 @@ first three has a bench test that fails on the RTL before the mend (record
 Four Port Faults and Run S12). Its layout is not complete. Run S12 built
 the slice to its final database and views, with three fixes of the slice's
 flow on the way, and the slice's sign-off is open only on its mutants. The
-top was rebuilt on that slice and stopped before routing when this work was
-landed, and the respin and sign-off above the slice were not run. No level
+top was started again on that slice and was in detailed routing, on the
+first top's global route, when this work was landed; the respin and
+sign-off above the slice were not run. No level
 of this RTL is signed off, and `signoff/pending` lists the item as
 `layout`.
 

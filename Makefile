@@ -126,16 +126,21 @@ TOP       := $(BUILD)/tps_top
 TOP_SDC   := constraints/tps_top/func.sdc
 SLICE_VIEWS := $(SLICE)/views/tps_slice.lef $(SLICE)/views/tps_slice_ss.lib $(SLICE)/views/tps_slice_ff.lib
 
+# Every stage of the top that times the design reads the slice's views, so a
+# slice whose timing changed reruns them even when the floorplan database,
+# which holds only the outline and pins, comes out the same
+TOP_BLOCK_VIEWS := $(SLICE_VIEWS) $(SLICE)/views/tps_slice_tt.lib
+
 $(TOP)/synth.v: $(call md5,$(TOP_DESIGN) $(TOP_RTL) flow/synth.tcl $(KIT) $(CELL_VIEWS))
 	$(call synth_stage,tps_top,$(TOP_RTL),tps_slice)
 
 $(TOP)/floorplan.odb: $(call md5,$(TOP)/synth.v flow/floorplan_top.tcl $(OPENROAD_COMMON) $(TOP_SDC) $(SLICE_VIEWS))
 	$(call openroad_stage,tps_top,flow/floorplan_top.tcl,floorplan,tps_slice)
 
-$(TOP)/global_place.odb: $(call md5,$(TOP)/floorplan.odb flow/global_place.tcl $(PLACE_SCRIPTS) $(OPENROAD_COMMON) $(TOP_SDC))
+$(TOP)/global_place.odb: $(call md5,$(TOP)/floorplan.odb flow/global_place.tcl $(PLACE_SCRIPTS) $(OPENROAD_COMMON) $(TOP_SDC) $(TOP_BLOCK_VIEWS))
 	$(call openroad_stage,tps_top,flow/global_place.tcl,global_place,tps_slice)
 
-$(TOP)/place.odb: $(call md5,$(TOP)/global_place.odb flow/place.tcl $(OPENROAD_COMMON) $(TOP_SDC) flow/layout_image.py)
+$(TOP)/place.odb: $(call md5,$(TOP)/global_place.odb flow/place.tcl $(OPENROAD_COMMON) $(TOP_SDC) flow/layout_image.py $(TOP_BLOCK_VIEWS))
 	$(call openroad_stage,tps_top,flow/place.tcl,place,tps_slice)
 	$(call layout_image,$(TOP))
 
@@ -149,24 +154,24 @@ KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-# $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS
+# $(1) level, $(2) hardened blocks, $(3) their LEF views, $(4) their GDS, $(5) their timing views
 define level_backend
 # Only a level with partitions sources the clock balance
-$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/cts_mirror.tcl $(if $(2),flow/clock_balance.tcl flow/scan_chains.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/cts.odb: $$(call md5,$(BUILD)/$(1)/place.odb flow/cts.tcl flow/cts_mirror.tcl $(if $(2),flow/clock_balance.tcl flow/scan_chains.tcl) flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/cts.tcl,cts,$(2))
 	$$(call openroad_stage,$(1),flow/cts_mirror.tcl,cts_mirror,$(2))
 
-$(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/global_route.odb: $$(call md5,$(BUILD)/$(1)/cts.odb flow/global_route.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/global_route.tcl,global_route,$(2))
 
-$(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON))
+$(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_route.tcl $$(OPENROAD_COMMON) $(5))
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
 # A level with partitions routes after its change stage in a session of its
 # own, and then mends the hold misses of that route with buffers. A slice
 # routes its change in the stage, or in that session when the incremental
 # route fails, and then mends the slew misses of that route.
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc)
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
 	@rm -f $(BUILD)/$(1)/eco_placed.odb
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
@@ -178,7 +183,7 @@ $(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow
 
 # Each level mends its last setup and hold misses by threshold swaps; a
 # level that misses neither is left as the finish stage wrote it
-$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py flow/setup_swap.tcl flow/hold_swap.tcl)
+$(BUILD)/$(1)/final.odb: $$(call md5,$(BUILD)/$(1)/eco.odb flow/finish.tcl flow/stage_report.tcl $$(OPENROAD_COMMON) constraints/$(1)/func.sdc flow/layout_image.py flow/setup_swap.tcl flow/hold_swap.tcl $(5))
 	$$(call openroad_stage,$(1),flow/finish.tcl,finish,$(2))
 	$$(call openroad_stage,$(1),flow/setup_swap.tcl,setup_swap,$(2))
 	$$(call openroad_stage,$(1),flow/hold_swap.tcl,hold_swap,$(2))
@@ -207,7 +212,7 @@ $(BUILD)/$(1)/final.gds: $$(call md5,$(BUILD)/$(1)/final.odb flow/klayout_tech.p
 endef
 
 $(eval $(call level_backend,tps_slice,,,))
-$(eval $(call level_backend,tps_top,tps_slice,$(SLICE)/views/tps_slice.lef,$(SLICE)/final.gds))
+$(eval $(call level_backend,tps_top,tps_slice,$(SLICE)/views/tps_slice.lef,$(SLICE)/final.gds,$(TOP_BLOCK_VIEWS)))
 
 .PHONY: cts-slice route-slice final-slice views-slice cts-top route-top final-top views-top
 cts-slice:    $(SLICE)/cts.odb

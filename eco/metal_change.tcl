@@ -315,6 +315,19 @@ proc hold_other_nets {changed} {
     close $channel
     set block [ord::get_db_block]
     set listed [split [string trim [report_text $out_dir/free_nets.txt]] "\n"]
+
+    # Nets of pins that the router found without an access point in an
+    # earlier round are freed too (OUT_DIR/access_pins.txt)
+    foreach line [split [string trim [report_text $out_dir/access_pins.txt]] "\n"] {
+        if {$line eq ""} continue
+        set slash [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "instance of $line not found" }
+        set pin [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "pin $line has no net" }
+        lappend listed [[$pin getNet] getName]
+        puts "freed for pin access: $line on [[$pin getNet] getName]"
+    }
     set windows {}
     foreach pin $new_pins {
         set box [$pin getBBox]

@@ -65,7 +65,7 @@ proc markers {report} {
 }
 
 file mkdir $out_dir
-file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt
+file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt $out_dir/access_pins.txt
 
 # Every round starts from the base with its pin access points
 file delete -force $out_dir/base_access.odb
@@ -102,6 +102,23 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
         set routed [read_lines $out_dir/routed_nets.txt]
     } else {
+        # A pin without an access point (DRT-1231) stops the router on a net
+        # that the change did not touch. That net's wires are destroyed in
+        # the next round, so that the router lays the whole net again.
+        set pins [read_lines $out_dir/access_pins.txt]
+        set added 0
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file $out_dir/eco.log]] {
+            if {$pin ni $pins} {
+                lappend pins $pin
+                incr added
+                puts "round $round: no access point on $pin, its net is freed"
+            }
+        }
+        if {$added} {
+            write_lines $out_dir/access_pins.txt $pins
+            continue
+        }
+
         # The router's own markers; only those against held nets can be mended
         set new [markers $out_dir/respin_drc.rpt]
         if {![llength $new]} { error "$script failed in round $round" }

@@ -488,9 +488,13 @@ count has already reached the new value.
 
 In a slice that holds no flows and receives no requests and no ``TIME`` write, a
 step waits at most for one advance and the start of one spill, so a pass takes
-at most 512 x (``INTERVAL`` + 6) cycles, 2^29 + 2,048 at the largest
-``INTERVAL``. Under load a step can also wait for the whole spill of a coarse
-slot, and the specification gives no bound on a pass under load.
+at most 512 x (``INTERVAL`` + 5) cycles for an odd ``INTERVAL`` and
+512 x (``INTERVAL`` + 6) for an even one, 2^29 + 2,048 at the largest
+``INTERVAL``. Under load no bound is given. Due departures from a wheel slot
+ahead of the pointer can take every maintenance cycle that the pointer's
+advances leave, for example with a few flows of interval 0 and credits
+returned one every other cycle, and a step then waits as long as that load
+lasts.
 
 11 Requests That Meet
 =====================

@@ -339,13 +339,15 @@ pointer enters half-turn *hp*, coarse slot hp + 1 spills into the half just
 vacated, so a spilled flow enters the wheel at least a half-turn before it is
 due. A clamped flow is placed again when its coarse slot spills.
 
-A slot is due once now has reached it. The pointer trails now by at most one
-slot plus the latency of an advance, so the front slot is due when its offset
-from the pointer is at most that of now.
+A slot is due once now has reached it. While no spill is late, the pointer
+trails now by at most one slot plus the latency of an advance (section 5.8),
+and the front slot is due when its offset from the pointer is at most that of
+now.
 
 Eligible times compare modulo 2^32. The scrub (section 5.9) moves every
 eligible time that lies behind now up to now once per pass, so the compare is
-exact while a pass takes less than 2^31 cycles.
+exact while a pass takes less than 2^31 cycles. An idle slice meets this at
+every INTERVAL, and a slice under load has no such bound.
 
 5.3 Front and second slot
 -------------------------
@@ -435,8 +437,10 @@ odd ones, so the column shows that no two operations use one port in a cycle.
 The head write of a departure from a slot other than the pointer's is made
 in its stage 7, an odd cycle. The M operation that would commit in that cycle
 is the one issued in the D operation's stage 1, and that issue slot is left
-empty. While M work waits, the slice takes no such departure in two frames in
-a row, so M operations keep at least every other issue slot.
+empty. While M work waits, the slice takes no such early departure in two
+frames in a row. Due departures are never held back for M work, so a run of
+them can take every issue slot that prefetches and advances leave (section
+5.9).
 
 During the initialisation after reset all four state banks are written in
 every cycle and no operation issues.
@@ -481,9 +485,12 @@ list is spliced ahead of the next slot's list with one next-pointer write,
 and the flows keep their order. The next slot's head and tail come from the
 second register or from the memories, read in the advance's stage 5. The
 pointer therefore trails now by at most one slot plus one advance, whatever
-the length of the stall. A spill walks one flow per M operation. A coarse
-slot holds at most 512 flows and a half-turn gives 1,024 M operations, of
-which requests and upkeep share those that prefetch and advance leave.
+the length of the stall, while no spill is late. A late spill holds the
+pointer at the half-turn boundary, and the pointer can then trail now by more.
+A spill walks one flow per M operation. A coarse slot holds at most 512 flows
+and a half-turn gives 1,024 M operations, of which requests and upkeep share
+those that prefetches, advances and the empty slots after head writes
+(section 5.5) leave.
 
 5.9 Scrub
 ---------
@@ -506,11 +513,20 @@ write applies to the step being counted.
 In a slice that holds no flows and receives no requests and no ``TIME``
 write, a step meets at most one advance and one spill start, because an
 advance is in flight for the 6 cycles after its issue and a spill start comes
-once per half-turn. A pass then takes at most 512 x (INTERVAL + 6) cycles,
-2^29 + 2,048 at the largest INTERVAL, about a quarter of the 2^31 cycles that
-section 5.2 allows. Under load a step can also wait for a whole spill walk,
-and the design has no rule that limits the number of walks that a step waits
-for, so this specification gives no bound on a pass under load.
+once per half-turn. A pass then takes at most 512 x (INTERVAL + 5) cycles for
+an odd INTERVAL and 512 x (INTERVAL + 6) for an even one, 2^29 + 2,048 at the
+largest INTERVAL, about a quarter of the 2^31 cycles that section 5.2 allows.
+
+Under load the design gives no bound. A due departure from a slot other than
+the pointer's leaves the next M cycle empty, and only early departures are
+held back for it (section 5.5). Advances also come before upkeep. Due
+departures from a slot ahead of the pointer can therefore take every M cycle
+that the advances leave, and a step then waits as long as that load lasts. A
+few flows of interval 0, with credits returned one every other cycle and one
+return held back in each half-turn, leave a step no M cycle at any
+INTERVAL. If such a load lasts 2^31 cycles, the eligible
+times of idle flows leave the range that section 5.2 requires, and a doorbell
+for such a flow can hold it back for up to 2^31 cycles.
 
 5.10 Tokens
 -----------

@@ -628,6 +628,15 @@ resolve the reset, the valid test and the compares of M stage 1 and of
 M stages 2, 4 and 6. Layout adds repeaters, hold buffers and spare cells
 that none of these figures includes.
 
+The slice also has a weakness in behaviour. A load of due departures from a
+slot ahead of the pointer can take every M cycle that the advances leave, and
+the scrub then makes no step for as long as the load lasts (section 5.9). If
+that lasts 2^31 cycles, an idle flow's eligible time leaves the range that
+section 5.2 requires, and its next doorbell can hold it back for up to 2^31
+cycles. A bound needs at least that due departures are held back as early
+ones are (section 5.5), at some cost in due throughput while the pointer lags.
+The RTL is frozen and keeps the weakness.
+
 6 Top
 =====
 

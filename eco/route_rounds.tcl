@@ -24,7 +24,7 @@ set out_dir  $::env(OUT_DIR)
 set base_dir $::env(BASE_DIR)
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
 set threads  $::env(NUM_THREADS)
-set rounds   8
+set rounds   12
 
 proc run {log args} {
     global openroad threads
@@ -65,6 +65,7 @@ proc markers {report} {
 }
 
 file mkdir $out_dir
+set seen_pairs {}
 file delete -force $out_dir/free_nets.txt $out_dir/keepouts.txt $out_dir/keepout_nets.txt $out_dir/access_pins.txt
 
 # Every round starts from the base with its pin access points
@@ -141,6 +142,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
         regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $marker 2] -> x1 y1 x2 y2
         set names [lsearch -all -inline -not -exact [regexp -all -inline {\S+} [lindex $marker 1]] obstruction:]
         if {$checked} {
+            # A pair of nets met again: a keep-out moved the routed net by a
+            # track, and it met the same held net further on. The held net
+            # is freed instead, so that the router routes both and checks
+            # their corners. Only clock nets are held in a die-wide check, and
+            # those are never freed.
+            set pair [lsort $names]
+            if {$pair in $seen_pairs} {
+                set freed_here 0
+                foreach name $names {
+                    if {$scope ne "nets" || $name in $routed || $name in $clocks || $name in $free || $name in {VDD VSS}} continue
+                    lappend free $name
+                    incr freed_here
+                    puts "round $round: $pair met again, freeing $name"
+                }
+                if {$freed_here} {
+                    incr added $freed_here
+                    continue
+                }
+            }
+            lappend seen_pairs $pair
             set keepout [format "%s %.4f %.4f %.4f %.4f" [lindex $marker 3] \
                 [expr {$x1 - 0.004}] [expr {$y1 - 0.004}] [expr {$x2 + 0.004}] [expr {$y2 + 0.004}]]
             if {$keepout ni $keepouts} {

@@ -683,7 +683,7 @@ check-handoff-sdc-bad:
 SIGNOFF ?= signoff
 CI      := build/ci
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-xcheck ci-respin
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-xcheck ci-respin ci-assertions
 
 # Reference model tests
 ci-model:
@@ -724,4 +724,7 @@ ci-respin: respin-src
 	$(SIGNOFF) run signoff/tps_slice_respin.toml --only lock,design,bench --out $(CI)/tps_slice_respin
 	$(SIGNOFF) run signoff/tps_top_respin.toml --only lock,design,bench --out $(CI)/tps_top_respin
 
-ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-respin
+# The bench's pacing and sticky clamp assertions against their bad builds
+ci-assertions: check-pacing-bad check-respin-bad
+
+ci: ci-model ci-xcheck ci-function ci-flow ci-early ci-respin ci-assertions

@@ -72,17 +72,18 @@ The plan's first estimate was about 198,000 placed cells (23,000 a slice
 and 14,000 at the top). The design specification corrects it to 183,000
 (section 8, Size), the count that run S2 placed with ``WHEEL_SLOTS`` at 256,
 the top of its range. The table gives the cells placed in runs S8 and S9
-against the corrected plan.
+against the corrected plan, and those of run A (release 1.1.1) and run
+S13 (the RTL of 574155e).
 
 .. table:: Cells placed
 
-   ============  ===============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9   Run A
-   ============  ===============  ===============  ===============
-   slice         20,600           20,435           20,435
-   top           18,500           21,081           18,473
-   block         183,000          184,561          181,953
-   ============  ===============  ===============  ===============
+   ============  ===============  ===============  ===============  ===============
+   Level         Corrected plan   Runs S8 and S9   Run A            Run S13
+   ============  ===============  ===============  ===============  ===============
+   slice         20,600           20,435           20,435           20,258
+   top           18,500           21,081           18,473           18,576
+   block         183,000          184,561          181,953          180,640
+   ============  ===============  ===============  ===============  ===============
 
 The top's share holds about 2,400 repeaters on nets over 100 um, which run
 S4 showed to need them. Its hold buffers fell from 3,014 in S9 to 459 in
@@ -536,62 +537,59 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run A ran sign-off on each level of both
-revisions, and no configuration ended SIGNOFF PASS. The table gives each
-verdict and the checks that kept it from passing.
+The block is not signed off. Run S13 ran sign-off on each level of both
+revisions of the RTL of 574155e, and no configuration ended SIGNOFF PASS.
+The table gives each verdict and the checks that kept it from passing.
 
-.. table:: Sign-off verdicts, run A
+.. table:: Sign-off verdicts, run S13
 
    ======================  ==============  =============  ==============================
    Configuration           Verdict         Checks passed  Open
    ======================  ==============  =============  ==============================
-   ``tps_slice``           SIGNOFF OPEN    28             mutants
-   ``tps_slice_respin``    SIGNOFF OPEN    29             mutants
-   ``tps_top``             SIGNOFF OPEN    29             levels
-   ``tps_top_respin``      SIGNOFF OPEN    30             levels
+   ``tps_slice``           SIGNOFF OPEN    27             mutants
+   ``tps_slice_respin``    SIGNOFF OPEN    28             mutants
+   ``tps_top``             SIGNOFF OPEN    28             levels
+   ``tps_top_respin``      SIGNOFF OPEN    29             levels
    ======================  ==============  =============  ==============================
 
 Every other check passed or had nothing to judge (antenna, rebuilt, faults,
-levels at the slices and frozen in the base), ``record`` among them at all
-four on the rows of ``runs/signoff.csv``. The check ``levels`` of each top
-stays open because its slice's report says OPEN, so the slice's mutant bar
-is the one item of the design between the block and sign-off.
+record, levels at the slices and frozen in the base). These were record
+runs, which wrote the rows of ``runs/signoff.csv`` and compared none. The
+check ``levels`` of each top stays open because its slice's report says
+OPEN, so the slice's mutant bar is the one item of the design between the
+block and sign-off.
 
-The project's own checks passed on run A for both revisions: flat timing, the
-clock target check, the spare check and its bad input, the scan shift
+The project's own checks passed on run S13 for both revisions: flat timing,
+the clock target check, the spare check and its bad input, the scan shift
 simulation, the four-state simulation after reset, the floorplan check, the
 compare of the hand-off SDC with the committed constraints (24 of 24 within
-0.5 ps), and for the respin the gate count and the GDS XOR. DRC ran on a
-drawn subset of windows (36 of 104 in the slice, 212 of 1,060 at the top),
-and LVS traced metal and vias to the cells' pins, because the kit has no
-LVS deck.
+0.5 ps), and for the respin the gate count and the GDS XOR. The pacing and
+sticky clamp assertions failed on their bad builds as they must. DRC ran on a
+drawn subset of windows, and LVS traced metal and vias to the cells' pins,
+because the kit has no LVS deck.
 
 The table lists every item open at the time of writing, with the run that
-its figure comes from. The first two items are the rows of
-``signoff/pending``, where the mutants have a row for each revision of the
-slice.
+its figure comes from. The first item is the two rows of
+``signoff/pending``, one for each revision of the slice.
 
 .. table:: Open items
 
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   layout of 574155e         Run S12 built the slice (setup +3.684 ps at SS, hold +3.672 ps at    S12
-                             FF), whose sign-off is open only on its mutants. The top
-                             and the respin of this RTL have not been built, and the respin
-                             slice's change stopped on a pin without an access point.
-   slice mutants             On the RTL of 574155e 24 of 30 are caught against at least 26, and   CI
-                             18 of 20 in control logic against at least 14. The six survivors
-                             (7, 11, 22, 24, 26 and 31) are argued unreachable, and several
-                             come from redundant logic that the specification lists as known
-                             weaknesses. Both tops' check ``levels`` stays open with them.
-   respin                    Both changes are made and routed, with 5 spare cells and 3 routing   A
-                             rounds in the slice and 2 spare cells and 3 rounds at the top. The
-                             gate count and the GDS XOR pass at both levels, and the sign-offs
-                             carry the base's open items.
+   slice mutants             On the RTL of 574155e 24 of 30 are caught against at least 26, and   S13
+                             18 of 20 in control logic against at least 14, in both revisions.
+                             The six survivors (7, 11, 22, 24, 26 and 31) are argued
+                             unreachable, and several come from redundant logic that the
+                             specification lists as known weaknesses. Both tops' check
+                             ``levels`` stays open with them.
+   scrub under load          A load of due departures can keep the scrub from stepping for as     none
+                             long as it lasts, and the specification gives no bound on a pass
+                             under load (Design Specification, 5.9 and 5.11).
    release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
-                             and no sign-off. Run A's release runs fail what the ordinary runs
-                             leave open (section 13.1).
+                             on the RTL before 574155e and no sign-off. Run S13 is not tagged,
+                             ran no release runs and has not been rebuilt to compare its
+                             hand-off.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -800,9 +798,10 @@ ran the machine's 47 GB out.
 A release's hand-off must be rebuilt exactly from its tagged commit, since
 the respin's database must match the base masks below metal. ``make
 handoff`` writes ``build/handoff/MANIFEST.sha256``, with one SHA-256
-checksum per hand-off file, and the manifest of the release build is
-committed as ``runs/handoff.sha256``. The committed manifest is run A's,
-of commit ``3df893e`` (67 files). To check a rebuild, chip integration
+checksum per hand-off file, and the manifest of the last full build of
+``main`` is committed as ``runs/handoff.sha256``. The committed manifest is run S13's,
+of the RTL of 574155e (67 files). Release 1.1.1's, of run A, stands in its
+tag. To check a rebuild, chip integration
 checks out the release's tag, points ``build/`` at an empty folder and runs
 these commands with the same tools and thread count as the release build::
 

@@ -752,8 +752,9 @@ Top            14,000           18,500            18,457
 Whole design   198,000          183,000           183,001
 =============  ===============  ================  =========
 
-The slice synthesizes to 17,862 cells at 256 wheel slots, and no larger
-setting exists. The top synthesizes to 8,870 cells. In run S2 its layout
+On the RTL of 574155e the slice synthesizes to 17,666 cells at 256 wheel
+slots, and no larger setting exists. The top synthesizes to 8,947 cells.
+Run S13 placed 20,258 cells a slice and 18,576 at the top, 180,640 in all. In run S2 its layout
 added about 2,970 hold buffers, 3,760 repeaters, 1,250 spare cells, 750
 port buffers and 930 clock cells to them.
 

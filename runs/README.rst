@@ -68,8 +68,18 @@ lines and the diagnosis.
    B    top    3df893e    hand-off       +14.91 (flow)      0.0       +3.5   0 / 0     3,082      Release 1.1.1, Runs A and B
    S12  slice  01324cd    final          +3.68 (sign-off)   0.0       +3.7   0 / 0     2,618      Four Port Faults and Run S12
    S12  top    2ad629a    global route   +2.9 (global)      0.0       -4.3   0 / n/a   3,088      Four Port Faults and Run S12
+   S13  slice  8d44272    sign-off       +3.68 (sign-off)   0.0       +3.7   0 / 0     2,618      The New RTL Laid Out Whole, Run S13
+   S13  top    8d44272    sign-off       +2.36 (sign-off)   0.0       +8.0   0 / 0     3,093      The New RTL Laid Out Whole, Run S13
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
+S13 is in the record The New RTL Laid Out Whole, Run S13: one ``make -j2
+signoff`` of the RTL of 574155e in a new clone with an empty build folder,
+started at 8d44272. Its base levels and their sign-off ran without an edit.
+Its respin ran with the routing rounds of d1c49df and then of 17085f7,
+each pulled in before the stage that reads it, and the respin's sign-off
+and the hand-off steps were run again after the second mend. Its slice is
+byte-identical to S12's. Both respin configurations end OPEN as the base
+does.
 S12 is in the record Four Port Faults and Run S12: one ``make -j2 signoff``
 of the RTL of 574155e in a new clone with an empty build folder, started at
 979aaa4. It failed in the slice's change stage, was stopped by hand when the

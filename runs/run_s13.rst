@@ -203,5 +203,9 @@ whose patch no longer applied to the port arbiter of ``574155e``.
 failing its own assertion. ``make check-respin-bad`` passed. CI runs both
 from ``abeb35c`` on.
 
+``.ci/run`` passed from a clean clone of ``fc8a02c``, the commit of this
+record, with an empty HOME in 1,022 s at ``NUM_THREADS=8``, with the new
+``ci-assertions`` target.
+
 Not run: ``signoff run --release`` on any configuration, since no release
 was made, and a second build of the same commit to compare hand-offs.

@@ -343,26 +343,30 @@ the edge at which ``csr_ack`` rises, for a write as well as for a read, and it
 holds that word until the next rise of ``csr_ack``. The word that a write
 loads is not specified. Because ``rst_csr_n`` passes a two-stage synchroniser,
 the register-port reset acts at the ``clk_csr`` edges from the third one at
-which ``rst_csr_n`` is low to the second one at which it is high again. While
-it acts, neither ``csr_rdata`` nor the request word is loaded.
+which ``rst_csr_n`` is low to the second one at which it is high again. At the
+first edge at which it acts, ``csr_rdata`` can still take the word of an access
+whose acknowledge reaches the ``clk_csr`` side at that edge. At the later edges
+neither ``csr_rdata`` nor the request word is loaded.
 
 The word on ``csr_rdata`` while ``csr_ack`` is low is given in the following
 table.
 
 .. table:: Read data while csr_ack is low
 
-   ==============================================================  =======================================================
-   Condition                                                       ``csr_rdata``
-   ==============================================================  =======================================================
-   after a read                                                    the data of that read
-   after a write                                                   the word loaded with the write's acknowledge
-   during and after a core reset, a register-port reset or both    unchanged
-   after power-up, or once ``scan_mode`` was high                  undefined until the next rise of ``csr_ack``
-   ==============================================================  =======================================================
+   ==================================================================  ==========================================================================================================================================
+   Condition                                                           ``csr_rdata``
+   ==================================================================  ==========================================================================================================================================
+   after a read                                                        the data of that read
+   after a write                                                       the word loaded with the write's acknowledge
+   during and after a core reset alone                                 unchanged
+   during and after a register-port reset, alone or with a core reset  unchanged, or replaced at its first acting edge by the word of an access whose acknowledge reaches the ``clk_csr`` side at that edge
+   after power-up, or once ``scan_mode`` was high                      undefined until the next rise of ``csr_ack``
+   ==================================================================  ==========================================================================================================================================
 
 When the two resets meet an access, its core side can perform it once before
 the core reset and again after it, because the request is still seen until the
-register-port reset drops it (section 2.2). Neither changes ``csr_rdata``.
+register-port reset drops it (section 2.2). Neither changes ``csr_rdata`` after
+the first edge at which the register-port reset acts.
 
 9.2 Latency
 -----------

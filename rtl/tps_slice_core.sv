@@ -85,6 +85,7 @@ module tps_slice_core (
     localparam int COARSE     = 64;
     localparam int HALF_BITS  = 28 - (WB - 1);
     localparam int CLAMP_HALF = COARSE + 1;
+    localparam int SCRUB_OVERDUE = 64;
 
     // flow state word
     localparam int E_LSB      = 0;
@@ -225,6 +226,9 @@ module tps_slice_core (
     logic [19:0]      scrub_count;
     logic             scrub_pending;
     logic [8:0]       scrub_flow;
+    logic             scrub_overdue;
+    logic             scrub_ready;
+    logic             scrub_first;
 
     logic             early_blocked_last;
     logic             rate_turn;
@@ -408,11 +412,19 @@ module tps_slice_core (
     assign due_work       = ready && front_due;
     assign early_work     = ready && front.valid && !front_due && front.head_wc;
 
+    // A scrub step that has waited SCRUB_OVERDUE cycles goes ahead of all
+    // other M work. Its flow stays free into the next M cycle, so the D issue
+    // holds back a departure that would empty that cycle with a head write.
+    assign scrub_overdue = scrub_pending && (scrub_count >= 20'(SCRUB_OVERDUE));
+    assign scrub_ready   = scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow);
+    assign scrub_first   = scrub_overdue && scrub_ready;
+
     always_comb begin
         d_issue       = 1'b0;
         d_issue_early = 1'b0;
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
-                && !flow_in_flight(front.head, {busy_valid[10:5], 5'd0}, busy_flow)) begin
+                && !flow_in_flight(front.head, {busy_valid[10:5], 5'd0}, busy_flow)
+                && !(scrub_first && !pointer_loaded)) begin
             if (front_due) begin
                 d_issue = 1'b1;
             end else if (front.head_wc && !(early_blocked_last && m_work_pending)) begin
@@ -605,7 +617,7 @@ module tps_slice_core (
     assign request_ready = rate_ready || db_ready;
     assign upkeep_ready  = (spill_pending && !walker_active && !spill_start_in_flight)
                            || (walker_active && !walker_wait && !flow_in_flight(walker_flow, busy_valid, busy_flow))
-                           || (scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow));
+                           || scrub_ready;
 
     assign m_work_pending  = prefetch_wanted || advance_wanted || spill_pending || walker_active
                              || scrub_pending || db_not_empty || rate_not_empty;
@@ -615,15 +627,15 @@ module tps_slice_core (
         db_pop   = 1'b0;
         rate_pop = 1'b0;
         if (ready && phase_odd && !forced_bubble) begin
-            if (prefetch_wanted) begin
+            if (prefetch_wanted && !scrub_first) begin
                 m_issue.valid = 1'b1;
                 m_issue.kind  = M_PREFETCH;
                 m_issue.slot  = 9'(found_slot_q);
-            end else if (advance_wanted) begin
+            end else if (advance_wanted && !scrub_first) begin
                 m_issue.valid = 1'b1;
                 m_issue.kind  = M_ADVANCE;
                 m_issue.slot  = 9'(pointer_slot_after);
-            end else if (request_ready && (request_turn || !upkeep_ready)) begin
+            end else if (request_ready && (request_turn || !upkeep_ready) && !scrub_first) begin
                 if (rate_ready) begin
                     m_issue.valid         = 1'b1;
                     m_issue.kind          = M_RATE;
@@ -640,17 +652,17 @@ module tps_slice_core (
                     m_issue.arm       = db_head[0];
                     db_pop            = 1'b1;
                 end
-            end else if (spill_pending && !walker_active && !spill_start_in_flight) begin
+            end else if (spill_pending && !walker_active && !spill_start_in_flight && !scrub_first) begin
                 m_issue.valid = 1'b1;
                 m_issue.kind  = M_SPILL_START;
                 m_issue.slot  = 9'(WHEEL) + 9'(spill_slot);
-            end else if (walker_active && !walker_wait
+            end else if (walker_active && !walker_wait && !scrub_first
                          && !flow_in_flight(walker_flow, busy_valid, busy_flow)) begin
                 m_issue.valid     = 1'b1;
                 m_issue.kind      = M_SPILL_STEP;
                 m_issue.uses_flow = 1'b1;
                 m_issue.flow      = walker_flow;
-            end else if (scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow)) begin
+            end else if (scrub_ready) begin
                 m_issue.valid      = 1'b1;
                 m_issue.kind       = M_SCRUB;
                 m_issue.uses_flow  = 1'b1;
@@ -1549,7 +1561,8 @@ module tps_slice_core (
     // Scrub timer and other M state
     // ==========================================================================
 
-    // The count runs one ahead of the cycles waited, so its compare needs no adder
+    // The count runs one ahead of the cycles waited, so its compare needs no
+    // adder. While a step waits, it counts on to SCRUB_OVERDUE.
     always_ff @(posedge clk) begin
         if (rst) begin
             scrub_count        <= 20'd1;
@@ -1567,8 +1580,11 @@ module tps_slice_core (
                     scrub_count <= scrub_count + 1'b1;
                 end
             end else if (m_issue.valid && m_issue.kind == M_SCRUB) begin
+                scrub_count   <= 20'd1;
                 scrub_pending <= 1'b0;
                 scrub_flow    <= scrub_flow + 1'b1;
+            end else if (!scrub_overdue) begin
+                scrub_count <= scrub_count + 1'b1;
             end
             if (!phase_odd) begin
                 early_blocked_last <= d_issue && !pointer_loaded && !d_last;

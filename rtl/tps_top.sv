@@ -623,11 +623,13 @@ module tps_top
   // A selection is dated from its offer at the slice pin, which the slice's
   // own assertion holds at exactly 4 cycles after the selection. The slices
   // are flat netlists in the slice's gate-level bench, so their cores cannot
-  // be read from here.
+  // be read from here. Cycles in which an arbiter holds its port's
+  // departures back for a credit load do not count towards the bound.
   localparam int OFFER_CYCLES  = 4;
   localparam int DEPART_CYCLES = 38;
   localparam int PENDING_DEPTH = 32;
   localparam int PENDING_WIDTH = 5;
+  localparam int HISTORY_DEPTH = 8;
 
   logic                                    reset_seen = 1'b0;
   logic                                    checking;
@@ -636,10 +638,15 @@ module tps_top
   logic [SLICES-1:0][SLICE_FLOW_WIDTH-1:0] pin_flow;
   logic [PORTS-1:0]                        port_valid;
   logic [FLOW_WIDTH-1:0]                   port_flow [PORTS];
+  logic [PORTS-1:0]                        port_held;
+  int                                      held_count     [PORTS];
+  int                                      held_history   [PORTS][HISTORY_DEPTH];
   int                                      pending_count  [SLICES];
   logic [PENDING_WIDTH-1:0]                pending_first  [SLICES];
   int                                      pending_select [SLICES][PENDING_DEPTH];
+  int                                      pending_held   [SLICES][PENDING_DEPTH];
   logic [SLICE_FLOW_WIDTH-1:0]             pending_flow   [SLICES][PENDING_DEPTH];
+  int                                      waited;
   int                                      depart_slice;
   logic [PENDING_WIDTH-1:0]                depart_slot;
   logic [PENDING_WIDTH-1:0]                offer_slot;
@@ -648,6 +655,7 @@ module tps_top
   assign port_valid   = {dep1_valid, dep0_valid};
   assign port_flow[0] = dep0_flow;
   assign port_flow[1] = dep1_flow;
+  assign port_held    = {!u_arbiter1.depart_allowed, !u_arbiter0.depart_allowed};
 
   // Offers as the boundary registers pass them to the arbiters
   always @(posedge clk_core) begin
@@ -666,13 +674,15 @@ module tps_top
       if (port_valid[port]) begin
         depart_slice = int'(port_flow[port][FLOW_WIDTH-1 -: SLICE_INDEX_WIDTH]);
         depart_slot  = pending_first[depart_slice];
+        waited       = cycle - pending_select[depart_slice][depart_slot]
+                       - (held_count[port] - pending_held[depart_slice][depart_slot]);
         depart_bound: assert (!checking
                               || (pending_count[depart_slice] > 0
                                   && depart_slice / SLICES_PER_PORT == port
                                   && port_flow[port][SLICE_FLOW_WIDTH-1:0] == pending_flow[depart_slice][depart_slot]
-                                  && cycle - pending_select[depart_slice][depart_slot] <= DEPART_CYCLES))
-          else $error("pacing: departure of flow %03h at port %0d comes %0d cycles after the selection of flow %03h, %0d allowed (%0d offers of the slice waiting)",
-                      port_flow[port], port, cycle - pending_select[depart_slice][depart_slot],
+                                  && waited <= DEPART_CYCLES))
+          else $error("pacing: departure of flow %03h at port %0d comes %0d cycles after the selection of flow %03h, not counting held cycles, %0d allowed (%0d offers of the slice waiting)",
+                      port_flow[port], port, waited,
                       {depart_slice[SLICE_INDEX_WIDTH-1:0], pending_flow[depart_slice][depart_slot]}, DEPART_CYCLES,
                       pending_count[depart_slice]);
         pending_first[depart_slice] = depart_slot + 1'b1;
@@ -680,18 +690,27 @@ module tps_top
       end
     end
 
+    // held cycles of each port up to this one
+    for (int port = 0; port < PORTS; port++) begin
+      held_count[port]                          = held_count[port] + int'(port_held[port] === 1'b1);
+      held_history[port][cycle & (HISTORY_DEPTH - 1)] = held_count[port];
+    end
+
     for (int slice = 0; slice < SLICES; slice++) begin
+      waited = cycle + 1 - pending_select[slice][pending_first[slice]]
+               - (held_count[slice / SLICES_PER_PORT] - pending_held[slice][pending_first[slice]]);
       depart_waiting: assert (!checking
                               || pending_count[slice] == 0
                               || (pending_count[slice] > 0
                                   && pending_count[slice] < PENDING_DEPTH
-                                  && cycle + 1 - pending_select[slice][pending_first[slice]] <= DEPART_CYCLES))
-        else $error("pacing: offer of flow %03h still waits %0d cycles after its selection, %0d allowed (%0d offers of the slice waiting)",
+                                  && waited <= DEPART_CYCLES))
+        else $error("pacing: offer of flow %03h still waits %0d cycles after its selection, not counting held cycles, %0d allowed (%0d offers of the slice waiting)",
                     {slice[SLICE_INDEX_WIDTH-1:0], pending_flow[slice][pending_first[slice]]},
-                    cycle + 1 - pending_select[slice][pending_first[slice]], DEPART_CYCLES, pending_count[slice]);
+                    waited, DEPART_CYCLES, pending_count[slice]);
       if (pin_offer[slice]) begin
         offer_slot = pending_first[slice] + PENDING_WIDTH'(pending_count[slice]);
         pending_select[slice][offer_slot] = cycle - 1 - OFFER_CYCLES;
+        pending_held[slice][offer_slot]   = held_history[slice / SLICES_PER_PORT][(cycle - 1 - OFFER_CYCLES) & (HISTORY_DEPTH - 1)];
         pending_flow[slice][offer_slot]   = pin_flow[slice];
         pending_count[slice]              = pending_count[slice] + 1;
       end

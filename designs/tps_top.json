@@ -60,13 +60,13 @@
       "+test=pacing",
       "+test=hazards",
       "+test=early",
-      "+test=credit",
+      "+test=credit,credit_reload",
       "+test=wrap",
       "+test=slow",
       "+test=resets",
       "+test=csr",
       "+test=sweep",
-      "+test=upkeep",
+      "+test=upkeep,scrub_load",
       "+test=order"
     ],
     "timescale": "1ns/1ps"

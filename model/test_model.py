@@ -169,6 +169,21 @@ def test_scrub_pass_length():
     assert m.scrub_pass_cycles((1 << 20) - 1) == 1 << 29
 
 
+def test_scrub_pass_bound_under_load():
+    assert m.scrub_pass_bound(0) == m.scrub_pass_bound(1) == 512 * 78
+    assert m.scrub_pass_bound(64) == 512 * 141
+    assert m.scrub_pass_bound((1 << 20) - 1) == 512 * ((1 << 20) + 76)
+    for interval in (0, 1, 2, 64, 1000):
+        assert m.scrub_pass_bound(interval) >= m.scrub_pass_cycles(interval)
+
+
+def test_held_cycles_widen_departure_bounds():
+    assert m.departure_latency_bound() == m.DEPART_LATENCY_MAX
+    assert m.departure_latency_bound(held=267) == m.DEPART_LATENCY_MAX + 267
+    assert m.min_departure_spacing(m.units(300)) == 245
+    assert m.min_departure_spacing(m.units(300), held=267) == -22
+
+
 def test_stalled_flows_leave_in_order():
     flows = [(m.units(300), 2, 0x010), (m.units(100), 3, 0x011),
              (m.units(110), 1, 0x012), (m.units(2000), 0, 0x013)]

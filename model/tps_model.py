@@ -24,6 +24,7 @@ RESET_INIT_CYCLES  = 160         # flow state sweep after the core reset
 CSR_LATENCY_MAX    = 6           # clk_csr cycles, request to acknowledge
 UPDATE_ARRIVAL     = 4           # rate update transfer to its slice's queue
 OPERATION_CYCLES   = 7           # an operation's start to the cycle after its state write
+SCRUB_ISSUE_MAX    = 76          # a requested scrub step issues within this many cycles
 
 TIME_MOD  = 1 << TIME_BITS
 UNITS_MOD = 1 << (TIME_BITS + FRACTION_BITS)
@@ -110,14 +111,25 @@ def placement(e, pointer_cycle, wheel_slots=256):
 # Bounds that the testbench checks
 # ------------------------------------------------------------------------------
 
-def min_departure_spacing(interval):
+def departure_latency_bound(held=0):
+    """Longest time in cycles from a selection to its departure at the port.
+
+    held counts the cycles in between in which the port holds departures back
+    for a credit load: the cycle of a load, and each cycle in which a departure
+    against a token granted before the last load waits for a credit.
+    """
+    return DEPART_LATENCY_MAX + held
+
+
+def min_departure_spacing(interval, held=0):
     """Shortest gap in cycles between two departures of a flow that is not
     work-conserving, seen at the port.
 
     e' >= s + I and s' > e' - 16, so s' - s >= floor(I) - 15. The latency from
-    selection to the port varies by at most DEPART_LATENCY_MAX.
+    selection to the port varies by at most departure_latency_bound(held),
+    where held is counted over the wait of the first departure.
     """
-    return interval // UNITS_PER_CYCLE - SELECT_EARLY_MAX - DEPART_LATENCY_MAX
+    return interval // UNITS_PER_CYCLE - SELECT_EARLY_MAX - departure_latency_bound(held)
 
 
 def reselect_cycles():
@@ -182,6 +194,16 @@ def scrub_pass_cycles(interval):
     step = max(1, interval) + 1
     step = -(-step // FRAME_CYCLES) * FRAME_CYCLES
     return SCRUB_FLOWS * step
+
+
+def scrub_pass_bound(interval):
+    """Longest scrub pass in cycles, under any load, once the slice is ready.
+
+    The next step is requested INTERVAL cycles after the cycle that follows a
+    step (0 acting as 1) and issues at most SCRUB_ISSUE_MAX cycles after its
+    request.
+    """
+    return SCRUB_FLOWS * (max(1, interval) + 1 + SCRUB_ISSUE_MAX)
 
 
 def update_start(transfer, last_selection):

@@ -425,9 +425,9 @@ module tps_slice_core (
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
                 && !flow_in_flight(front.head, {busy_valid[10:5], 5'd0}, busy_flow)
                 && !(scrub_first && !pointer_loaded)) begin
-            if (front_due) begin
+            if (front_due && !(early_blocked_last && m_work_pending && !pointer_loaded)) begin
                 d_issue = 1'b1;
-            end else if (front.head_wc && !(early_blocked_last && m_work_pending)) begin
+            end else if (!front_due && front.head_wc && !(early_blocked_last && m_work_pending)) begin
                 d_issue       = 1'b1;
                 d_issue_early = 1'b1;
             end

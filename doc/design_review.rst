@@ -12,7 +12,8 @@ Design Review Findings
 
 The plan was reviewed against the requirements before design work, and a
 second review added the cases S1 to S4. Each finding below was worked as a
-concrete case through the plan. The review of the first full pass added F1.
+concrete case through the plan. The review of the first full pass added F1,
+and probes at the ports of the laid-out design added F2 and F3.
 The table gives the failing case, its severity, the fix that the design
 carries, and the bench run or flow run that covers it. Bench runs are named by
 their ``+test`` argument.
@@ -35,8 +36,9 @@ their ``+test`` argument.
           offers once per four cycles.                                                                                                                                                   slice_departures_per_kcycle
    R5     With d = max(1, ...) a flow of interval 10 cycles leaves once per 16.            medium       d = max(0, ...): a flow whose new eligible time is at or behind the pointer      bench ``pacing``
                                                                                                         rejoins the pointer's slot.
-   R6     During a credit stall a flow is selected every interval while its offers wait,   high         A slice selects only while it holds a token, one reserved credit, so a           bench ``credit``
-          and the copies leave back to back when credit returns.                                        departure follows its selection within 38 cycles.
+   R6     During a credit stall a flow is selected every interval while its offers wait,  high         A slice selects only while it holds a token, one reserved credit, so a          bench ``credit``
+          and the copies leave back to back when credit returns.                                       departure follows its selection within 38 cycles, not counting cycles that a
+                                                                                                       credit load holds.
    R7     A horizon test on eligible times replaced a mid-interval eligible time by now,   high         No horizon test; a scrub moves eligible times that lie behind now up to now,     bench ``slow``
           and an idle flow near 2^32 cycles waited 111 us.                                              visiting every flow at the rate that ``SLICEk_SCRUB`` sets.
    R8     A clock gate closed during a synchronous reset leaves its registers unreset.     high         Gates are open while their domain is in reset, and the minimum reset length      bench ``resets``
@@ -69,5 +71,12 @@ their ``+test`` argument.
                                                                                                        it, so the flow is back in the wheel after 7 cycles. A simulation-only          which fails a late commit,
                                                                                                        assertion in the top dates each selection from its offer at the slice's pin     a late offer and a stuck
                                                                                                        and holds every departure at the ports, and every offer still waiting, to 38    departure round robin
-                                                                                                       cycles after the selection.
+                                                                                                       cycles after the selection, not counting cycles that a credit load holds.
+   F2     Five flows of interval 0 in one slice, with credits returned one every other    high         While M work waits, a due departure that writes a head is held in the frame     bench ``scrub_load``
+          cycle and one return held back in each half-turn: due departures from a slot                 after another, as an early one is. A scrub step that has waited 64 cycles goes
+          ahead of the pointer empty every M cycle that the advances leave, and the                    ahead of all other M work, with the departure before it held. A step issues at
+          scrub makes no step in 10^6 cycles, so a pass has no bound below 2^31 cycles.                most 76 cycles after its request under any load.
+   F3     A ``CREDITP`` load of 0 after a flow's selection and before its departure: the  medium       The interface states the exception. Cycles in which the arbiter holds its       bench ``credit_reload``
+          offer waits for a credit of the counter, as the credit rule requires, and the                port's departures for a credit load do not count towards the 40-cycle bound,
+          top's pacing assertion stops a legal run 39 cycles after the selection.                      and the assertions leave them out.
    =====  ==============================================================================  ===========  ==============================================================================  ==========================

@@ -194,8 +194,10 @@ Doorbells and rate updates wait in queues of their own, which take turns, so
 the requests ahead of the update in its queue and one request of the other
 queue that has the turn can take that cycle first, and so can the slice's own
 operations: a prefetch or the pointer's advance (once per wheel slot), and a
-spill or scrub step, which takes turns with requests. A departure that writes a
-slot's new head leaves the next maintenance cycle empty. For a flow alone in
+spill or scrub step, which takes turns with requests, or a scrub step that has
+waited 64 cycles, which comes first (section 10.6). A departure that writes a
+slot's new head leaves the next maintenance cycle empty, and while maintenance
+work waits the slice makes no two such departures in a row. For a flow alone in
 its slice with no other request waiting, the update is therefore held back by
 at most two maintenance cycles.
 
@@ -289,7 +291,10 @@ therefore keeps its interval exactly over the long run, and two of its
 departures are selected at least interval - 30 cycles apart. Flows due in the
 same wheel slot may leave in any order. A disarmed flow never departs. The
 departure of a selected flow appears on its port at most 40 cycles after the
-selection.
+selection, not counting the cycles in which its port holds departures back
+for a credit load. Those are the cycle of a load and each cycle in which a
+departure against a token granted before the last load waits for a credit of
+the counter (section 6.3).
 
 Each slice drains its wheel slot by slot, and its pointer is the start of the
 slot being drained. Half-turns are half the wheel, 2,048 cycles (1,024 with 128
@@ -490,15 +495,15 @@ requests take turns with the scrub, and the spill of a coarse slot comes before
 it. A write applies to the step being counted, which is requested at once if its
 count has already reached the new value.
 
-In a slice that holds no flows and receives no requests and no ``TIME`` write, a
-step waits at most for one advance and the start of one spill, so a pass takes
-at most 512 x (``INTERVAL`` + 5) cycles for an odd ``INTERVAL`` and
-512 x (``INTERVAL`` + 6) for an even one, 2^29 + 2,048 at the largest
-``INTERVAL``. Under load no bound is given. Due departures from a wheel slot
-ahead of the pointer can take every maintenance cycle that the pointer's
-advances leave, for example with a few flows of interval 0 and credits
-returned one every other cycle, and a step then waits as long as that load
-lasts.
+A step that has waited 64 cycles goes ahead of all other maintenance work, and
+the slice holds back a departure that would leave its maintenance cycle empty.
+Once the slice is ready (``SLICEk_STATUS.READY``), a step is therefore made at
+most 76 cycles after its request under any load, so steps are at most
+``INTERVAL`` + 77 cycles apart and a pass takes at most 512 x (``INTERVAL`` + 77)
+cycles, 2^29 + 38,912 at the largest ``INTERVAL``. In a slice that holds no
+flows and receives no requests and no ``TIME`` write, a pass takes at most
+512 x (``INTERVAL`` + 5) cycles for an odd ``INTERVAL`` and 512 x (``INTERVAL`` + 6)
+for an even one.
 
 11 Requests That Meet
 =====================

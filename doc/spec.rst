@@ -346,8 +346,8 @@ now.
 
 Eligible times compare modulo 2^32. The scrub (section 5.9) moves every
 eligible time that lies behind now up to now once per pass, so the compare is
-exact while a pass takes less than 2^31 cycles. An idle slice meets this at
-every INTERVAL, and a slice under load has no such bound.
+exact while a pass takes less than 2^31 cycles. A pass takes at most about a
+quarter of that, at every INTERVAL and under every load.
 
 5.3 Front and second slot
 -------------------------
@@ -407,6 +407,9 @@ after its selection, within the 9 cycles allowed.
    scrub            move one flow's eligible time up to now if it lies behind
    ===============  ===================================================================
 
+A scrub step that has waited 64 cycles goes ahead of all of these (section
+5.9).
+
 A rate update writes the interval and the work-conserving bit. A doorbell
 reads the flow's state, writes its armed and queued bits, and appends a flow
 that was not queued at the later of now and its eligible time.
@@ -437,10 +440,11 @@ odd ones, so the column shows that no two operations use one port in a cycle.
 The head write of a departure from a slot other than the pointer's is made
 in its stage 7, an odd cycle. The M operation that would commit in that cycle
 is the one issued in the D operation's stage 1, and that issue slot is left
-empty. While M work waits, the slice takes no such early departure in two
-frames in a row. Due departures are never held back for M work, so a run of
-them can take every issue slot that prefetches and advances leave (section
-5.9).
+empty. While M work waits, the frame after such a departure takes no
+departure from a slot other than the pointer's, early or due, so at most every
+other M issue slot is left empty. The frame before an overdue scrub step
+(section 5.9) takes none either. Departures from the pointer's slot are never
+held.
 
 During the initialisation after reset all four state banks are written in
 every cycle and no operation issues.
@@ -474,7 +478,10 @@ and the port's departure register 3 cycles later if its offer queue is empty.
 A queue holds at most 8 offers and the arbiter serves the four queues of a
 port in turn, so an offer waits at most 4 x 7 + 3 cycles. A selected flow
 therefore leaves its port at most 38 cycles after its selection, within the
-40 cycles that the interface specification states.
+40 cycles that the interface specification states. The arbiter holds every
+departure of its port in the cycle of a credit load, and while a departure
+against a token granted before the load waits for a credit of the counter
+(section 6.2). Those cycles come on top of the 38.
 
 5.8 Splice and spill
 --------------------
@@ -504,29 +511,32 @@ The request takes the first M cycle that no other operation takes. M
 operations issue in odd cycles, so with nothing else waiting a step follows
 the previous one after INTERVAL + 1 cycles for an odd INTERVAL and
 INTERVAL + 2 for an even one. Each operation that takes that cycle first adds
-2 cycles. Prefetches and advances come first, requests take turns with
-upkeep, and within upkeep spill starts and spill steps come before the scrub.
-The empty issue slot after a departure from a slot other than the pointer's
-(section 5.5) also adds 2. The counter is compared with the register, so a
-write applies to the step being counted.
+2. Prefetches and advances come first, requests take turns with upkeep, and
+within upkeep spill starts and spill steps come before the scrub. The empty
+issue slot after a departure from a slot other than the pointer's (section
+5.5) also adds 2. The counter is compared with the register, so a write
+applies to the step being counted.
 
-In a slice that holds no flows and receives no requests and no ``TIME``
-write, a step meets at most one advance and one spill start, because an
-advance is in flight for the 6 cycles after its issue and a spill start comes
-once per half-turn. A pass then takes at most 512 x (INTERVAL + 5) cycles for
-an odd INTERVAL and 512 x (INTERVAL + 6) for an even one, 2^29 + 2,048 at the
-largest INTERVAL, about a quarter of the 2^31 cycles that section 5.2 allows.
+While a step waits, the counter counts on up to 64. A step that has waited 63
+cycles is overdue. An overdue step whose flow has no operation in flight goes
+ahead of every other M operation, and in the even cycle before it the D issue
+holds back any departure from a slot other than the pointer's, so that no
+head write empties its M cycle (section 5.5). Once free, the flow stays free until the
+step issues, because D holds a flow for which a scrub step waits (section
+5.6) and the step is first in each M cycle. The last operation on the flow is
+at worst an M operation issued in the cycle before the step became overdue,
+after whose state write D may take the flow once (``head_turn``). The flow
+is then free 12 cycles after the step became overdue, and the step issues in
+the next M cycle at the latest. Once the slice is ready, a step therefore
+issues at most 63 + 13 = 76 cycles after its request under any load, and a pass takes at most 512 x (INTERVAL + 77) cycles, 2^29 + 38,912 at
+the largest INTERVAL. That is about a quarter of the 2^31 cycles that section
+5.2 allows. The hold costs at most one departure frame per overdue step.
 
-Under load the design gives no bound. A due departure from a slot other than
-the pointer's leaves the next M cycle empty, and only early departures are
-held back for it (section 5.5). Advances also come before upkeep. Due
-departures from a slot ahead of the pointer can therefore take every M cycle
-that the advances leave, and a step then waits as long as that load lasts. A
-few flows of interval 0, with credits returned one every other cycle and one
-return held back in each half-turn, leave a step no M cycle at any
-INTERVAL. If such a load lasts 2^31 cycles, the eligible
-times of idle flows leave the range that section 5.2 requires, and a doorbell
-for such a flow can hold it back for up to 2^31 cycles.
+In a slice that holds no flows and receives no requests and no ``TIME`` write,
+a step meets at most one advance and one spill start, because an advance is
+in flight for the 6 cycles after its issue and a spill start comes once per
+half-turn. A pass then takes at most 512 x (INTERVAL + 5) cycles for an odd
+INTERVAL and 512 x (INTERVAL + 6) for an even one.
 
 5.10 Tokens
 -----------
@@ -558,7 +568,7 @@ The slice holds six pieces of redundant logic, four of them compares in the
 hazard tests of the issue. None of them changes what the ports show within
 the interface specification, so no test within it reaches them. Three leave
 a surviving mutant in sign-off's mutant check, and the others leave none
-among the mutants that the check draws. The RTL is frozen and keeps them.
+among the mutants that the check draws. The RTL keeps them.
 
 The table gives each item, where it lies in ``tps_slice_core``, why it is
 redundant, what it costs and the mutant that it leaves in the draw on the
@@ -628,14 +638,6 @@ resolve the reset, the valid test and the compares of M stage 1 and of
 M stages 2, 4 and 6. Layout adds repeaters, hold buffers and spare cells
 that none of these figures includes.
 
-The slice also has a weakness in behaviour. A load of due departures from a
-slot ahead of the pointer can take every M cycle that the advances leave, and
-the scrub then makes no step for as long as the load lasts (section 5.9). If
-that lasts 2^31 cycles, an idle flow's eligible time leaves the range that
-section 5.2 requires, and its next doorbell can hold it back for up to 2^31
-cycles. A bound needs at least that due departures are held back as early
-ones are (section 5.5), at some cost in due throughput while the pointer lags.
-The RTL is frozen and keeps the weakness.
 
 6 Top
 =====
@@ -761,10 +763,12 @@ port buffers and 930 clock cells to them.
 9 RTL Freeze
 ============
 
-The RTL is frozen at commit 574155e. The freeze began at 3751566, the last
+The RTL is frozen at commit e27ebf1. The freeze began at 3751566, the last
 RTL change of the first full pass (each slice's copy of the reset and
-time-base registers kept apart in synthesis), and 574155e mends four faults
-seen at the ports, each with a test that fails before it. From the freeze on, CI also runs sign-off's coverage check at
+time-base registers kept apart in synthesis). 574155e mends four faults seen
+at the ports. 298a0ae and e27ebf1 mend two more, the scrub's wait under a load
+of due departures and the pacing assertions' count after a credit load, each
+with a bench test that fails before the mend. From the freeze on, CI also runs sign-off's coverage check at
 both levels, and every RTL change must give its reason from a report, a
 review finding or a failing test.
 

@@ -46,7 +46,7 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=pacing",
+      "+test=pacing,frames",
       "+test=hazards",
       "+test=early",
       "+test=credit,credit_reload",

@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=pacing",
+      "+test=pacing,frames",
       "+test=hazards",
       "+test=early",
       "+test=credit,credit_reload",

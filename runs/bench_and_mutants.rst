@@ -311,10 +311,12 @@ specification reaches the five survivors left.
 3.2 Attempts on the slice's bar
 -------------------------------
 
-The slice's mutant row stays in ``signoff/pending`` after three attempts,
-each a different bench check. Before them the CI run of 5375256 caught 21 of 30. The table gives
-each attempt, its result and the survivor that it caught where the record
-names one.
+The slice's mutant row stood in ``signoff/pending`` through three attempts,
+each a different bench check, and the fourth, the ``frames`` run of section
+3.5, met the bar. Before them the CI run of 5375256 caught 21 of 30. The
+table gives each attempt, its result and the survivor that it caught where
+the record names one. The fourth counts against a later draw, on the RTL of
+the scrub and hold changes that followed 574155e.
 
 .. table:: Attempts on the slice's mutant bar
 
@@ -328,9 +330,11 @@ names one.
    40e4369  the early run requires early departures from a slot ahead of the            23 to 24   18          28
             pointer to leave one frame apart while no M work waits
    89ea368  the pacing run checks the cycle in which a rate update takes effect         24 to 25   18          19
+   frames   new run ``frames``, joined to ``pacing``: one slice alone holds one         25 to 26   18          30
+            departure every two cycles across slot changes (section 3.5)
    =======  ==========================================================================  =========  ==========  ======
 
-The best figure is 25 of 30 against the bar of 26. The five survivors left
+Before the fourth attempt the best figure was 25 of 30 against the bar of 26. The five survivors left
 (7, 11, 23, 25 and 27) limit it, and each has no visible effect within the
 specification, as the survivor table of section 3 argues. Four of them
 (11, 23, 25 and 27) come from redundant logic that the design specification
@@ -415,6 +419,86 @@ sign-off beside the other steps of ``make signoff``, and this one beside at
 most three syntheses of about 20 s each. The verdict is FAIL and not OPEN
 because the pending rows name ``tps_slice`` and not the temporary
 configuration. The slice's configuration stays without patience.
+
+3.5 Frames across slot changes
+------------------------------
+
+The draw on the RTL after 574155e left five survivors. Three are of kinds
+that the survivor table of section 3 argues: the find-first group compare
+(7), the valid test of the pointer-slot override (22) and the second
+register's reset (23). Survivor 29 forces a link's work-conserving bit only
+in commits that write no link, since an advance never commits with an
+append. The fifth, 30, is new. It forces the test for an append to an
+occupied slot to 0 in the logic of ``prefetch_killed_kept``. An append of a
+departure to the pointer's slot or to the front's then discards a prefetch
+in flight. Departures of interval 0 go to the pointer's slot in every frame,
+so a prefetch never lands and the second register stays empty. When the
+pointer's slot empties at its last departure before the pointer's advance
+has committed, the next frame finds no front and carries no departure.
+
+The run ``frames``, joined to ``pacing``, keeps slice 0 alone with five
+flows of interval 0 and three of 16, 16 and 32 cycles, which keep slots
+ahead of the pointer filled. Each flow is back in the wheel at most 9 cycles
+after its selection, so the five flows of interval 0 keep the slice due in
+every frame, and the requirement that a slice sustains a departure every two
+cycles applies. In a window of 1,024 cycles the bench requires at least 511
+departures of the slice, one frame less than the window for its edges. It
+opens one window after the core reset, with slot boundaries on maintenance
+cycles, and one after a ``TIME`` write that puts them on departure cycles.
+The write is made with every flow out of the wheel, as the interface
+requires. With boundaries on maintenance cycles the advance commits in time
+to give the front from the memories, so the mutant fails only in the second
+window:
+
+.. code-block:: text
+
+   BENCH FAIL: frames: slot boundaries on departure cycles, slice 0 made 480 departures in 1024 cycles, at least 511 expected; a gap of 4 cycles followed the departure at 22607 (cycle 23619, 26265000)
+
+The design made 512 departures in each window. Before the sign-off runs the
+check was run against a scratch copy of the RTL with the mutation made by hand,
+once in the logic of ``prefetch_killed_kept`` alone and once in the pop's
+copy of the list update as well. Both failed as above, and with seeds 1 to
+16 the design passed and the first copy failed in the second window every
+time. The commands were
+``signoff run signoff/tps_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out /var/cache/h17mut/slice_mut``,
+the same for ``signoff/tps_slice_respin.toml`` into
+``/var/cache/h17mut/respin_mut`` after ``make respin-src``, and
+``signoff run signoff/tps_top.toml --only lock,design,bench -j 3 --out /var/cache/h17mut/top_bench``.
+The table gives the results before and after.
+
+.. table:: Frames check
+
+   ===================================  ==================  ==================
+   Item                                 Before              After
+   ===================================  ==================  ==================
+   slice mutants, all (of 30)           25                  26
+   slice mutants, control (of 20)       18                  18
+   proved equivalent (all, control)     2 and 0             2 and 0
+   respin slice mutants, all (of 30)    n/a                 26
+   slice lines, branches                98.73%, 97.06%      98.73%, 97.06%
+   slice ``rtl_simulation_s``           22.9                23.1
+   ``pacing`` run, cycles               19,357              23,809
+   top bench runs                       12 of 12 pass       12 of 12 pass
+   ===================================  ==================  ==================
+
+The ``frames`` part adds 4,452 cycles to the run, 0.17 s of simulation on
+its own. Both patches of ``eco/`` still apply without fuzz. The gate-level
+runs and the four-state simulation were not rerun for this record. The four
+survivors left in the draw are argued above, and the rows
+``tps_slice:mutants`` and ``tps_slice_respin:mutants`` are gone from
+``signoff/pending``.
+
+The check holds only for mixes in which the slice keeps its front filled.
+A probe in a scratch copy of the bench found mixes in which the design
+itself loses frames at slot changes. Five flows of interval 0 with one of 32
+cycles and two of 1,024 cycles made 1,936 departures in 4,096 cycles, not
+2,048, with slot boundaries on departure cycles. There the flow of 32 cycles
+is appended to an empty slot ahead, which discards a prefetch in flight as
+the hazard rules state, the reissued prefetch delays the advance, and the
+pointer's slot empties with the second register empty. The specification's
+claim that a change of slot costs no frame therefore holds only while the
+second register holds the next slot, and no run of the bench covers that
+gap.
 
 4 Coverage
 ==========

@@ -38,9 +38,13 @@ release. Run S13 is not tagged, and it has not been rebuilt from an empty
 folder to compare its hand-off with `runs/handoff.sha256`, which is now
 S13's manifest (release 1.1.1's stands in its tag).
 
-The rows of `signoff/pending` are open: `tps_slice:mutants` and
-`tps_slice_respin:mutants` (24 of 30 on the new RTL's draw, against 26;
-the six survivors are argued unreachable). The design also has a known
+`signoff/pending` holds no row. The bench's `frames` run, which requires
+one departure every two cycles of a slice across slot changes, brings the
+slice's mutant bar to 26 of 30 on the draw of the RTL that followed
+`574155e`, in the base and in the respin (record Bench, Mutants, Coverage
+and Four-State, section 3.5). No full sign-off has been run since S13, and
+the design can still lose frames at slot changes in some mixes of flows
+that the bench does not run (same section). The design also has a known
 weakness in behaviour: a load of due departures can keep the scrub from
 stepping for as long as it lasts (Design Specification, 5.9 and 5.11).
 
@@ -59,7 +63,7 @@ before the mends. The check behind each is in Integration Notes, 15.1.
 | Gate-level runs | all pass | 24 of 24 each level | 24 of 24 each level, respin too | met |
 | Coverage, lines and branches | ≥ 90% | top 99.0, 98.0%; slice 98.7, 97.4% | top 99.0, 98.0%; slice 98.7, 97.4% | met |
 | Mutants, top | 26 of 30, 14 of 20 | 26, 17 | 26, 17 | met |
-| Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | 24, 18; respin 24, 18 | open |
+| Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | 24, 18; respin 24, 18 | met in a later run: 26, 18 with `frames` |
 | Sign-off, slice and top | SIGNOFF PASS | OPEN: mutants; `levels` | OPEN: mutants; `levels` | open |
 | Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | +3.684, +3.672 ps | met |
 | Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | +2.357, +7.975 ps | met |

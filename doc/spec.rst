@@ -356,7 +356,9 @@ The slice keeps the first two nonempty wheel slots from the pointer in
 registers, called the front and the second. Each holds the slot number, the
 head, the head's work-conserving bit and the tail. A departure takes the
 front's head, and the head of a slot that empties is replaced by the second
-in the same cycle, so a change of slot costs no frame. When the second is
+in the same cycle, so a change of slot costs no frame while the second
+holds the next slot. A frame is lost when the front empties with the second
+empty (section 5.11). When the second is
 empty and another slot is nonempty, a prefetch operation reads its head and
 tail from the memories. The first nonempty slot after the front is found in
 one cycle by a search over the 256 occupancy bits from the front, in two
@@ -638,6 +640,17 @@ resolve the reset, the valid test and the compares of M stage 1 and of
 M stages 2, 4 and 6. Layout adds repeaters, hold buffers and spare cells
 that none of these figures includes.
 
+The slice also loses frames in some mixes of flows. An append to an empty
+wheel slot between the front and a prefetch in flight discards the prefetch,
+as the hazard rules require (section 5.6), and the prefetch issued again can
+delay the pointer's advance. If the pointer's slot empties before the second
+is loaded, the next frame finds no front and carries no departure. With
+five flows of interval 0, one of 32 cycles and two of 1,024 cycles in one
+slice, a bench probe gave 1,932 to 1,936 departures in 4,096 cycles at five
+of ten consecutive ``TIME`` offsets, against 2,048, and 2,048 at the other
+five. The RTL of 574155e loses the same frames at the same offsets, and the
+RTL keeps the loss. The bench's sustained workload, at 500 departures per
+1,000 cycles a slice, does not meet it.
 
 6 Top
 =====

@@ -330,7 +330,7 @@ the scrub and hold changes that followed 574155e.
    40e4369  the early run requires early departures from a slot ahead of the            23 to 24   18          28
             pointer to leave one frame apart while no M work waits
    89ea368  the pacing run checks the cycle in which a rate update takes effect         24 to 25   18          19
-   frames   new run ``frames``, joined to ``pacing``: one slice alone holds one         25 to 26   18          30
+   64167b2  new run ``frames``, joined to ``pacing``: one slice alone holds one         25 to 26   18          30
             departure every two cycles across slot changes (section 3.5)
    =======  ==========================================================================  =========  ==========  ======
 
@@ -498,7 +498,10 @@ the hazard rules state, the reissued prefetch delays the advance, and the
 pointer's slot empties with the second register empty. The specification's
 claim that a change of slot costs no frame therefore holds only while the
 second register holds the next slot, and no run of the bench covers that
-gap.
+gap. The same probe, built once with the RTL of 574155e and once with that
+of e27ebf1, gave the same counts at each of ten consecutive ``TIME``
+offsets (1,932 to 1,936 at five of them, 2,048 at the others), so the loss
+is older than the scrub mend (Design Specification, 5.11).
 
 4 Coverage
 ==========

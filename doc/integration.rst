@@ -21,7 +21,9 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-Nothing is signed off yet. The figures below come from run A, the run of
+The block is not signed off. Run S14, on the RTL of e27ebf1, signed off
+both slices and missed only the check ``electrical`` at both tops (section
+12). The figures below come from run A, the run of
 release 1.1.1: one ``make -j2 signoff`` of commit 3df893e in a new clone
 with an empty build folder, at 8 threads and alone on the machine, which
 the record Release 1.1.1, Runs A and B describes. It built both levels of
@@ -33,12 +35,12 @@ differs from theirs (record Repeatable Builds, section 4), and the top's
 layout differs from S11's from placement on. Where a table names an
 earlier run, the figure is that run's.
 
-These figures and the hand-off are those of the RTL of ``3751566``. The RTL
-is now frozen at ``574155e``, which mends four faults seen at the ports
-(interface specification, sections 2.2, 5.1, 6.3 and 9.1). Its layout is not
-complete: run S12 built the slice (record Four Port Faults and Run S12), and
-the top and the respin have not been built from it, so no hand-off of this
-RTL exists yet.
+These figures and the release's hand-off are those of the RTL of
+``3751566``. The RTL is now frozen at ``e27ebf1``. ``574155e`` mends four
+faults seen at the ports (interface specification, sections 2.2, 5.1, 6.3
+and 9.1), and ``298a0ae`` and ``e27ebf1`` bound the scrub under load
+(section 10.6). Run S14 built that RTL whole and made the hand-off that
+``runs/handoff.sha256`` lists (record The Scrub Mend Laid Out, Run S14).
 
 2 Outline
 =========
@@ -73,16 +75,16 @@ and 14,000 at the top). The design specification corrects it to 183,000
 (section 8, Size), the count that run S2 placed with ``WHEEL_SLOTS`` at 256,
 the top of its range. The table gives the cells placed in runs S8 and S9
 against the corrected plan, and those of run A (release 1.1.1) and run
-S13 (the RTL of 574155e).
+S14 (the RTL of e27ebf1).
 
 .. table:: Cells placed
 
    ============  ===============  ===============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9   Run A            Run S13
+   Level         Corrected plan   Runs S8 and S9   Run A            Run S14
    ============  ===============  ===============  ===============  ===============
-   slice         20,600           20,435           20,435           20,258
-   top           18,500           21,081           18,473           18,576
-   block         183,000          184,561          181,953          180,640
+   slice         20,600           20,435           20,435           20,286
+   top           18,500           21,081           18,473           18,584
+   block         183,000          184,561          181,953          180,872
    ============  ===============  ===============  ===============  ===============
 
 The top's share holds about 2,400 repeaters on nets over 100 um, which run
@@ -537,29 +539,31 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run S13 ran sign-off on each level of both
-revisions of the RTL of 574155e, and no configuration ended SIGNOFF PASS.
-The table gives each verdict and the checks that kept it from passing.
+The block is not signed off. Run S14 ran sign-off on each level of both
+revisions of the RTL of e27ebf1. The table gives each verdict and the checks
+that kept it from passing.
 
-.. table:: Sign-off verdicts, run S13
+.. table:: Sign-off verdicts, run S14
 
    ======================  ==============  =============  ==============================
-   Configuration           Verdict         Checks passed  Open
+   Configuration           Verdict         Checks passed  Failed
    ======================  ==============  =============  ==============================
-   ``tps_slice``           SIGNOFF OPEN    27             mutants
-   ``tps_slice_respin``    SIGNOFF OPEN    28             mutants
-   ``tps_top``             SIGNOFF OPEN    28             levels
-   ``tps_top_respin``      SIGNOFF OPEN    29             levels
+   ``tps_slice``           SIGNOFF PASS    28             none
+   ``tps_slice_respin``    SIGNOFF PASS    29             none
+   ``tps_top``             SIGNOFF FAIL    28             electrical
+   ``tps_top_respin``      SIGNOFF FAIL    29             electrical
    ======================  ==============  =============  ==============================
 
 Every other check passed or had nothing to judge (antenna, rebuilt, faults,
 record, levels at the slices and frozen in the base). These were record
-runs, which wrote the rows of ``runs/signoff.csv`` and compared none. The
-check ``levels`` of each top stays open because its slice's report says
-OPEN, so the slice's mutant bar is the one item of the design between the
-block and sign-off.
+runs, which wrote the rows of ``runs/signoff.csv`` and compared none. Each
+top's check ``electrical`` fails on the slew of one net: after the hold
+route laid every wire again, the repeater ``place7207`` (``BUFx6f``, 72
+loads) drives 14 pins at SS and 16 at FF over the 320 ps limit, the worst
+``_07184_/B`` at 324.2 ps (SS) and 327.0 ps (FF). ``signoff/pending`` holds
+no row.
 
-The project's own checks passed on run S13 for both revisions: flat timing,
+The project's own checks passed on run S14 for both revisions: flat timing,
 the clock target check, the spare check and its bad input, the scan shift
 simulation, the four-state simulation after reset, the floorplan check, the
 compare of the hand-off SDC with the committed constraints (24 of 24 within
@@ -569,27 +573,22 @@ drawn subset of windows, and LVS traced metal and vias to the cells' pins,
 because the kit has no LVS deck.
 
 The table lists every item open at the time of writing, with the run that
-its figure comes from. The first item is the two rows of
-``signoff/pending``, one for each revision of the slice.
+its figure comes from.
 
 .. table:: Open items
 
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   slice mutants             On the RTL of 574155e 24 of 30 are caught against at least 26, and   S13
-                             18 of 20 in control logic against at least 14, in both revisions.
-                             The six survivors (7, 11, 22, 24, 26 and 31) are argued
-                             unreachable, and several come from redundant logic that the
-                             specification lists as known weaknesses. Both tops' check
-                             ``levels`` stays open with them.
-   scrub under load          A load of due departures can keep the scrub from stepping for as     none
-                             long as it lasts, and the specification gives no bound on a pass
-                             under load (Design Specification, 5.9 and 5.11).
+   top slew                  One repeater with 72 loads drives up to 16 pins 0.04 to 7 ps over    S14
+                             the 320 ps slew limit, so both tops fail ``electrical``.
+   frames at slot changes    Some mixes of flows lose up to 116 of 2,048 frames in 4,096 cycles   bench
+                             when a change of slot finds the second register empty (Design        probe
+                             Specification, 5.11). The bench's sustained workload does not meet
+                             it.
    release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
-                             on the RTL before 574155e and no sign-off. Run S13 is not tagged,
-                             ran no release runs and has not been rebuilt to compare its
-                             hand-off.
+                             on the RTL of 3751566 and no sign-off. Run S14 is not tagged, ran
+                             no release runs and has not been rebuilt to compare its hand-off.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -799,8 +798,8 @@ A release's hand-off must be rebuilt exactly from its tagged commit, since
 the respin's database must match the base masks below metal. ``make
 handoff`` writes ``build/handoff/MANIFEST.sha256``, with one SHA-256
 checksum per hand-off file, and the manifest of the last full build of
-``main`` is committed as ``runs/handoff.sha256``. The committed manifest is run S13's,
-of the RTL of 574155e (67 files). Release 1.1.1's, of run A, stands in its
+``main`` is committed as ``runs/handoff.sha256``. The committed manifest is run S14's,
+of the RTL of e27ebf1 (67 files). Release 1.1.1's, of run A, stands in its
 tag. To check a rebuild, chip integration
 checks out the release's tag, points ``build/`` at an empty folder and runs
 these commands with the same tools and thread count as the release build::

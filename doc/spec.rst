@@ -568,13 +568,13 @@ flow is then clamped (section 5.2) when it is placed again.
 
 The slice holds six pieces of redundant logic, four of them compares in the
 hazard tests of the issue. None of them changes what the ports show within
-the interface specification, so no test within it reaches them. Three leave
+the interface specification, so no test within it reaches them. Two leave
 a surviving mutant in sign-off's mutant check, and the others leave none
 among the mutants that the check draws. The RTL keeps them.
 
 The table gives each item, where it lies in ``tps_slice_core``, why it is
 redundant, what it costs and the mutant that it leaves in the draw on the
-RTL of 574155e. Gates are the
+RTL of e27ebf1. Gates are the
 generic gates before technology mapping, and the mapped figures are the
 change of the slice's ASAP7 cell count and cell area when the item is
 removed. The figures are synthesis estimates, not layout counts.
@@ -585,7 +585,7 @@ removed. The figures are synthesis estimates, not layout counts.
    Item                                      Where                                      Why it is redundant                                                              Gates, slice   Gates, eight     Mapped change, slice              Mutant
                                                                                                                                                                                         slices           (eight slices)
    ========================================  =========================================  ===============================================================================  =============  ===============  ================================  ======
-   M issue's compare with M stages 3 and 5   ``flow_in_flight`` on ``busy_valid`` in    M operations issue in odd cycles, so M stages 3 and 5 hold an operation only in  160            1,280            -219 cells, -25.1 um2             11, 22
+   M issue's compare with M stages 3 and 5   ``flow_in_flight`` on ``busy_valid`` in    M operations issue in odd cycles, so M stages 3 and 5 hold an operation only in  160            1,280            -219 cells, -25.1 um2             none
                                              the rate, doorbell, spill step and scrub   even cycles, when the M issue is idle                                                                            (-1,752 cells, -200.8 um2)
                                              issue
    M issue's compare with M stage 1          ``flow_in_flight`` on ``busy_valid`` in    M stage 1 holds an operation only in even cycles, when the M issue is idle, as   80             640              +67 cells, -3.5 um2               none
@@ -596,10 +596,10 @@ removed. The figures are synthesis estimates, not layout counts.
                                              issue
    D issue's compare with M stages 2, 4, 6   ``flow_in_flight`` on ``busy_valid`` in    M stages 2, 4 and 6 hold an operation only in odd cycles, when the D issue is    60             480              -61 cells, -0.2 um2               none
                                              the D issue (``d_issue``)                  idle                                                                                                             (not resolved)
-   reset of the second register              ``second`` in the reset of the list        the front is reset, and an empty front takes the second and clears its valid     28             224              +190 cells, +19.4 um2             26
+   reset of the second register              ``second`` in the reset of the list        the front is reset, and an empty front takes the second and clears its valid     28             224              +190 cells, +19.4 um2             23
                                              registers                                  bit, so the second is empty from the third cycle of a reset. Its other fields                                    (not resolved)
                                                                                         are read only while it is valid
-   valid test of the pointer-slot override   ``at_pointer`` of M stage 5 in the         the commit's slot is used only with an append, which an idle stage never         1              8                -123 cells, -8.7 um2              24
+   valid test of the pointer-slot override   ``at_pointer`` of M stage 5 in the         the commit's slot is used only with an append, which an idle stage never         1              8                -123 cells, -8.7 um2              22
                                              commit stage load (``commit_load``)        carries. A valid append at the pointer targets the pointer's own slot unless a                                   (not resolved)
                                                                                         TIME write moved the pointer with a doorbell in flight, which the interface
                                                                                         forbids
@@ -767,9 +767,9 @@ Top            14,000           18,500            18,457
 Whole design   198,000          183,000           183,001
 =============  ===============  ================  =========
 
-On the RTL of 574155e the slice synthesizes to 17,666 cells at 256 wheel
+On the RTL of e27ebf1 the slice synthesizes to 17,692 cells at 256 wheel
 slots, and no larger setting exists. The top synthesizes to 8,947 cells.
-Run S13 placed 20,258 cells a slice and 18,576 at the top, 180,640 in all. In run S2 its layout
+Run S14 placed 20,286 cells a slice and 18,584 at the top, 180,872 in all. In run S2 its layout
 added about 2,970 hold buffers, 3,760 repeaters, 1,250 spare cells, 750
 port buffers and 930 clock cells to them.
 

@@ -70,8 +70,16 @@ lines and the diagnosis.
    S12  top    2ad629a    global route   +2.9 (global)      0.0       -4.3   0 / n/a   3,088      Four Port Faults and Run S12
    S13  slice  8d44272    sign-off       +3.68 (sign-off)   0.0       +3.7   0 / 0     2,618      The New RTL Laid Out Whole, Run S13
    S13  top    8d44272    sign-off       +2.36 (sign-off)   0.0       +8.0   0 / 0     3,093      The New RTL Laid Out Whole, Run S13
+   S14  slice  e27ebf1    sign-off       +11.73 (sign-off)  0.0       +5.9   0 / 0     2,611      The Scrub Mend Laid Out, Run S14
+   S14  top    e27ebf1    sign-off       +12.26 (sign-off)  0.0       +5.4   0 / 0     3,090      The Scrub Mend Laid Out, Run S14
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
+S14 is in the record The Scrub Mend Laid Out, Run S14: one ``make -j2
+signoff`` of the RTL of e27ebf1 in a new clone with an empty build folder,
+with the bench of 64167b2 copied in before its sign-off steps. The respin's
+sign-off was run again by hand after its step failed on a netlist that three
+side-by-side steps had written again. Both slices end SIGNOFF PASS, and both
+tops fail ``electrical`` on the slew of one net.
 S13 is in the record The New RTL Laid Out Whole, Run S13: one ``make -j2
 signoff`` of the RTL of 574155e in a new clone with an empty build folder,
 started at 8d44272. Its base levels and their sign-off ran without an edit.

@@ -168,10 +168,11 @@ $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_
 	$$(call openroad_stage,$(1),flow/detail_route.tcl,detail_route,$(2))
 
 # A level with partitions routes after its change stage in a session of its
-# own, and then mends the hold misses of that route with buffers. A slice
-# routes its change in the stage, or in that session when the incremental
-# route fails, and then mends the slew misses of that route.
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
+# own, mends the hold misses of that route with buffers, and then the slew
+# misses of the hold route with larger drivers. A slice routes its change in
+# the stage, or in that session when the incremental route fails, and then
+# mends the slew misses of that route.
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/slew_repair.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
 	@rm -f $(BUILD)/$(1)/eco_placed.odb
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
@@ -180,6 +181,8 @@ $(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow
 	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_slew.tcl,eco_slew,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold.tcl,eco_hold,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold_route.tcl,eco_hold_route,$(2)))
+	$(if $(2),$$(call openroad_stage,$(1),flow/extract.tcl,extract_hold,$(2),EXTRACT_STAGE=eco))
+	$(if $(2),$$(call openroad_stage,$(1),flow/slew_repair.tcl,slew_repair,$(2)))
 
 # Each level mends its last setup and hold misses by threshold swaps; a
 # level that misses neither is left as the finish stage wrote it

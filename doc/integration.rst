@@ -539,9 +539,10 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-The block is not signed off. Run S14 ran sign-off on each level of both
-revisions of the RTL of e27ebf1. The table gives each verdict and the checks
-that kept it from passing.
+Run S14 ran sign-off on each level of both revisions of the RTL of
+e27ebf1. The table gives each verdict. The tops' first verdicts, before the
+slew repair of their routed database (section 14.3) were SIGNOFF FAIL on
+``electrical`` alone.
 
 .. table:: Sign-off verdicts, run S14
 
@@ -550,18 +551,16 @@ that kept it from passing.
    ======================  ==============  =============  ==============================
    ``tps_slice``           SIGNOFF PASS    28             none
    ``tps_slice_respin``    SIGNOFF PASS    29             none
-   ``tps_top``             SIGNOFF FAIL    28             electrical
-   ``tps_top_respin``      SIGNOFF FAIL    29             electrical
+   ``tps_top``             SIGNOFF PASS    29             none
+   ``tps_top_respin``      SIGNOFF PASS    30             none
    ======================  ==============  =============  ==============================
 
-Every other check passed or had nothing to judge (antenna, rebuilt, faults,
-record, levels at the slices and frozen in the base). These were record
-runs, which wrote the rows of ``runs/signoff.csv`` and compared none. Each
-top's check ``electrical`` fails on the slew of one net: after the hold
-route laid every wire again, the repeater ``place7207`` (``BUFx6f``, 72
-loads) drives 14 pins at SS and 16 at FF over the 320 ps limit, the worst
-``_07184_/B`` at 324.2 ps (SS) and 327.0 ps (FF). ``signoff/pending`` holds
-no row.
+Every other check had nothing to judge (antenna, rebuilt, faults, record,
+levels at the slices and frozen in the base). These were record runs, which
+wrote the rows of ``runs/signoff.csv`` and compared none. ``signoff/pending``
+holds no row. The run needed steps by hand (the repair, its content stamp
+and the sign-off of the repaired tops), so the one clean ``make signoff``
+that the requirements ask for has not been shown.
 
 The project's own checks passed on run S14 for both revisions: flat timing,
 the clock target check, the spare check and its bad input, the scan shift
@@ -580,8 +579,9 @@ its figure comes from.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   top slew                  One repeater with 72 loads drives up to 16 pins 0.04 to 7 ps over    S14
-                             the 320 ps slew limit, so both tops fail ``electrical``.
+   clean sign-off run        Run S14 signed off all four configurations after steps by hand. A    S14
+                             clean ``make signoff`` of the commit with the slew repair has not
+                             been run.
    frames at slot changes    Some mixes of flows lose up to 116 of 2,048 frames in 4,096 cycles   bench
                              when a change of slot finds the second register empty (Design        probe
                              Specification, 5.11). The bench's sustained workload does not meet
@@ -753,7 +753,8 @@ database and writes its own under ``build/flow/LEVEL/``, in this order:
 #. global route
 #. detailed route
 #. the change stage on extracted parasitics (at the top, its routing in a
-   session of its own)
+   session of its own, the hold repair of that route, and the slew repair
+   of the hold route with larger drivers)
 #. final: fillers, DEF, netlist and SPEF (at the top, RVT swaps for the
    last hold misses)
 #. the final report

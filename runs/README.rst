@@ -72,14 +72,17 @@ lines and the diagnosis.
    S13  top    8d44272    sign-off       +2.36 (sign-off)   0.0       +8.0   0 / 0     3,093      The New RTL Laid Out Whole, Run S13
    S14  slice  e27ebf1    sign-off       +11.73 (sign-off)  0.0       +5.9   0 / 0     2,611      The Scrub Mend Laid Out, Run S14
    S14  top    e27ebf1    sign-off       +12.26 (sign-off)  0.0       +5.4   0 / 0     3,090      The Scrub Mend Laid Out, Run S14
+   S14  top    c7e3f84    sign-off       +12.26 (sign-off)  0.0       +5.2   0 / 0     3,091      The Scrub Mend Laid Out, Run S14
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
 S14 is in the record The Scrub Mend Laid Out, Run S14: one ``make -j2
 signoff`` of the RTL of e27ebf1 in a new clone with an empty build folder,
 with the bench of 64167b2 copied in before its sign-off steps. The respin's
 sign-off was run again by hand after its step failed on a netlist that three
-side-by-side steps had written again. Both slices end SIGNOFF PASS, and both
-tops fail ``electrical`` on the slew of one net.
+side-by-side steps had written again. Both slices end SIGNOFF PASS. Both
+tops failed ``electrical`` on the slew of one net (the first top row); the
+slew repair of c7e3f84, run by hand on the routed top, mended it, and both
+tops then end SIGNOFF PASS (the second row).
 S13 is in the record The New RTL Laid Out Whole, Run S13: one ``make -j2
 signoff`` of the RTL of 574155e in a new clone with an empty build folder,
 started at 8d44272. Its base levels and their sign-off ran without an edit.

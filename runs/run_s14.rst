@@ -114,6 +114,8 @@ remaining steps.
    hold route                                                        whole route, 0 markers, 1,767 s
    setup swap                              -1.5, +12.3   +1.0        12 cells to SLVT
    final, sign-off     18,584      70.1%   +12.259       +5.353      16 pins over the slew limit
+   slew repair                                                       1 driver sized, whole-die route, 25 min
+   final after repair  18,584      70.1%   +12.256       +5.214      sign-off
    ==================  ==========  ======  ============  ==========  =============================================
 
 Up to the final stage the top's hold figures hold the flow's extra margin
@@ -145,6 +147,50 @@ again; run S13's top met the limit without one. Its SLVT twin, tried in a
 scratch session, took off 3 ps and left 10 pins over, because the wire sets
 the slew.
 
+3.1 Slew repair of the top
+--------------------------
+
+The top's flow gained a stage after its hold route, ``slew_repair.tcl``,
+with an extraction of the hold route ahead of it (``extract_hold``). When
+the slew or capacitance report of the routed top lists misses, the stage
+gives each missed pin's driver the next size of its own kind, keeps every
+other cell where it stands, and routes the changed nets again. With no
+misses it writes nothing. On run S14's routed top it found the 16 misses
+and sized one driver::
+
+    slew and capacitance misses: 16
+    sized place7207 from BUFx6f_ASAP7_75t_L to BUFx12f_ASAP7_75t_L
+    detailed routing of the repair: 0 markers
+
+The stage ran at 05:04 on a copy of the top's change database in a scratch
+folder, since the respin's sign-off still read the base. Its detailed route
+went through the whole die in four iterations (561, 521, 521 and 0
+markers) and took 25 minutes. The database, its parasitics and the logs
+were copied into the build folder after the stamp of the new script had
+been written with ``md5sum``, and ``make final-top views-top`` then ran the
+final stage, the GDS, the final report and the views from that database
+alone. The flow's own report of the new final database lists no slew miss.
+The top's sign-off and the respin's top change, its sign-off and the
+project's steps of both tops were run again on the new base (section 4).
+
+The top's sign-off on the repaired base (``signoff run signoff/tps_top.toml
+--record``) passed every check::
+
+    PASS  electrical   13 of 13 items passed, 232 s
+    SIGNOFF PASS tps_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. table:: The top before and after the slew repair
+
+   ==================================  ====================  ====================
+   Figure                              before                after
+   ==================================  ====================  ====================
+   setup at SS, hold at FF             +12.259, +5.353 ps    +12.256, +5.214 ps
+   worst slew, pins over 320 ps        327.0 ps, 16          289.8 ps, 0
+   cells, cell area                    18,584, 3,090.5 um2   18,584, 3,090.6 um2
+   wire length                         503,811 um            503,839 um
+   worst register from its target      52.0 ps               52.2 ps
+   ==================================  ====================  ====================
+
 The project's own steps passed on the base: flat timing, the clock check,
 the floorplan and spare checks of both final databases, the spare check's
 self-test, the scan shift of every chain at both levels and its self-test,
@@ -159,38 +205,41 @@ and the four-state check.
    slice cells, synthesis / placed     17,666 / 20,258     17,692 / 20,286
    slice setup at SS, hold at FF       +3.684, +3.672 ps   +11.733, +5.851 ps
    slice SLVT share                    8.2%                3.1%
-   top setup at SS, hold at FF         +2.357, +7.975 ps   +12.259, +5.353 ps
-   flat timing, func: setup, hold      +2.4, +3.7 ps       +11.7, +1.3 ps
-   flat timing, shift: setup, hold     +746.5, +3.7 ps     +771.5, +1.3 ps
+   top setup at SS, hold at FF         +2.357, +7.975 ps   +12.256, +5.214 ps
+   flat timing, func: setup, hold      +2.4, +3.7 ps       +11.7, +1.2 ps
+   flat timing, shift: setup, hold     +746.5, +3.7 ps     +771.5, +1.2 ps
    top cells placed                    18,576              18,584
    top SLVT share                      2.7%                3.2%
-   worst register from its target      54.6 ps             52.0 ps (at most 55.6)
+   worst register from its target      54.6 ps             52.2 ps (at most 55.6)
    widest plain channel, slice / top   9.028 / 10.020 um   9.028 / 10.020 um
    spares: area, reach, slice / top    1.60%, 4.48%        1.60%, 4.48%; 18.7, 16.8 um
    ==================================  ==================  ==================
 
 Flat timing read 51,251 endpoints in ``func`` and 71,852 in ``shift``, none
-untimed or without parasitics. Its hold of +1.3 ps at FF is the thinnest
-margin of the run. The worst register from its clock target is
+untimed or without parasitics. Its hold of +1.3 ps at FF on the first base
+and +1.2 ps on the repaired one is the thinnest margin of the run. The worst register from its clock target is
 ``boundary[1].now_out[23]_reg`` at SS.
 
 4 Respin
 ========
 
-Both changes were made on the new base with the spare cells of earlier runs:
-five of cluster 9 in the slice (``spare_9_0``, ``spare_9_1``, ``spare_9_4``,
-``spare_9_7`` and ``spare_9_15``) and two at the top (``spare_0_9`` and
-``spare_1_9``). No cell was added, removed, resized or moved, no clock net
-changed, and the GDS XOR is empty outside metal and vias at both levels.
+Both changes were made on the first base with the spare cells of earlier
+runs: five of cluster 9 in the slice (``spare_9_0``, ``spare_9_1``,
+``spare_9_4``, ``spare_9_7`` and ``spare_9_15``) and two at the top
+(``spare_33_16`` and ``spare_34_16``). No cell was added, removed, resized
+or moved, no clock net changed, and the GDS XOR is empty outside metal and
+vias at both levels. After the slew repair, ``make respin-top`` made the
+top's change again on the repaired base, with the same spares and rounds.
 
 .. table:: Routing rounds of the respin changes
 
-   ===================  ==========================================  ========
-   Change               New markers by round                        Time
-   ===================  ==========================================  ========
-   slice                12, 0                                       724 s
-   top                  2, 4, 0                                     369 s
-   ===================  ==========================================  ========
+   =============================  ==========================================  ========
+   Change                         New markers by round                        Time
+   =============================  ==========================================  ========
+   slice                          12, 0                                       724 s
+   top, first base                2, 4, 0                                     369 s
+   top, repaired base             2, 4, 0                                     416 s
+   =============================  ==========================================  ========
 
 The top's change routed 14 nets, 4 of them freed by the rounds. In round 2
 the routed ``_00161_`` met the held ``_06234_`` again, and the rule of
@@ -199,22 +248,24 @@ the routed ``_00161_`` met the held ``_06234_`` again, and the rule of
     round 2: _00161_ _06234_ met again, freeing _06234_
     routing check clean after 3 rounds
 
-The respin's sign-off and steps ran with ``make signoff-respin
-NUM_THREADS=8 RESPIN_RECORD=--record`` (section 2)::
+The respin's sign-off and steps ran first with ``make signoff-respin
+NUM_THREADS=8 RESPIN_RECORD=--record`` (section 2), and the respin top
+failed ``electrical`` on the base's net with the same 14 and 16 pins::
 
     SIGNOFF PASS tps_slice_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF FAIL tps_top_respin (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
 
-The respin top fails ``electrical`` on the base's net, with the same 14 and
-16 pins.
+On the repaired base ``signoff run signoff/tps_top_respin.toml --record``
+ran again::
 
-Every project step of the respin passed: gate count and clock nets of both
-changes and the GDS XOR, floorplan and spare checks, scan shift of both
-levels, flat timing (func +11.7 / +1.3 ps), the clock check, the four-state
-check and the hand-off. The base's three hand-off steps, which had failed
-for want of the hand-off folder, were run after it and passed: all 24
-hand-off SDC within 0.5 ps, and both self-tests. The hand-off holds 67
-files, and its manifest is committed as ``runs/handoff.sha256``.
+    PASS  electrical   13 of 13 items passed, 364 s
+    SIGNOFF PASS tps_top_respin: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every project step of the respin passed on the first base: gate count and
+clock nets of both changes and the GDS XOR, floorplan and spare checks,
+scan shift of both levels, flat timing (func +11.7 / +1.3 ps), the clock
+check, the four-state check and the hand-off. On the repaired base the
+steps that read the top ran again (section 5).
 
 .. table:: The respin in runs S13 and S14
 
@@ -222,24 +273,35 @@ files, and its manifest is committed as ``runs/handoff.sha256``.
    Figure                              S13                 S14
    ==================================  ==================  ==================
    slice setup at SS, hold at FF       +3.659, +3.698 ps   +11.737, +5.832 ps
-   top setup at SS, hold at FF         +2.352, +7.972 ps   +12.259, +5.357 ps
+   top setup at SS, hold at FF         +2.352, +7.972 ps   +12.257, +5.217 ps
    spare gates, slice / top            5 / 2               5 / 2
    cells added, removed, moved         0                   0
    GDS XOR outside metal and vias      empty               empty
-   flat timing, func: setup, hold      +2.4, +3.7 ps       +11.7, +1.3 ps
    ==================================  ==================  ==================
 
-5 Not run or open
-=================
+5 Steps, CI and Open Items
+==========================
 
-Both slices are signed off, the first configurations of the project to end
-SIGNOFF PASS. Neither top is: each fails ``electrical`` on the slew of
-``net7207``, and the block is therefore not signed off. ``signoff/pending``
-holds no row, since sign-off fails a row under which nothing fails.
+On the repaired base these steps ran again, three at a time, and passed:
+flat timing of the base (func +11.7 / +1.2 ps) and of the respin (func
++11.7 / +1.2 ps, 51,259 endpoints), the clock check of both (worst register
+52.2 ps from its target), the floorplan and spare checks of both final
+databases, the scan shift of every chain of the base and of the respin top,
+and the respin's gate count, clock nets and GDS XOR with their self-test.
+``make handoff`` then gathered both revisions again (67 files, whose
+manifest is committed as ``runs/handoff.sha256``), and the three hand-off
+steps passed: all 24 hand-off SDC within 0.5 ps of the committed
+constraints, and the self-tests of the SDC and manifest compares.
 
 ``.ci/run`` passed from a clean clone of ``e27ebf1`` with an empty HOME in
-19 minutes at ``NUM_THREADS=4``, while the run's slice routed beside it.
-``64167b2`` and the documents after it were not run in CI before this record.
+19 minutes at ``NUM_THREADS=4``, while the run's slice routed beside it, and
+from a clean clone of ``e0c5dc9``, the first record of this run, in 1,150 s.
+
+Run S14 is not one clean ``make signoff``: the slew repair was run by hand
+and copied in with its stamp, and the tops' sign-off and the steps that read
+them were started by hand. The requirements' condition for a signed-off
+block, one such run with SIGNOFF PASS at every level, is therefore not yet
+shown.
 
 Not run: ``signoff run --release`` on any configuration, since no release
 was made, and a second build of the same commit to compare hand-offs. The

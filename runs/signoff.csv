@@ -29,33 +29,33 @@ tps_slice_respin,timed_endpoints,12502
 tps_slice_respin,wire_length_um,172347
 tps_top,bench_port_departures_per_kcycle,1000
 tps_top,bench_slice_departures_per_kcycle,500
-tps_top,cell_area_um2,3090.48
+tps_top,cell_area_um2,3090.6
 tps_top,core_area_um2,102555
 tps_top,die_area_um2,103233
 tps_top,die_aspect_ratio,2.63696
 tps_top,excepted_endpoints,3755
 tps_top,exceptions,16
-tps_top,hold_slack_ns,0.005353
+tps_top,hold_slack_ns,0.005214
 tps_top,max_delays_ns,1.111
 tps_top,period_ns,1.111
 tps_top,power_mw,484.889
-tps_top,setup_slack_ns,0.012259
+tps_top,setup_slack_ns,0.012256
 tps_top,synth_cells,8947
 tps_top,timed_endpoints,20428
-tps_top,wire_length_um,503811
+tps_top,wire_length_um,503839
 tps_top_respin,bench_port_departures_per_kcycle,1000
 tps_top_respin,bench_slice_departures_per_kcycle,500
-tps_top_respin,cell_area_um2,3090.48
+tps_top_respin,cell_area_um2,3090.6
 tps_top_respin,core_area_um2,102555
 tps_top_respin,die_area_um2,103233
 tps_top_respin,die_aspect_ratio,2.63696
 tps_top_respin,excepted_endpoints,3755
 tps_top_respin,exceptions,16
-tps_top_respin,hold_slack_ns,0.005357
+tps_top_respin,hold_slack_ns,0.005217
 tps_top_respin,max_delays_ns,1.111
 tps_top_respin,period_ns,1.111
-tps_top_respin,power_mw,484.889
-tps_top_respin,setup_slack_ns,0.012259
+tps_top_respin,power_mw,484.89
+tps_top_respin,setup_slack_ns,0.012257
 tps_top_respin,synth_cells,8951
 tps_top_respin,timed_endpoints,20444
-tps_top_respin,wire_length_um,503868
+tps_top_respin,wire_length_um,503897

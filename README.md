@@ -28,13 +28,20 @@ Scrub Mend Laid Out, Run S14).
 
 Run S14 laid this RTL out whole at `e27ebf1` with the bench of `64167b2`:
 both levels to GDS, both respin changes on the new base, and sign-off of all
-four configurations with the project's own checks. Both slices end SIGNOFF
-PASS, the first configurations of the project to do so. Both tops fail one
-check, `electrical`: after the hold route laid every wire again, one
-repeater with 72 loads drives 14 pins at SS and 16 at FF up to 7 ps over the
-320 ps slew limit. Every other check of the tops passes, `levels` among
-them. The block is not signed off; only SIGNOFF PASS from the `signoff`
-command counts.
+four configurations with the project's own checks. Its first sign-off passed
+both slices and failed both tops on `electrical` alone: after the top's
+whole hold route, one repeater with 72 loads drove 16 pins up to 7 ps over
+the 320 ps slew limit. The new top stage `flow/slew_repair.tcl` (with
+the Makefile of `c7e3f84`) sized that driver up and routed its nets again, and
+the tops were judged again on the repaired base. All four configurations
+then end SIGNOFF PASS (record The Scrub Mend Laid Out, Run S14).
+
+The requirements count the block as signed off when one `make signoff` from
+a clean checkout gives SIGNOFF PASS at every level. Run S14 needed steps by
+hand: the repair ran in a scratch folder and was copied in with its content
+stamp written by hand, and the tops' sign-off and the steps that read them
+were started by hand. A clean `make signoff` of the commit that carries the
+repair has not been run, so that condition is not yet shown.
 
 Release 1.1.1 (tag `release-1.1.1`, RTL of `3751566`) stays the last
 release. Run S14 is not tagged, and it has not been rebuilt from an empty
@@ -62,14 +69,15 @@ of `3751566`. The check behind each is in Integration Notes, 15.1.
 | Mutants, top | 26 of 30, 14 of 20 | 26, 17 | 28, 17 | met |
 | Mutants, slice | 26 of 30, 14 of 20 | 25, 18 | 26, 18; respin 26, 18 | met |
 | Sign-off, slice | SIGNOFF PASS | OPEN: mutants | PASS; respin PASS | met |
-| Sign-off, top | SIGNOFF PASS | OPEN: `levels` | FAIL: `electrical`; respin FAIL: `electrical` | open |
+| Sign-off, top | SIGNOFF PASS | OPEN: `levels` | PASS after the slew repair; respin PASS | met on run S14's databases |
+| One clean `make signoff` | PASS at every level | one run, verdicts OPEN | run S14 needed steps by hand | open |
 | Setup SS, hold FF, slice | ≥ 0 | +13.5, +5.1 ps | +11.733, +5.851 ps | met |
-| Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | +12.259, +5.353 ps | met |
-| Flat timing, func and shift | ≥ 0 | +13.5, +5.1 ps | func +11.7, +1.3 ps; shift +771.5, +1.3 ps | met |
+| Setup SS, hold FF, top | ≥ 0 | +14.912, +8.459 ps | +12.256, +5.214 ps | met |
+| Flat timing, func and shift | ≥ 0 | +13.5, +5.1 ps | func +11.7, +1.2 ps; shift +771.5, +1.2 ps | met |
 | IR drop, slice / top | ≤ 1.5% / ≤ 1% | 0.925% / 0.90% | 0.925% / 0.90% | met |
 | DRC, LVS, routing | clean | pass | pass | met |
-| Slew, capacitance | within Liberty | pass | slice pass; top 16 pins up to 7 ps over 320 ps | open |
-| Clock slew at TT / target | ≤ 60 / ≤ 55.6 ps | 32.4 / 40.6 ps | 50.9 / 52.0 ps (boundary[1].now_out[23]_reg at SS) | met |
+| Slew, capacitance | within Liberty | pass | pass after the slew repair (top worst 289.8 of 320 ps) | met |
+| Clock slew at TT / target | ≤ 60 / ≤ 55.6 ps | 32.4 / 40.6 ps | 50.9 / 52.2 ps (boundary[1].now_out[23]_reg at SS) | met |
 | Partition utilization | 54% | 53.9% | 53.8% | met |
 | Plain channels | ≤ 12 um | not measured | slice 9.028 um, top 10.020 um | met |
 | SLVT share | ≤ 25% | slice 6.3%, top 3.3% | slice 3.1%, top 3.2% | met |
@@ -77,7 +85,7 @@ of `3751566`. The check behind each is in Integration Notes, 15.1.
 | Scan shift, four-state | all flops, none unknown | pass | pass | met |
 | Pacing bounds | ≤ 9, ≤ 38 cycles | pass; fail on bad builds | pass; fail on bad builds | met |
 | Scrub pass under load | < 2^31 cycles | no bound | 512 x (INTERVAL + 77) cycles; bench `scrub_load` | met |
-| Respin: setup, hold | ≥ 0 | slice +13.5, +5.1; top +14.912, +8.436 ps | slice +11.737, +5.832; top +12.259, +5.357 ps | met |
+| Respin: setup, hold | ≥ 0 | slice +13.5, +5.1; top +14.912, +8.436 ps | slice +11.737, +5.832; top +12.257, +5.217 ps | met |
 | Respin: gates, XOR | ≤ 30 each; empty | 5 and 2 spares; empty | 5 and 2 spares; empty | met |
 | Hand-off SDC | as committed | 24 of 24 within 0.5 ps | 24 of 24 within 0.5 ps | met |
 | Rebuild from the commit | hand-off equal to the manifest | run B: 67 of 67 files equal | not rebuilt | open |

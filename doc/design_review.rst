@@ -73,7 +73,7 @@ their ``+test`` argument.
                                                                                                        and holds every departure at the ports, and every offer still waiting, to 38    departure round robin
                                                                                                        cycles after the selection, not counting cycles that a credit load holds.
    F2     Five flows of interval 0 in one slice, with credits returned one every other    high         While M work waits, a due departure that writes a head is held in the frame     bench ``scrub_load``
-          cycle and one return held back in each half-turn: due departures from a slot                 after another, as an early one is. A scrub step that has waited 64 cycles goes
+          cycle and one return held back in each half-turn: due departures from a slot                 after another, as an early one is. A scrub step that has waited 63 cycles goes
           ahead of the pointer empty every M cycle that the advances leave, and the                    ahead of all other M work, with the departure before it held. A step issues at
           scrub makes no step in 10^6 cycles, so a pass has no bound below 2^31 cycles.                most 76 cycles after its request under any load.
    F3     A ``CREDITP`` load of 0 after a flow's selection and before its departure: the  medium       The interface states the exception. Cycles in which the arbiter holds its       bench ``credit_reload``

@@ -195,7 +195,7 @@ the requests ahead of the update in its queue and one request of the other
 queue that has the turn can take that cycle first, and so can the slice's own
 operations: a prefetch or the pointer's advance (once per wheel slot), and a
 spill or scrub step, which takes turns with requests, or a scrub step that has
-waited 64 cycles, which comes first (section 10.6). A departure that writes a
+waited 63 cycles, which comes first (section 10.6). A departure that writes a
 slot's new head leaves the next maintenance cycle empty, and while maintenance
 work waits the slice makes no two such departures in a row. For a flow alone in
 its slice with no other request waiting, the update is therefore held back by
@@ -495,7 +495,7 @@ requests take turns with the scrub, and the spill of a coarse slot comes before
 it. A write applies to the step being counted, which is requested at once if its
 count has already reached the new value.
 
-A step that has waited 64 cycles goes ahead of all other maintenance work, and
+A step that has waited 63 cycles goes ahead of all other maintenance work, and
 the slice holds back a departure that would leave its maintenance cycle empty.
 Once the slice is ready (``SLICEk_STATUS.READY``), a step is therefore made at
 most 76 cycles after its request under any load, so steps are at most

@@ -409,7 +409,7 @@ after its selection, within the 9 cycles allowed.
    scrub            move one flow's eligible time up to now if it lies behind
    ===============  ===================================================================
 
-A scrub step that has waited 64 cycles goes ahead of all of these (section
+A scrub step that has waited 63 cycles goes ahead of all of these (section
 5.9).
 
 A rate update writes the interval and the work-conserving bit. A doorbell
@@ -519,8 +519,8 @@ issue slot after a departure from a slot other than the pointer's (section
 5.5) also adds 2. The counter is compared with the register, so a write
 applies to the step being counted.
 
-While a step waits, the counter counts on up to 64. A step that has waited 63
-cycles is overdue. An overdue step whose flow has no operation in flight goes
+While a step waits, the counter counts on up to 64. It runs one ahead of the
+cycles waited, so a step that has waited 63 cycles is overdue. An overdue step whose flow has no operation in flight goes
 ahead of every other M operation, and in the even cycle before it the D issue
 holds back any departure from a slot other than the pointer's, so that no
 head write empties its M cycle (section 5.5). Once free, the flow stays free until the

@@ -83,7 +83,7 @@ of `3751566`. The check behind each is in Integration Notes, 15.1.
 | SLVT share | ≤ 25% | slice 6.3%, top 3.3% | slice 3.1%, top 3.2% | met |
 | Spares: area, reach, flops | 1.5%, 20 um, all | slice 1.59%, top 4.49%; pass | slice 1.60%, top 4.48%; 18.7 and 16.8 um; pass | met |
 | Scan shift, four-state | all flops, none unknown | pass | pass | met |
-| Pacing bounds | ≤ 9, ≤ 38 cycles | pass; fail on bad builds | pass; fail on bad builds | met |
+| Pacing bounds | ≤ 9, ≤ 38 cycles, not counting cycles held for a credit load | pass; fail on bad builds | pass; fail on bad builds | met |
 | Scrub pass under load | < 2^31 cycles | no bound | 512 x (INTERVAL + 77) cycles; bench `scrub_load` | met |
 | Respin: setup, hold | ≥ 0 | slice +13.5, +5.1; top +14.912, +8.436 ps | slice +11.737, +5.832; top +12.257, +5.217 ps | met |
 | Respin: gates, XOR | ≤ 30 each; empty | 5 and 2 spares; empty | 5 and 2 spares; empty | met |

@@ -582,10 +582,6 @@ its figure comes from.
    clean sign-off run        Run S14 signed off all four configurations after steps by hand. A    S14
                              clean ``make signoff`` of the commit with the slew repair has not
                              been run.
-   frames at slot changes    Some mixes of flows lose up to 116 of 2,048 frames in 4,096 cycles   bench
-                             when a change of slot finds the second register empty (Design        probe
-                             Specification, 5.11). The bench's sustained workload does not meet
-                             it.
    release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
                              on the RTL of 3751566 and no sign-off. Run S14 is not tagged, ran
                              no release runs and has not been rebuilt to compare its hand-off.

@@ -356,13 +356,16 @@ The slice keeps the first two nonempty wheel slots from the pointer in
 registers, called the front and the second. Each holds the slot number, the
 head, the head's work-conserving bit and the tail. A departure takes the
 front's head, and the head of a slot that empties is replaced by the second
-in the same cycle, so a change of slot costs no frame while the second
-holds the next slot. A frame is lost when the front empties with the second
-empty (section 5.11). When the second is
+in the same cycle, so a change of slot costs no frame. When the second is
 empty and another slot is nonempty, a prefetch operation reads its head and
-tail from the memories. The first nonempty slot after the front is found in
-one cycle by a search over the 256 occupancy bits from the front, in two
-levels of 16 (``tps_find_first``).
+tail from the memories. An append that starts a list in an empty slot enters
+the registers at its commit when no nonempty slot lies between the front and
+it. The slice knows this when no other wheel slot holds flows, and when the
+new slot lies before that of a prefetch in flight that no append has
+discarded, since every slot between the front and a prefetch was empty when
+the prefetch was issued and an append to one of them discards it. The first
+nonempty slot after the front is found in one cycle by a search over the 256
+occupancy bits from the front, in two levels of 16 (``tps_find_first``).
 
 The registers, not the memories, hold the truth for the front and the second.
 The tail memory is written on every append. The head memory is written on
@@ -459,7 +462,7 @@ every cycle and no operation issues.
    ===============================================================  ==================================================================
    Hazard                                                           Rule
    ===============================================================  ==================================================================
-   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write; D holds the front's flow while a queued request for it waits, but not in the cycle after an M operation on the front's head has written its state (``head_turn``, registered from M stage 6), so requests for one flow in every frame cannot hold its slot
+   two operations on one flow in flight                             an operation issues only when no other operation on its flow lies between its state read and its state write, except that a departure may follow a scrub step (section 5.9); D holds the front's flow while a queued request for it waits, but not in the cycle after an M operation on the front's head has written its state (``head_turn``, registered from M stage 6), so requests for one flow in every frame cannot hold its slot
    two appends to one slot in flight                                the commit takes the tail from the front or second register, from the commit of the previous cycle, or from the memory, in that order
    append to the slot being drained or reached by the pointer       the commit resolves a pointer-slot append against the pointer at commit time and links it to the front's tail register; the last-flow test of a departure in the same cycle sees the commit
    departure of F while an append links after F                     the next pointer that the departure reads is taken from the commit when the commit links after F in the same cycle
@@ -519,20 +522,27 @@ issue slot after a departure from a slot other than the pointer's (section
 5.5) also adds 2. The counter is compared with the register, so a write
 applies to the step being counted.
 
+A step waits for its flow while an operation on the flow lies between its
+state read and state write, but D does not hold the flow for it. D may take
+the flow while the step is in flight, because the step writes only the
+eligible time, and it does so before the state write of any departure
+issued after it. A waiting step or one in flight therefore holds back no
+departure, and only the frame before an overdue step (below) can lose one.
+
 While a step waits, the counter counts on up to 64. It runs one ahead of the
-cycles waited, so a step that has waited 63 cycles is overdue. An overdue step whose flow has no operation in flight goes
-ahead of every other M operation, and in the even cycle before it the D issue
-holds back any departure from a slot other than the pointer's, so that no
-head write empties its M cycle (section 5.5). Once free, the flow stays free until the
-step issues, because D holds a flow for which a scrub step waits (section
-5.6) and the step is first in each M cycle. The last operation on the flow is
-at worst an M operation issued in the cycle before the step became overdue,
-after whose state write D may take the flow once (``head_turn``). The flow
-is then free 12 cycles after the step became overdue, and the step issues in
-the next M cycle at the latest. Once the slice is ready, a step therefore
-issues at most 63 + 13 = 76 cycles after its request under any load, and a pass takes at most 512 x (INTERVAL + 77) cycles, 2^29 + 38,912 at
-the largest INTERVAL. That is about a quarter of the 2^31 cycles that section
-5.2 allows. The hold costs at most one departure frame per overdue step.
+cycles waited, so a step that has waited 63 cycles is overdue. An overdue step
+whose flow has no operation in flight goes ahead of every other M operation,
+and in the even cycle before it the D issue holds back any departure from a
+slot other than the pointer's, so that no head write empties its M cycle
+(section 5.5). The last operation on the flow is at worst an M operation
+issued in the cycle before the step became overdue, after whose state write
+D may take the flow. A flow that D takes is back in a list 7 cycles later,
+so D cannot take it again before the step. The flow is then free 12 cycles
+after the step became overdue, and the step issues in the next M cycle at the
+latest. Once the slice is ready, a step therefore issues at most 63 + 13 = 76
+cycles after its request under any load, and a pass takes at most
+512 x (INTERVAL + 77) cycles, 2^29 + 38,912 at the largest INTERVAL. That is
+about a quarter of the 2^31 cycles that section 5.2 allows. The hold costs at most one departure frame per overdue step.
 
 In a slice that holds no flows and receives no requests and no ``TIME`` write,
 a step meets at most one advance and one spill start, because an advance is
@@ -594,7 +604,7 @@ removed. The figures are synthesis estimates, not layout counts.
    M issue's compare with D stages 2 and 4   ``flow_in_flight`` on ``busy_valid`` in    D operations issue in even cycles, so D stages 2 and 4 hold an operation only    160            1,280            -267 cells, -28.2 um2             none
                                              the rate, doorbell, spill step and scrub   in even cycles, when the M issue is idle                                                                         (-2,136 cells, -225.6 um2)
                                              issue
-   D issue's compare with M stages 2, 4, 6   ``flow_in_flight`` on ``busy_valid`` in    M stages 2, 4 and 6 hold an operation only in odd cycles, when the D issue is    60             480              -61 cells, -0.2 um2               none
+   D issue's compare with M stages 2, 4, 6   ``flow_in_flight`` on ``d_blocked_by`` in  M stages 2, 4 and 6 hold an operation only in odd cycles, when the D issue is    60             480              -61 cells, -0.2 um2               none
                                              the D issue (``d_issue``)                  idle                                                                                                             (not resolved)
    reset of the second register              ``second`` in the reset of the list        the front is reset, and an empty front takes the second and clears its valid     28             224              +190 cells, +19.4 um2             23
                                              registers                                  bit, so the second is empty from the third cycle of a reset. Its other fields                                    (not resolved)
@@ -639,18 +649,6 @@ that size are therefore not the cost of the logic, so only the gate counts
 resolve the reset, the valid test and the compares of M stage 1 and of
 M stages 2, 4 and 6. Layout adds repeaters, hold buffers and spare cells
 that none of these figures includes.
-
-The slice also loses frames in some mixes of flows. An append to an empty
-wheel slot between the front and a prefetch in flight discards the prefetch,
-as the hazard rules require (section 5.6), and the prefetch issued again can
-delay the pointer's advance. If the pointer's slot empties before the second
-is loaded, the next frame finds no front and carries no departure. With
-five flows of interval 0, one of 32 cycles and two of 1,024 cycles in one
-slice, a bench probe gave 1,932 to 1,936 departures in 4,096 cycles at five
-of ten consecutive ``TIME`` offsets, against 2,048, and 2,048 at the other
-five. The RTL of 574155e loses the same frames at the same offsets, and the
-RTL keeps the loss. The bench's sustained workload, at 500 departures per
-1,000 cycles a slice, does not meet it.
 
 6 Top
 =====

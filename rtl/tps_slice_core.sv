@@ -367,6 +367,16 @@ module tps_slice_core (
         end
     end
 
+    // A scrub in flight writes only the eligible time, and before any departure
+    // issued after it writes its own, so a departure may follow it on its flow.
+    logic [5:0] d_blocked_by;
+
+    always_comb begin
+        for (int index = 1; index <= 6; index++) begin
+            d_blocked_by[index-1] = busy_valid[index+4] && m_stage[index].kind != M_SCRUB;
+        end
+    end
+
     function automatic logic flow_in_flight(input logic [8:0] flow, input logic [10:0] valid, input logic [10:0][8:0] flows);
         logic [10:0] match;
 
@@ -395,10 +405,10 @@ module tps_slice_core (
     // cycles through the D pipeline, blocking its queue, so D holds that flow.
     // Requests for one flow can follow each other without a gap and would hold
     // its slot for good, so the head is not held in the cycle after an M
-    // operation on it has written its state.
+    // operation on it has written its state. A scrub step is not held for: it
+    // waits only while the flow is in the D pipeline.
     assign m_waits_for_head = ((db_not_empty && db_head[9:1] == front.head)
-                               || (rate_not_empty && rate_head[32:24] == front.head)
-                               || (scrub_pending && scrub_flow == front.head))
+                               || (rate_not_empty && rate_head[32:24] == front.head))
                               && !head_turn;
 
     // registered, so that the D issue waits for no compare of its own
@@ -412,8 +422,8 @@ module tps_slice_core (
     assign due_work       = ready && front_due;
     assign early_work     = ready && front.valid && !front_due && front.head_wc;
 
-    // A scrub step that has waited SCRUB_OVERDUE cycles goes ahead of all
-    // other M work. Its flow stays free into the next M cycle, so the D issue
+    // A scrub step whose count reaches SCRUB_OVERDUE, 63 cycles after its
+    // request, goes ahead of all other M work. Its flow stays free into the next M cycle, so the D issue
     // holds back a departure that would empty that cycle with a head write.
     assign scrub_overdue = scrub_pending && (scrub_count >= 20'(SCRUB_OVERDUE));
     assign scrub_ready   = scrub_pending && !flow_in_flight(scrub_flow, busy_valid, busy_flow);
@@ -423,7 +433,7 @@ module tps_slice_core (
         d_issue       = 1'b0;
         d_issue_early = 1'b0;
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
-                && !flow_in_flight(front.head, {busy_valid[10:5], 5'd0}, busy_flow)
+                && !flow_in_flight(front.head, {d_blocked_by, 5'd0}, busy_flow)
                 && !(scrub_first && !pointer_loaded)) begin
             if (front_due && !(early_blocked_last && m_work_pending && !pointer_loaded)) begin
                 d_issue = 1'b1;
@@ -976,6 +986,7 @@ module tps_slice_core (
     logic             append_before_front;
     logic             append_before_second;
     logic             append_before_prefetch;
+    logic             first_before_prefetch;
 
     // Where a new list falls against the front, second and prefetch slots.
     // The compares use the registers.
@@ -984,6 +995,10 @@ module tps_slice_core (
     assign append_before_front    = !not_after(front.slot, append_slot[WB-1:0], pointer_slot);
     assign append_before_second   = !not_after(second.slot, append_slot[WB-1:0], pointer_slot);
     assign append_before_prefetch = prefetch_active && !not_after(prefetch_slot, append_slot[WB-1:0], pointer_slot);
+
+    // The slots between the front and a prefetch that no append has discarded
+    // are empty, so an append before it is the front's successor.
+    assign first_before_prefetch  = append_before_prefetch && !prefetch_killed;
 
     assign any_wheel_occupied  = |occupied_wheel;
     assign only_front_occupied = front.valid && ((occupied_wheel & ~(WHEEL'(1) << front.slot)) == '0);
@@ -1057,9 +1072,13 @@ module tps_slice_core (
                 result.prefetch_killed = prefetch_active;
             end else if (front_valid && second_valid && append_before_second) begin
                 result.second = placed;
-            end else if (front_valid && !second_valid && !pop && only_front_occupied) begin
-                // no other slot holds flows, so the new slot is the front's successor
-                result.second          = placed;
+            end else if (!second.valid && (only_front_occupied || first_before_prefetch)) begin
+                // no slot between the front and the new one holds flows
+                if (front_valid) begin
+                    result.second = placed;
+                end else begin
+                    result.front  = placed;
+                end
                 result.prefetch_killed = prefetch_active;
             end else if (!front_valid && !front.valid && !any_wheel_occupied) begin
                 result.front           = placed;

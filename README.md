@@ -17,7 +17,11 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-The RTL on `main` is that of `e27ebf1`. On top of the four port faults
+The RTL on `main` is that of `2bbc835`, which keeps a slice at one
+departure every two cycles across changes of slot and while the scrub
+visits the flow at the front's head (Design Specification, 5.3 and 5.9).
+That RTL has not been laid out yet, so every layout and sign-off figure
+below is run S14's, on the RTL of `e27ebf1`. On top of the four port faults
 that `574155e` mends, `298a0ae` and `e27ebf1` bound the scrub under a load
 of due departures (a step at most 76 cycles after its request, a pass
 within 512 x (`INTERVAL` + 77) cycles), and the pacing assertions leave out
@@ -48,9 +52,7 @@ release. Run S14 is not tagged, and it has not been rebuilt from an empty
 folder to compare its hand-off with `runs/handoff.sha256`, which is now
 S14's manifest.
 
-`signoff/pending` holds no row. The design loses frames at slot changes in
-some mixes of flows that the bench's sustained workload does not meet
-(Design Specification, 5.11).
+`signoff/pending` holds no row.
 
 ![Routed slice of run S14 on the RTL of e27ebf1: register files (orange), cells, supply straps and the north pins](runs/tps_slice_final_s14.png)
 

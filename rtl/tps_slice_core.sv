@@ -629,8 +629,11 @@ module tps_slice_core (
                            || (walker_active && !walker_wait && !flow_in_flight(walker_flow, busy_valid, busy_flow))
                            || scrub_ready;
 
+    // A scrub step counts only once overdue, since its own hold then makes
+    // room for it. Counted while pending, it held a departure after every
+    // head write at an INTERVAL of 0 or 1.
     assign m_work_pending  = prefetch_wanted || advance_wanted || spill_pending || walker_active
-                             || scrub_pending || db_not_empty || rate_not_empty;
+                             || scrub_overdue || db_not_empty || rate_not_empty;
 
     always_comb begin
         m_issue  = '0;

@@ -48,9 +48,9 @@
       "+test=workload",
       "+test=pacing,frames",
       "+test=hazards",
-      "+test=early",
+      "+test=early,scrub_head",
       "+test=credit,credit_reload",
-      "+test=wrap",
+      "+test=wrap,slot_change",
       "+test=slow",
       "+test=resets",
       "+test=csr",

@@ -447,9 +447,9 @@ in its stage 7, an odd cycle. The M operation that would commit in that cycle
 is the one issued in the D operation's stage 1, and that issue slot is left
 empty. While M work waits, the frame after such a departure takes no
 departure from a slot other than the pointer's, early or due, so at most every
-other M issue slot is left empty. A scrub step counts as waiting work only
-once it is overdue, and the frame before an overdue step (section 5.9) takes
-no such departure either. Departures from the pointer's slot are never
+other M issue slot is left empty. A waiting scrub step holds back early
+departures in this way but not due ones, and the frame before an overdue step
+(section 5.9) takes no such departure either. Departures from the pointer's slot are never
 held.
 
 During the initialisation after reset all four state banks are written in
@@ -527,7 +527,7 @@ A step waits for its flow while an operation on the flow lies between its
 state read and state write, but D does not hold the flow for it. D may take
 the flow while the step is in flight, because the step writes only the
 eligible time, and it does so before the state write of any departure
-issued after it. A step that is not overdue holds back no departure, and
+issued after it. A step that is not overdue holds back no due departure, and
 only the frame before an overdue step (below) can lose one.
 
 While a step waits, the counter counts on up to 64. It runs one ahead of the

@@ -398,6 +398,7 @@ module tps_slice_core (
     logic        pop_last;
     logic        commit_to_front;
     logic        m_work_pending;
+    logic        m_work_other;
     logic        m_waits_for_head;
     logic        head_turn;
 
@@ -435,7 +436,7 @@ module tps_slice_core (
         if (ready && !phase_odd && front.valid && token_available && !m_waits_for_head
                 && !flow_in_flight(front.head, {d_blocked_by, 5'd0}, busy_flow)
                 && !(scrub_first && !pointer_loaded)) begin
-            if (front_due && !(early_blocked_last && m_work_pending && !pointer_loaded)) begin
+            if (front_due && !(early_blocked_last && m_work_other && !pointer_loaded)) begin
                 d_issue = 1'b1;
             end else if (!front_due && front.head_wc && !(early_blocked_last && m_work_pending)) begin
                 d_issue       = 1'b1;
@@ -629,11 +630,12 @@ module tps_slice_core (
                            || (walker_active && !walker_wait && !flow_in_flight(walker_flow, busy_valid, busy_flow))
                            || scrub_ready;
 
-    // A scrub step counts only once overdue, since its own hold then makes
-    // room for it. Counted while pending, it held a departure after every
-    // head write at an INTERVAL of 0 or 1.
-    assign m_work_pending  = prefetch_wanted || advance_wanted || spill_pending || walker_active
-                             || scrub_overdue || db_not_empty || rate_not_empty;
+    // A due departure is not held for a scrub step, which makes its own room
+    // once overdue. Held for it, a due departure after every head write was
+    // lost at an INTERVAL of 0 or 1.
+    assign m_work_other    = prefetch_wanted || advance_wanted || spill_pending || walker_active
+                             || db_not_empty || rate_not_empty;
+    assign m_work_pending  = m_work_other || scrub_pending;
 
     always_comb begin
         m_issue  = '0;

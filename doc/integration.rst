@@ -582,6 +582,9 @@ its figure comes from.
    clean sign-off run        Run S14 signed off all four configurations after steps by hand. A    S14
                              clean ``make signoff`` of the commit with the slew repair has not
                              been run.
+   layout of d1045cf         The RTL on main has no layout. Run S15 stopped at the slice's slew   S15
+                             repair (141 misses after a whole change route, then a pin with no
+                             access point); the top, the respin and sign-off were not run.
    release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
                              on the RTL of 3751566 and no sign-off. Run S14 is not tagged, ran
                              no release runs and has not been rebuilt to compare its hand-off.

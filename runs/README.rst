@@ -73,7 +73,16 @@ lines and the diagnosis.
    S14  slice  e27ebf1    sign-off       +11.73 (sign-off)  0.0       +5.9   0 / 0     2,611      The Scrub Mend Laid Out, Run S14
    S14  top    e27ebf1    sign-off       +12.26 (sign-off)  0.0       +5.4   0 / 0     3,090      The Scrub Mend Laid Out, Run S14
    S14  top    c7e3f84    sign-off       +12.26 (sign-off)  0.0       +5.2   0 / 0     3,091      The Scrub Mend Laid Out, Run S14
+   P15  slice  2bbc835    global route   +27.5 (placement)  0.0       -0.5   58 / n/a  2,562      Frames Mend, Run S15 Stopped at the Slice
+   S15  slice  d1045cf    change route   +3.4 (change)      0.0       +7.3   0 / 0     2,639      Frames Mend, Run S15 Stopped at the Slice
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
+
+P15 and S15 are in the record Frames Mend, Run S15 Stopped at the Slice.
+P15 placed and routed globally the slice of 2bbc835, whose global route
+overflowed. S15 is one ``make -j2 signoff`` of d1045cf in a new clone with
+an empty build folder. It stopped at the slice's slew repair after the
+change route (WNS and hold above are those of the change route's report),
+and the top was not reached.
 
 S14 is in the record The Scrub Mend Laid Out, Run S14: one ``make -j2
 signoff`` of the RTL of e27ebf1 in a new clone with an empty build folder,

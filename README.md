@@ -17,11 +17,18 @@ Documents: [Design Specification](doc/spec.rst),
 
 ## Status
 
-The RTL on `main` is that of `2bbc835`, which keeps a slice at one
-departure every two cycles across changes of slot and while the scrub
-visits the flow at the front's head (Design Specification, 5.3 and 5.9).
-That RTL has not been laid out yet, so every layout and sign-off figure
-below is run S14's, on the RTL of `e27ebf1`. On top of the four port faults
+The RTL on `main` is that of `d1045cf` (`2bbc835`, `84e59f3` and
+`d1045cf`), which keeps a slice at one departure every two cycles across
+changes of slot and while the scrub visits the flow at the front's head
+(Design Specification, 5.3, 5.5 and 5.9). The bench runs `slot_change` and
+`scrub_head` fail on the RTL of `e27ebf1` and pass on it; lock, design,
+bench, coverage and mutants pass at both levels (slice 26 of 30 and 18 of
+20, top 27 of 30 and 18 of 20), and CI passed at `9b13878`. That RTL has no
+layout: run S15, one clean `make -j2 signoff` of `d1045cf`, stopped at the
+slice's slew repair after 141 slew misses and a pin without access point
+(record Frames Mend, Run S15 Stopped at the Slice). Every layout and
+sign-off figure below is therefore run S14's, on the RTL of `e27ebf1`, and
+the block is not signed off at `main`. On top of the four port faults
 that `574155e` mends, `298a0ae` and `e27ebf1` bound the scrub under a load
 of due departures (a step at most 76 cycles after its request, a pass
 within 512 x (`INTERVAL` + 77) cycles), and the pacing assertions leave out

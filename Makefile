@@ -171,14 +171,23 @@ $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_
 # own, mends the hold misses of that route with buffers, and then the slew
 # misses of the hold route with larger drivers. A slice routes its change in
 # the stage, or in that session when the incremental route fails, and then
-# mends the slew misses of that route.
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/slew_repair.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
+# mends the slew misses of that route. A slice's incremental route that
+# stops on a pin without an access point is run again in a later session,
+# up to three in all (flow/eco_access.tcl); the calls that find nothing
+# left to do end at once.
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_access.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/slew_repair.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
-	@rm -f $(BUILD)/$(1)/eco_placed.odb
+	@rm -f $(BUILD)/$(1)/eco_placed.odb $(BUILD)/$(1)/eco_access.txt $(BUILD)/$(1)/eco_slew_placed.odb $(BUILD)/$(1)/eco_slew_access.txt
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))
 	$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route,$(2))
+	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route_2,$(2)))
+	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_route.tcl,eco_route_3,$(2)))
+	@test ! -f $(BUILD)/$(1)/eco_placed.odb || { echo "$(1): change left unrouted"; exit 1; }
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_eco,$(2),EXTRACT_STAGE=eco)
 	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_slew.tcl,eco_slew,$(2)))
+	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_slew.tcl,eco_slew_2,$(2),ECO_RETRY_ONLY=1))
+	$(if $(2),,$$(call openroad_stage,$(1),flow/eco_slew.tcl,eco_slew_3,$(2),ECO_RETRY_ONLY=1))
+	@test ! -f $(BUILD)/$(1)/eco_slew_placed.odb || { echo "$(1): slew repair left unrouted"; exit 1; }
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold.tcl,eco_hold,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/eco_hold_route.tcl,eco_hold_route,$(2)))
 	$(if $(2),$$(call openroad_stage,$(1),flow/extract.tcl,extract_hold,$(2),EXTRACT_STAGE=eco))

@@ -170,21 +170,18 @@ if {$hold < $hold_margin || $electrical_misses > 0} {
 # this session stopped at 110 markers on run S12's slice, clock nets against
 # the rails on M1 and M2 after 21 passes, where the route stage had reached
 # 0; the top had met the same in S3 and S4.
-proc route_markers {file} {
-    if {![file exists $file]} { return 0 }
-    return [llength [regexp -all -inline {violation type} [exec cat $file]]]
+# A slice whose incremental route stops on a pin without an access point
+# (DRT-1231) destroys the wires of that cell's nets and routes again
+# incrementally in flow/eco_route.tcl (flow/eco_access.tcl).
+source flow/eco_access.tcl
+file delete -force $out_dir/eco_access.txt
+lassign [eco_detailed_route $out_dir/eco_drc.rpt] outcome detail
+puts "incremental detailed routing: $outcome $detail"
+if {$outcome eq "access"} {
+    free_access_nets $detail
+    eco_note_attempt $out_dir/eco_access.txt "eco: $detail"
 }
-
-set routed 0
-file delete -force $out_dir/eco_drc.rpt
-if {[catch {detailed_route -output_drc $out_dir/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
-    puts "incremental detailed routing stopped: $message"
-} else {
-    set markers [route_markers $out_dir/eco_drc.rpt]
-    puts "incremental detailed routing: $markers markers"
-    set routed [expr {$markers == 0 && [design_is_routed]}]
-}
-if {!$routed} {
+if {$outcome ne "routed"} {
     puts "detailed routing left to flow/eco_route.tcl"
     global_connect
     save_stage eco_placed

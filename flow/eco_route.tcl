@@ -22,6 +22,41 @@ set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-$top_layer 0.10
 
 # ------------------------------------------------------------------------------
+# A slice's incremental route again, after a stop on a pin without access
+# ------------------------------------------------------------------------------
+
+# Each session that stops on DRT-1231 adds a line to eco_access.txt and
+# leaves eco_placed.odb for the next one (the Makefile calls this script up
+# to three times). After three stops, or any other outcome but a clean
+# route, the level is routed whole below, in a session of its own.
+source flow/eco_access.tcl
+set access_file $out_dir/eco_access.txt
+set attempts [eco_attempts $access_file]
+if {[file exists $access_file] && $attempts < 3} {
+    lassign [eco_detailed_route $out_dir/eco_drc.rpt] outcome detail
+    puts "incremental detailed routing, session [expr {$attempts + 1}]: $outcome $detail"
+    if {$outcome eq "routed"} {
+        global_connect
+        check_supplies
+        save_stage eco
+        file delete $out_dir/eco_placed.odb
+        exit
+    }
+    if {$outcome eq "access"} {
+        free_access_nets $detail
+        eco_note_attempt $access_file "eco_route: $detail"
+    } else {
+        # Three lines send the next session to the whole route
+        for {set line $attempts} {$line < 3} {incr line} {
+            eco_note_attempt $access_file "eco_route: $outcome $detail"
+        }
+    }
+    global_connect
+    save_stage eco_placed
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # Every signal net routed again
 # ------------------------------------------------------------------------------
 
@@ -58,3 +93,4 @@ global_connect
 check_supplies
 save_stage eco
 file delete $out_dir/eco_placed.odb
+file delete -force $access_file

@@ -175,7 +175,7 @@ $(BUILD)/$(1)/route.odb: $$(call md5,$(BUILD)/$(1)/global_route.odb flow/detail_
 # stops on a pin without an access point is run again in a later session,
 # up to three in all (flow/eco_access.tcl); the calls that find nothing
 # left to do end at once.
-$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_access.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/slew_repair.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
+$(BUILD)/$(1)/eco.odb: $$(call md5,$(BUILD)/$(1)/route.odb flow/extract.tcl flow/eco.tcl flow/eco_access.tcl flow/eco_split.tcl flow/eco_route.tcl $(if $(2),flow/eco_top.tcl flow/eco_hold.tcl flow/eco_hold_route.tcl flow/slew_repair.tcl,flow/eco_slew.tcl) $$(OPENROAD_COMMON) constraints/$(1)/func.sdc $(5))
 	$$(call openroad_stage,$(1),flow/extract.tcl,extract_route,$(2),EXTRACT_STAGE=route)
 	@rm -f $(BUILD)/$(1)/eco_placed.odb $(BUILD)/$(1)/eco_access.txt $(BUILD)/$(1)/eco_slew_placed.odb $(BUILD)/$(1)/eco_slew_access.txt
 	$$(call openroad_stage,$(1),$(if $(2),flow/eco_top.tcl,flow/eco.tcl),eco,$(2))

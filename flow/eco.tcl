@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/openroad.tcl
+source flow/eco_split.tcl
 
 set ::clock_tree_built 1
 # Parasitics extracted from the routed database in a session of their own
@@ -119,7 +120,9 @@ if {$hold < $hold_margin || $electrical_misses > 0} {
 
     global_route -start_incremental
     if {$electrical_misses > 0} {
-        # Sizing only: buffering stopped the incremental route (GRT-0183)
+        # Sizing, and a split of nets too wide for their driver. Buffering by
+        # repair_design stopped the incremental route (GRT-0183).
+        puts "nets split: [split_wide_nets $slew_report]"
         puts "drivers sized up: [upsize_violator_drivers]"
     }
     if {$hold < $hold_margin} {

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/openroad.tcl
+source flow/eco_split.tcl
 
 set ::clock_tree_built 1
 source flow/eco_access.tcl
@@ -46,7 +47,8 @@ if {!$retry} {
     }
 
     global_route -start_incremental
-    puts "drivers sized up or buffered: [upsize_violator_drivers]"
+    puts "nets split: [split_wide_nets $slew_report]"
+    puts "drivers sized up: [upsize_violator_drivers]"
 
     set changed {}
     set unchanged {}

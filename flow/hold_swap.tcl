@@ -20,10 +20,11 @@ release_scan_enable
 set hold_margin  2.0
 set setup_margin 5.0
 
+# Pin slacks and -slack_max are in the SDC's unit, ps
 proc slack_ps {pin kind} {
     set value [get_property $pin $kind]
     if {$value eq "" || $value eq "INF"} { return 1e9 }
-    return [expr {1e12 * $value}]
+    return $value
 }
 
 proc drives_clock {inst} {
@@ -47,7 +48,7 @@ set total 0
 for {set round 1} {$round <= 6 && $hold < $hold_margin} {incr round} {
     # Names first: a swap rebuilds the timing graph under the paths
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$hold_margin * 1e-12}]] {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]

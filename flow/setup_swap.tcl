@@ -22,10 +22,11 @@ release_scan_enable
 set setup_margin 6.0
 set hold_guard   8.0
 
+# Pin slacks and -slack_max are in the SDC's unit, ps
 proc slack_ps {pin kind} {
     set value [get_property $pin $kind]
     if {$value eq "" || $value eq "INF"} { return 1e9 }
-    return [expr {1e12 * $value}]
+    return $value
 }
 
 proc drives_clock {inst} {
@@ -43,7 +44,7 @@ puts [format "before   setup slow %7.1f ps  hold fast %7.1f ps" \
 # Candidates first, by name: a slack query between the paths' reads
 # rebuilds the search under them
 set names {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
     foreach pin [[$path_end path] pins] {
         set name [get_full_name $pin]
         set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]

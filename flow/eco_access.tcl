@@ -15,13 +15,16 @@
 # Runs detailed routing on the routed wires and returns one of
 #   routed {}           every net routed, no markers
 #   access {pins}       stopped on pins without an access point (DRT-1231)
-#   markers N           N markers left, or nets left unrouted (N = -1)
+#   markers N           N markers left, or nets left unrouted or no report
+#                       written (N = -1)
 #   stopped message     stopped on any other error
 proc eco_detailed_route {drc_file} {
     file delete -force $drc_file
     set route_log ""
-    if {[catch {tee -variable route_log \
-                    {detailed_route -output_drc $drc_file -droute_end_iter 20 -verbose 1}} message]} {
+    # The command goes to tee as a list: in braces, run S16's report went to
+    # a file named $drc_file in the working folder
+    set command [list detailed_route -output_drc $drc_file -droute_end_iter 20 -verbose 1]
+    if {[catch {tee -variable route_log $command} message]} {
         set pins {}
         foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
             lappend pins $pin
@@ -31,10 +34,8 @@ proc eco_detailed_route {drc_file} {
         }
         return [list stopped $message]
     }
-    set markers 0
-    if {[file exists $drc_file]} {
-        set markers [llength [regexp -all -inline {violation type} [exec cat $drc_file]]]
-    }
+    if {![file exists $drc_file]} { return [list markers -1] }
+    set markers [llength [regexp -all -inline {violation type} [exec cat $drc_file]]]
     if {$markers > 0} { return [list markers $markers] }
     if {![design_is_routed]} { return [list markers -1] }
     return [list routed {}]

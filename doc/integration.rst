@@ -21,9 +21,9 @@ and the design and its budgets in the design specification.
 Two revisions ship: the base and a metal-only respin (section 11). They
 share the outline, the pins, the placement and the clock tree.
 
-The block is not signed off. Run S14, on the RTL of e27ebf1, signed off
-both slices and missed only the check ``electrical`` at both tops (section
-12). The figures below come from run A, the run of
+Run S16, on the RTL of d1045cf, ends SIGNOFF PASS on both levels of both
+revisions, and the project's clock target check fails at SS on 13 of the
+top's registers (section 12). The figures below come from run A, the run of
 release 1.1.1: one ``make -j2 signoff`` of commit 3df893e in a new clone
 with an empty build folder, at 8 threads and alone on the machine, which
 the record Release 1.1.1, Runs A and B describes. It built both levels of
@@ -32,15 +32,17 @@ on each, took 12,898 s and exited 0. A second build of the same commit,
 run B, gave the same hand-off file for file (section 14.5). Run A's slice has the netlist, cells
 and placement of the slice of runs S8 to S11; its change stage's wiring
 differs from theirs (record Repeatable Builds, section 4), and the top's
-layout differs from S11's from placement on. Where a table names an
+layout differs from placement on. Where a table names an
 earlier run, the figure is that run's.
 
 These figures and the release's hand-off are those of the RTL of
-``3751566``. The RTL is now frozen at ``e27ebf1``. ``574155e`` mends four
+``3751566``. The RTL is now frozen at ``d1045cf``. ``574155e`` mends four
 faults seen at the ports (interface specification, sections 2.2, 5.1, 6.3
-and 9.1), and ``298a0ae`` and ``e27ebf1`` bound the scrub under load
-(section 10.6). Run S14 built that RTL whole and made the hand-off that
-``runs/handoff.sha256`` lists (record The Scrub Mend Laid Out, Run S14).
+and 9.1), ``298a0ae`` and ``e27ebf1`` bound the scrub under load (section
+10.6), and ``2bbc835`` to ``d1045cf`` keep a slice at one departure every
+two cycles across slot changes and scrub steps. Run S16 built that RTL
+and made the hand-off that ``runs/handoff.sha256`` lists (record The
+Frames Mend Laid Out, Run S16).
 
 2 Outline
 =========
@@ -74,18 +76,18 @@ The plan's first estimate was about 198,000 placed cells (23,000 a slice
 and 14,000 at the top). The design specification corrects it to 183,000
 (section 8, Size), the count that run S2 placed with ``WHEEL_SLOTS`` at 256,
 the top of its range. The table gives the cells placed in runs S8 and S9
-against the corrected plan, and those of run A (release 1.1.1) and run
-S14 (the RTL of e27ebf1).
+against the corrected plan, and those of run A (release 1.1.1), run S14
+(the RTL of e27ebf1) and run S16 (the RTL of d1045cf).
 
 .. table:: Cells placed
 
-   ============  ===============  ===============  ===============  ===============
-   Level         Corrected plan   Runs S8 and S9   Run A            Run S14
-   ============  ===============  ===============  ===============  ===============
-   slice         20,600           20,435           20,435           20,286
-   top           18,500           21,081           18,473           18,584
-   block         183,000          184,561          181,953          180,872
-   ============  ===============  ===============  ===============  ===============
+   ============  ===============  ===============  ===============  ===============  ===============
+   Level         Corrected plan   Runs S8 and S9   Run A            Run S14          Run S16
+   ============  ===============  ===============  ===============  ===============  ===============
+   slice         20,600           20,435           20,435           20,286           20,579
+   top           18,500           21,081           18,473           18,584           18,583
+   block         183,000          184,561          181,953          180,872          183,215
+   ============  ===============  ===============  ===============  ===============  ===============
 
 The top's share holds about 2,400 repeaters on nets over 100 um, which run
 S4 showed to need them. Its hold buffers fell from 3,014 in S9 to 459 in
@@ -228,7 +230,9 @@ registers lie within the window at both corners. The farthest is a register
 of the port 1 arbiter's offer queue, 38.4 ps from the target at SS, and the
 farthest port register a pass-through register at the west end of the
 spine, 31.6 ps at SS and 34.9 ps at FF. In runs S8 and S9 the farthest stood
-50.7 ps from the target, in S10 37.8 ps and in S11 39.4 ps.
+50.7 ps from the target, in S10 37.8 ps, in S11 39.4 ps and in S14 52.2 ps.
+In run S16, 13 of the top's registers lie outside the window at SS, up to
+62.1 ps from the target, which misses the window (section 12).
 
 The top's clock tree is balanced after it is built
 (``flow/clock_balance.tcl``), with a clock buffer of its own for each
@@ -539,12 +543,10 @@ Trial Bases), and neither respin was signed off.
 12 Open Items
 =============
 
-Run S14 ran sign-off on each level of both revisions of the RTL of
-e27ebf1. The table gives each verdict. The tops' first verdicts, before the
-slew repair of their routed database (section 14.3) were SIGNOFF FAIL on
-``electrical`` alone.
+Run S16 ran sign-off on each level of both revisions of the RTL of
+d1045cf. The table gives each verdict.
 
-.. table:: Sign-off verdicts, run S14
+.. table:: Sign-off verdicts, run S16
 
    ======================  ==============  =============  ==============================
    Configuration           Verdict         Checks passed  Failed
@@ -558,18 +560,20 @@ slew repair of their routed database (section 14.3) were SIGNOFF FAIL on
 Every other check had nothing to judge (antenna, rebuilt, faults, record,
 levels at the slices and frozen in the base). These were record runs, which
 wrote the rows of ``runs/signoff.csv`` and compared none. ``signoff/pending``
-holds no row. The run needed steps by hand (the repair, its content stamp
-and the sign-off of the repaired tops), so the one clean ``make signoff``
-that the requirements ask for has not been shown.
+holds one row, a key of the project's own for the clock target check, which
+no sign-off check reads. Run S16 took up run S15's folder at the slice's extracted
+route and was started three times, so the one clean ``make signoff`` that
+the requirements ask for has not been shown.
 
-The project's own checks passed on run S14 for both revisions: flat timing,
-the clock target check, the spare check and its bad input, the scan shift
-simulation, the four-state simulation after reset, the floorplan check, the
-compare of the hand-off SDC with the committed constraints (24 of 24 within
-0.5 ps), and for the respin the gate count and the GDS XOR. The pacing and
-sticky clamp assertions failed on their bad builds as they must. DRC ran on a
-drawn subset of windows, and LVS traced metal and vias to the cells' pins,
-because the kit has no LVS deck.
+On run S16 the project's own checks passed for both revisions, except the
+clock target check: flat timing, the spare check and its bad input, the
+scan shift simulation, the four-state simulation after reset, the floorplan
+check, and for the respin the gate count and the GDS XOR. The pacing and
+sticky clamp assertions failed on their bad builds as they must. The clock
+target check fails at SS in both revisions, with 13 of the top's 3,423
+registers up to 62.1 ps from the target against the window of 55.6 ps
+(section 5). DRC ran on a drawn subset of windows, and LVS traced metal and
+vias to the cells' pins, because the kit has no LVS deck.
 
 The table lists every item open at the time of writing, with the run that
 its figure comes from.
@@ -579,15 +583,15 @@ its figure comes from.
    ========================  ===================================================================  =========
    Item                      Figure and cause                                                     Run
    ========================  ===================================================================  =========
-   clean sign-off run        Run S14 signed off all four configurations after steps by hand. A    S14
-                             clean ``make signoff`` of the commit with the slew repair has not
-                             been run.
-   layout of d1045cf         The RTL on main has no layout. Run S15 stopped at the slice's slew   S15
-                             repair (141 misses after a whole change route, then a pin with no
-                             access point); the top, the respin and sign-off were not run.
+   clock target              13 of the top's 3,423 registers lie up to 62.1 ps from the latency   S16
+                             target at SS (window 55.6 ps), on two late leaves of the top's
+                             tree (``clkbuf_leaf_72`` and ``clkbuf_leaf_86``). The FF corner
+                             and sign-off's own port skew (50.7 ps) pass.
+   clean sign-off run        Run S16 took up run S15's folder and was started three times. A      S16
+                             clean ``make signoff`` of one commit has not been run.
    release                   Release 1.1.1 (tag ``release-1.1.1``) carries run A's databases      A
-                             on the RTL of 3751566 and no sign-off. Run S14 is not tagged, ran
-                             no release runs and has not been rebuilt to compare its hand-off.
+                             on the RTL of 3751566 and no sign-off. Run S16 is not tagged and
+                             has not been rebuilt to compare its hand-off.
    shift timing              With the kit's sequential libraries the clock gates' ``when``        S9
                              conditions leave 2,569 endpoints of the top untimed in ``shift``
                              (section 9.1). Sign-off reads the libraries without them.
@@ -627,7 +631,7 @@ Release 1.1.1 is the commit tagged ``release-1.1.1``, with the databases
 of run A, a ``make -j2 signoff`` of ``3df893e``. The commit adds only
 records to ``3df893e``. A second build of ``3df893e`` (run B), from
 another empty build folder at the same 8 threads, gave a hand-off equal to
-run A's manifest, ``runs/handoff.sha256``, in all 67 files, and every stage
+run A's manifest (then ``runs/handoff.sha256``) in all 67 files, and every stage
 output that both builds write was byte-identical. Its flow rebuilds
 exactly (record Repeatable Builds), and its top's timing views are written
 without the input driver (section 9). Its top places 18,473 cells with 465
@@ -798,8 +802,8 @@ A release's hand-off must be rebuilt exactly from its tagged commit, since
 the respin's database must match the base masks below metal. ``make
 handoff`` writes ``build/handoff/MANIFEST.sha256``, with one SHA-256
 checksum per hand-off file, and the manifest of the last full build of
-``main`` is committed as ``runs/handoff.sha256``. The committed manifest is run S14's,
-of the RTL of e27ebf1 (67 files). Release 1.1.1's, of run A, stands in its
+``main`` is committed as ``runs/handoff.sha256``. The committed manifest is run S16's,
+of the RTL of d1045cf (67 files). Release 1.1.1's, of run A, stands in its
 tag. To check a rebuild, chip integration
 checks out the release's tag, points ``build/`` at an empty folder and runs
 these commands with the same tools and thread count as the release build::

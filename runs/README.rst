@@ -75,8 +75,17 @@ lines and the diagnosis.
    S14  top    c7e3f84    sign-off       +12.26 (sign-off)  0.0       +5.2   0 / 0     3,091      The Scrub Mend Laid Out, Run S14
    P15  slice  2bbc835    global route   +27.5 (placement)  0.0       -0.5   58 / n/a  2,562      Frames Mend, Run S15 Stopped at the Slice
    S15  slice  d1045cf    change route   +3.4 (change)      0.0       +7.3   0 / 0     2,639      Frames Mend, Run S15 Stopped at the Slice
+   S16  slice  8ec5b06    sign-off       +9.13 (sign-off)   0.0       +5.0   0 / 0     2,641      The Frames Mend Laid Out, Run S16
+   S16  top    8ec5b06    sign-off       +7.82 (sign-off)   0.0       +5.5   0 / 0     3,086      The Frames Mend Laid Out, Run S16
    ===  =====  =========  =============  =================  ========  =====  ========  =========  =============================================
 
+S16 is in the record The Frames Mend Laid Out, Run S16: ``make -j2
+signoff`` of the RTL of d1045cf in run S15's clone and folder, taken up at
+the slice's extracted route and started three times as the flow was
+mended (4b5b081, 4da5fca, 8ec5b06), with the bench of b71d8c8. All four
+configurations end SIGNOFF PASS; the project's clock target check fails at
+the top at SS (13 registers, up to 62.1 ps against 55.6 ps), so the make
+exited 1.
 P15 and S15 are in the record Frames Mend, Run S15 Stopped at the Slice.
 P15 placed and routed globally the slice of 2bbc835, whose global route
 overflowed. S15 is one ``make -j2 signoff`` of d1045cf in a new clone with

@@ -153,18 +153,21 @@ that check passes, the FF corner included:
    FAIL tps_top slow: top registers within 55.6 ps of the target (13 of 3423 outside, worst 60.9 ps at boundary[6].reset_n_out_reg)
    FAIL tps_top slow: registers facing u_slice5 within 55.6 ps of its target (153 registers, worst 62.1 ps at boundary[5].now_out[31]_reg)
 
-The late registers hang on two leaves of the tree, ``clkbuf_leaf_72`` (13
-registers, among them ``now_out[31]`` of slices 1 and 5, all placed near
-x = 264 to 280 um, y = 118 um in the spine) and ``clkbuf_leaf_86``. Leaf
-72's BUFx8 drives 8.7 fF, but the stage from its parent
-``clkbuf_4_14__f`` (15 loads, 38.8 fF) takes 93.6 ps. The wire from that
-parent is long. On a hold path's launch the leaf's registers are clocked
-at 528.7 ps, against 475.7 ps for ``now_out[0]`` of the same slice. The
-check's worst figure was 52.2 ps in run S14 and 50.7 ps in runs S8 and
-S9. No fix was tried in this
-run. The tree is built in ``flow/cts.tcl`` and balanced in
-``flow/clock_balance.tcl``, and a fix there would route the top again from
-its tree.
+The late registers hang on leaves of two buffers of the tree's fourth
+level, ``clkbuf_4_14__f`` and ``clkbuf_4_15__f``. The first stands at
+x = 342.7 um, the east end of its 15 leaves, which reach west to
+x = 255.8 um. Its eleven leaves west of x = 291 um (among them
+``clkbuf_leaf_72``, with ``now_out[31]`` of slices 1 and 5) are clocked at
+their inputs at 535 to 543 ps, its four nearer ones at 523 to 529 ps, and their sinks
+at 593 to 604 ps against 579 to 591 ps. The stage from the fourth level to
+``clkbuf_leaf_72`` takes 93.6 ps at SS for a BUFx8 that drives 8.7 fF,
+most of it the wire. ``clkbuf_leaf_86``, under ``clkbuf_4_15__f``, takes
+95.6 ps in the same way. The check's worst figure was 52.2 ps in run S14
+and 50.7 ps in runs S8 and S9. No fix was tried in this run. A fourth-level buffer
+at the centre of its leaves, or a leaf split from the far end, would
+shorten those wires. The tree is built in ``flow/cts.tcl`` and balanced in
+``flow/clock_balance.tcl``, and a change there routes the top again from
+its tree, with the hold repair that follows.
 
 4 Not done
 ==========

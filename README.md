@@ -53,6 +53,9 @@ an earlier base is left over.
 `signoff/pending` holds one row, the project's own: the clock target
 check of the top at SS.
 
+CI (`.ci/run` from a clean clone with an empty HOME) passed at `52149b5`
+in about 1,055 s at 8 threads.
+
 ![Routed slice of run S16 on the RTL of d1045cf: register files (orange), cells, supply straps and the north pins](runs/tps_slice_final_s16.png)
 
 ## Targets

@@ -51,7 +51,7 @@ proc drives_clock {inst} {
 proc swap_to_slvt {margin} {
     set swapped 0
     set seen {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
         foreach pin [[$path_end path] pins] {
             set name [get_full_name $pin]
             set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]

@@ -176,13 +176,13 @@ its tree, with the hold repair that follows.
   ends SIGNOFF PASS, but that target of the design is not met.
 - The run is not one clean ``make signoff``. It took up S15's folder at the
   slice's extracted route and was started three times. The flow on
-  ``main`` differs from the run's by ``abd5b9e`` (the marker check), so a
-  rebuild at ``main`` runs the slice again from its change stage.
-- The change stage's setup swaps (``flow/eco.tcl``) give ``-slack_max`` in
-  seconds as the threshold swaps did, so the top's margin of 8 ps there acts
-  as 0. That was found in this run and left as it is: the final stage's
-  setup swap now keeps its 6 ps, and changing the change stage would have
-  run the slice again.
+  ``main`` differs from the run's in the change stage (the marker check of
+  ``abd5b9e`` and the swap margin below), so a rebuild at ``main`` runs
+  both levels again from their change stages.
+- The change stage's setup swaps (``flow/eco.tcl``) gave ``-slack_max`` in
+  seconds as the threshold swaps did, so the top's margin of 8 ps there
+  acted as 0 in this run (the slice's is 0). A later commit reads it in ps;
+  no run has used that yet.
 - ``make signoff`` exited 1 on the two clock target checks. Every other
   step passed, the hand-off SDC compare among them (24 of 24 within
   0.5 ps). The hand-off's manifest is committed as ``runs/handoff.sha256``;

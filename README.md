@@ -30,9 +30,12 @@ four end SIGNOFF PASS (record The Frames Mend Laid Out, Run S16). The run
 took up run S15's folder at the slice's extracted route and was started
 three times, as the flow's change stage and threshold swaps were mended
 (`4b5b081`, `4da5fca`, `8ec5b06`). Its figures come from the flow of
-`8ec5b06` and the bench of `b71d8c8`. `abd5b9e` then mended the change
-route's marker check, which in this run wrote its report under a wrong
-name, so a rebuild at `main` runs the slice again from its change stage.
+`8ec5b06` and the bench of `b71d8c8`. Two later commits change the flow's
+change stage and have not been run: `abd5b9e` mends the change route's
+marker check, which in this run wrote its report under a wrong name, and
+the next reads the change stage's swap margin in ps (the top's 8 ps acted
+as 0 in this run). A rebuild at `main` therefore runs both levels again
+from their change stages.
 
 One target is missed. The project's clock target check fails at SS in
 both revisions: 13 of the top's 3,423 registers, on two late leaves of the
